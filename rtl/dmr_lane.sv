@@ -34,4 +34,144 @@ module dmr_lane
   output logic [5:0]             scan_out
 );
 
+  logic rst_sync_n;
+
+  dmr_reset_sync u_reset_sync (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .scan_mode  (scan_mode),
+    .rst_sync_n (rst_sync_n)
+  );
+
+  // INPUT REGISTERS
+  // The low line bits name the lane and the code byte needs only its low bits, so the rest is not kept.
+  logic                   in_valid;
+  logic                   in_cmd;
+  logic [2:0]             in_code;
+  logic [SLOT_W-1:0]      in_slot;
+  logic [LANE_LINE_W-1:0] in_line;
+  logic [SEQ_W-1:0]       in_seq;
+  logic [511:0]           in_payload;
+  logic                   request_valid;
+  logic [SLOT_W-1:0]      request_slot;
+  logic [LANE_LINE_W-1:0] request_line;
+
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      in_valid <= 1'b0;
+      request_valid <= 1'b0;
+    end else begin
+      in_valid <= rec_valid;
+      request_valid <= dr_req_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    in_cmd <= rec_cmd;
+    in_code <= rec_data[2:0];
+    in_slot <= rec_slot;
+    in_line <= rec_line[LINE_W-1:LINE_W-LANE_LINE_W];
+    in_seq <= rec_seq;
+    in_payload <= rec_data[REC_DATA_W-1:8];
+    request_slot <= dr_req_slot;
+    request_line <= dr_req_line;
+  end
+
+  // SEQUENCE TABLE
+  logic [2:0] in_entry;
+  logic       decide_valid;
+  logic [2:0] decide_entry;
+  logic       decide_fence;
+  logic       decide_write;
+  logic       decide_long;
+  logic [2:0] request_code;
+
+  dmr_lane_seqtab u_seqtab (
+    .clk          (clk),
+    .rst_sync_n   (rst_sync_n),
+    .in_valid     (in_valid),
+    .in_cmd       (in_cmd),
+    .in_code      (in_code),
+    .in_slot      (in_slot),
+    .in_line      (in_line),
+    .in_seq       (in_seq),
+    .in_entry     (in_entry),
+    .decide_valid (decide_valid),
+    .decide_entry (decide_entry),
+    .decide_fence (decide_fence),
+    .decide_write (decide_write),
+    .decide_long  (decide_long),
+    .look_slot    (request_slot),
+    .look_line    (request_line),
+    .look_code    (request_code),
+    .stale        (csr_record_stale)
+  );
+
+  // RECORD QUEUE
+  logic         fill_valid;
+  logic [7:0]   fill_address;
+  logic [255:0] fill_data;
+
+  dmr_lane_queue u_queue (
+    .clk          (clk),
+    .rst_sync_n   (rst_sync_n),
+    .in_valid     (in_valid),
+    .in_slot      (in_slot),
+    .in_line      (in_line),
+    .in_payload   (in_payload),
+    .in_entry     (in_entry),
+    .decide_valid (decide_valid),
+    .decide_entry (decide_entry),
+    .decide_fence (decide_fence),
+    .decide_write (decide_write),
+    .decide_long  (decide_long),
+    .fill_valid   (fill_valid),
+    .fill_address (fill_address),
+    .fill_data    (fill_data),
+    .credit       (rec_credit),
+    .done_valid   (dr_done_valid),
+    .done_slot    (dr_done_slot)
+  );
+
+  // PAGE BUFFER
+  logic         read_request;
+  logic [7:0]   read_address;
+  logic         read_grant;
+  logic         row_valid;
+  logic [255:0] row_data;
+
+  dmr_lane_arbiter u_arbiter (
+    .clk          (clk),
+    .rst_sync_n   (rst_sync_n),
+    .fill_valid   (fill_valid),
+    .fill_address (fill_address),
+    .fill_data    (fill_data),
+    .read_request (read_request),
+    .read_address (read_address),
+    .read_grant   (read_grant),
+    .row_valid    (row_valid),
+    .row_data     (row_data)
+  );
+
+  // DRAIN
+  dmr_lane_drain u_drain (
+    .clk           (clk),
+    .rst_sync_n    (rst_sync_n),
+    .request_valid (request_valid),
+    .request_slot  (request_slot),
+    .request_line  (request_line),
+    .request_code  (request_code),
+    .read_request  (read_request),
+    .read_address  (read_address),
+    .read_grant    (read_grant),
+    .row_valid     (row_valid),
+    .row_data      (row_data),
+    .dr_rvalid     (dr_rvalid),
+    .dr_rzero      (dr_rzero),
+    .dr_rdata      (dr_rdata)
+  );
+
+  // SCAN
+  assign scan_out = '0;
+
 endmodule

@@ -1,0 +1,284 @@
+// Drain controller: handed slots in close order, drain requests under lane credits.
+module dmr_top_drain
+  import dmr_pkg::*;
+(
+  input  logic                          clk,
+  input  logic                          rst_n,
+
+  // PAGE CLOSE
+  input  logic                          pg_close_valid,
+  input  logic [SLOT_W-1:0]             pg_close_slot,
+  input  logic [PAGE_W-1:0]             pg_close_page,
+  input  logic [LINES-1:0]              pg_close_mask,
+
+  // FENCE DONE
+  input  logic [LANES-1:0]              dr_done_valid,
+  input  logic [LANES*SLOT_W-1:0]       dr_done_slot,
+
+  // DRAIN REQUESTS
+  output logic [LANES-1:0]              dr_req_valid,
+  output logic [LANES*SLOT_W-1:0]       dr_req_slot,
+  output logic [LANES*LANE_LINE_W-1:0]  dr_req_line,
+  input  logic [LANES-1:0]              credit_return,
+
+  // ORDER QUEUE PUSH
+  output logic                          order_push,
+  output logic [LINE_W-1:0]             order_line,
+  output logic [SLOT_W-1:0]             order_slot,
+  output logic                          order_last,
+
+  // SLOT LOOKUP
+  input  logic [SLOT_W-1:0]             lookup_slot,
+  output logic [PAGE_W-1:0]             lookup_page,
+  output logic [LINES-1:0]              lookup_mask
+);
+
+  // INPUT REGISTERS
+  logic                    close_valid;
+  logic [SLOT_W-1:0]       close_slot;
+  logic [PAGE_W-1:0]       close_page;
+  logic [LINES-1:0]        close_mask;
+  logic [LANES-1:0]        done_valid;
+  logic [SLOT_W-1:0]       done_slot [LANES];
+  logic [LANES-1:0]        credit_back;    // registered, because eg_ready arrives late
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      close_valid <= 1'b0;
+      done_valid <= '0;
+      credit_back <= '0;
+    end else begin
+      close_valid <= pg_close_valid;
+      done_valid <= dr_done_valid;
+      credit_back <= credit_return;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    close_slot <= pg_close_slot;
+    close_page <= pg_close_page;
+    close_mask <= pg_close_mask;
+    for (int l = 0; l < LANES; l++) begin
+      done_slot[l] <= dr_done_slot[l*SLOT_W +: SLOT_W];
+    end
+  end
+
+  // SLOT TABLE
+  logic [PAGE_W-1:0] page_table [NUM_SLOTS];
+  logic [LINES-1:0]  mask_table [NUM_SLOTS];
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < NUM_SLOTS; s++) begin
+      if (close_valid && close_slot == s[SLOT_W-1:0]) begin
+        page_table[s] <= close_page;
+        mask_table[s] <= close_mask;
+      end
+    end
+  end
+
+  assign lookup_page = page_table[lookup_slot];
+  assign lookup_mask = mask_table[lookup_slot];
+
+  // CLOSE ORDER QUEUE
+  logic [SLOT_W-1:0] queue [NUM_SLOTS];
+  logic [SLOT_W-1:0] queue_read;
+  logic [SLOT_W-1:0] queue_write;
+  logic [SLOT_W:0]   queue_count;
+  logic              queue_empty;
+  logic [SLOT_W-1:0] queue_head;
+  logic              queue_push;
+  logic              queue_pop;
+
+  assign queue_empty = queue_count == '0;
+  assign queue_head = queue[queue_read];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      queue_read <= '0;
+      queue_write <= '0;
+      queue_count <= '0;
+    end else begin
+      if (queue_push) begin
+        queue_write <= queue_write + 1'b1;
+      end
+      if (queue_pop) begin
+        queue_read <= queue_read + 1'b1;
+      end
+      if (queue_pop) begin
+        queue_count <= queue_push ? queue_count : queue_count - 1'b1;
+      end else begin
+        queue_count <= queue_push ? queue_count + 1'b1 : queue_count;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (queue_push) begin
+      queue[queue_write] <= close_slot;
+    end
+  end
+
+  // CURRENT SLOT
+  logic              current_valid;
+  logic [SLOT_W-1:0] current_slot;
+  logic [LINES-1:0]  remaining;      // lines not yet requested
+  logic              start;
+
+  // FENCE DONE BITS
+  logic [LANES-1:0] done_bits [NUM_SLOTS];
+  logic [LANES-1:0] done_now;
+  logic             clear_done;
+
+  // The registered done pulses are bypassed into the start check to save a cycle.
+  always_comb begin
+    for (int l = 0; l < LANES; l++) begin
+      done_now[l] = done_bits[current_slot][l] | (done_valid[l] && done_slot[l] == current_slot);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int s = 0; s < NUM_SLOTS; s++) begin
+        done_bits[s] <= '0;
+      end
+    end else begin
+      for (int s = 0; s < NUM_SLOTS; s++) begin
+        for (int l = 0; l < LANES; l++) begin
+          if (done_valid[l] && done_slot[l] == s[SLOT_W-1:0]) begin
+            done_bits[s][l] <= 1'b1;
+          end else if (clear_done && current_slot == s[SLOT_W-1:0]) begin
+            done_bits[s][l] <= 1'b0;
+          end
+        end
+      end
+    end
+  end
+
+  assign start = current_valid && (&done_now);
+
+  // LOWEST REMAINING LINE
+  // Log-depth prefix OR, so the request loop stays within one cycle.
+  logic [LINES-1:0] prefix [LINE_W+1];
+  logic [LINES-1:0] below;
+  logic [LINES-1:0] lowest;
+  logic             single;
+  logic [LINE_W-1:0] line;
+
+  always_comb begin
+    prefix[0] = remaining;
+    for (int level = 0; level < LINE_W; level++) begin
+      for (int i = 0; i < LINES; i++) begin
+        if (i >= (1 << level)) begin
+          prefix[level + 1][i] = prefix[level][i] | prefix[level][i - (1 << level)];
+        end else begin
+          prefix[level + 1][i] = prefix[level][i];
+        end
+      end
+    end
+    below = {prefix[LINE_W][LINES-2:0], 1'b0};
+    lowest = remaining & ~below;
+    single = ~|(remaining & below);
+    for (int b = 0; b < LINE_W; b++) begin
+      line[b] = 1'b0;
+      for (int i = 0; i < LINES; i++) begin
+        if (i[b]) begin
+          line[b] = line[b] | lowest[i];
+        end
+      end
+    end
+  end
+
+  // CREDITS
+  logic [2:0]       credit [LANES];
+  logic [2:0]       credit_next [LANES];
+  logic [LANES-1:0] credit_ready;
+  logic             lane_ready;
+  logic             issue;
+  logic             last_issue;
+  logic             advance;
+
+  always_comb begin
+    lane_ready = 1'b0;
+    for (int i = 0; i < LINES; i++) begin
+      lane_ready = lane_ready | (lowest[i] & credit_ready[i % LANES]);
+    end
+  end
+
+  assign issue = start && lane_ready;
+  assign last_issue = issue && single;
+  assign clear_done = last_issue;
+  assign advance = !current_valid || last_issue;
+
+  always_comb begin
+    for (int l = 0; l < LANES; l++) begin
+      if (issue && line[1:0] == l[1:0]) begin
+        credit_next[l] = credit_back[l] ? credit[l] : credit[l] - 3'd1;
+      end else begin
+        credit_next[l] = credit_back[l] ? credit[l] + 3'd1 : credit[l];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int l = 0; l < LANES; l++) begin
+        credit[l] <= DRAIN_CREDITS[2:0];
+      end
+      credit_ready <= '1;
+    end else begin
+      for (int l = 0; l < LANES; l++) begin
+        credit[l] <= credit_next[l];
+        credit_ready[l] <= credit_next[l] != 3'd0;
+      end
+    end
+  end
+
+  // SLOT SEQUENCING
+  // The next slot is loaded in the cycle of the previous slot's last request,
+  // so its first request can follow in the next cycle.
+  // Close events always pass through the queue, which keeps the request loop
+  // off the queue write path. A slot closed while nothing drains waits one
+  // extra cycle, well within the lanes' fence time.
+  assign queue_pop = advance && !queue_empty;
+  assign queue_push = close_valid;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      current_valid <= 1'b0;
+      current_slot <= '0;
+      remaining <= '0;
+    end else if (advance) begin
+      current_valid <= !queue_empty;
+      if (!queue_empty) begin
+        current_slot <= queue_head;
+        remaining <= mask_table[queue_head];
+      end
+    end else if (issue) begin
+      remaining <= remaining & ~lowest;
+    end
+  end
+
+  // REQUEST REGISTERS
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      dr_req_valid <= '0;
+      order_push <= 1'b0;
+    end else begin
+      for (int l = 0; l < LANES; l++) begin
+        dr_req_valid[l] <= issue && line[1:0] == l[1:0];
+      end
+      order_push <= issue;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int l = 0; l < LANES; l++) begin
+      dr_req_slot[l*SLOT_W +: SLOT_W] <= current_slot;
+      dr_req_line[l*LANE_LINE_W +: LANE_LINE_W] <= line[LINE_W-1:2];
+    end
+    order_line <= line;
+    order_slot <= current_slot;
+    order_last <= single;
+  end
+
+endmodule

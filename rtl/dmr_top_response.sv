@@ -1,0 +1,120 @@
+// Response buffer for one lane's drain port, four lines deep.
+module dmr_top_response (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         scan_mode,
+
+  // DRAIN RESPONSE
+  input  logic         dr_rvalid,
+  input  logic         dr_rzero,
+  input  logic [255:0] dr_rdata,
+
+  // HEAD
+  output logic         head_valid,
+  output logic [511:0] head_line,    // zero for a zero response
+  input  logic         pop
+);
+
+  localparam int DEPTH = 4;
+
+  logic [1:0]   write_index;
+  logic [1:0]   read_index;
+  logic [2:0]   count;
+  logic         second_half;          // first data beat taken
+  logic [DEPTH-1:0] zero;
+  logic [DEPTH-1:0] write_low;
+  logic [DEPTH-1:0] write_high;
+  logic [DEPTH-1:0] gclk_low;
+  logic [DEPTH-1:0] gclk_high;
+  logic [511:0] entry_line [DEPTH];
+  logic         entry_done;
+
+  assign entry_done = dr_rzero | (dr_rvalid & second_half);
+
+  // POINTERS
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_index <= 2'd0;
+      read_index <= 2'd0;
+      count <= 3'd0;
+      second_half <= 1'b0;
+    end else begin
+      if (entry_done) begin
+        write_index <= write_index + 2'd1;
+      end
+      if (pop) begin
+        read_index <= read_index + 2'd1;
+      end
+      if (pop) begin
+        count <= entry_done ? count : count - 3'd1;
+      end else begin
+        count <= entry_done ? count + 3'd1 : count;
+      end
+      if (dr_rvalid) begin
+        second_half <= ~second_half;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < DEPTH; k++) begin
+      if (entry_done && write_index == k[1:0]) begin
+        zero[k] <= dr_rzero;
+      end
+    end
+  end
+
+  // LINE STORAGE
+  // The entry at the write index is free whenever the buffer is not full, so
+  // its clock runs from flop state alone and it takes the drain data pins
+  // every cycle until the beat arrives. The drain credits keep a full buffer
+  // from receiving.
+  always_comb begin
+    for (int k = 0; k < DEPTH; k++) begin
+      write_low[k] = write_index == k[1:0] && !second_half && count != 3'd4;
+      write_high[k] = write_index == k[1:0] && second_half;
+    end
+  end
+
+  for (genvar k = 0; k < DEPTH; k++) begin : g_entry
+    logic [255:0] line_low;
+    logic [255:0] line_high;
+
+    dmr_clock_gate u_gate_low (
+      .clk       (clk),
+      .enable    (write_low[k]),
+      .scan_mode (scan_mode),
+      .gclk      (gclk_low[k])
+    );
+
+    dmr_clock_gate u_gate_high (
+      .clk       (clk),
+      .enable    (write_high[k]),
+      .scan_mode (scan_mode),
+      .gclk      (gclk_high[k])
+    );
+
+    always_ff @(posedge gclk_low[k]) begin
+      line_low <= dr_rdata;
+    end
+
+    always_ff @(posedge gclk_high[k]) begin
+      line_high <= dr_rdata;
+    end
+
+    assign entry_line[k] = {line_high, line_low};
+  end
+
+  // HEAD SELECT
+  assign head_valid = count != 3'd0;
+
+  always_comb begin
+    head_line = '0;
+    for (int k = 0; k < DEPTH; k++) begin
+      if (read_index == k[1:0] && !zero[k]) begin
+        head_line = head_line | entry_line[k];
+      end
+    end
+  end
+
+endmodule
