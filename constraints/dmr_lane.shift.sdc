@@ -1,0 +1,3 @@
+set clk_period 10000
+set scan_mode 1
+source [file join [file dirname [info script]] dmr_lane.sdc]

@@ -1,0 +1,3 @@
+set clk_period 1000
+set scan_mode 0
+source [file join [file dirname [info script]] dmr_parser.sdc]

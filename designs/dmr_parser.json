@@ -1,0 +1,88 @@
+{
+ "top": "dmr_parser",
+ "files": [
+  "rtl/dmr_pkg.sv",
+  "rtl/dmr_reset_sync.sv",
+  "rtl/dmr_sync2.sv",
+  "rtl/dmr_clock_gate.sv",
+  "rtl/dmr_beat_ram.sv",
+  "rtl/dmr_parser_fifo.sv",
+  "rtl/dmr_parser_window.sv",
+  "rtl/dmr_parser_loop.sv",
+  "rtl/dmr_parser_maskcount.sv",
+  "rtl/dmr_parser_extract.sv",
+  "rtl/dmr_parser_slots.sv",
+  "rtl/dmr_parser_dispatch.sv",
+  "rtl/dmr_parser.sv"
+ ],
+ "inc": [],
+ "clocks": [
+  {
+   "port": "clk",
+   "period_ns": 1.0,
+   "target_ns": 1.0
+  }
+ ],
+ "reset": {
+  "port": "rst_n",
+  "active": "low",
+  "sync": false
+ },
+ "bench": {
+  "top": "dmr_tb",
+  "files": [
+   "rtl/dmr_page_ram.sv",
+   "rtl/dmr_lane_queue.sv",
+   "rtl/dmr_lane_seqtab.sv",
+   "rtl/dmr_lane_arbiter.sv",
+   "rtl/dmr_lane_drain.sv",
+   "rtl/dmr_lane_expand.sv",
+   "rtl/dmr_lane.sv",
+   "rtl/dmr_top_ahb.sv",
+   "rtl/dmr_top_csr.sv",
+   "rtl/dmr_top_counters.sv",
+   "rtl/dmr_top_drain.sv",
+   "rtl/dmr_top_response.sv",
+   "rtl/dmr_top_egress.sv",
+   "rtl/cribyn_dmr.sv",
+   "tb/dmr_tb_model.sv",
+   "tb/dmr_tb.sv"
+  ],
+  "inc": [],
+  "data": [],
+  "seconds": 40,
+  "instance": "dut.u_parser",
+  "plusargs": [
+   "+test=workload",
+   "+test=latency",
+   "+test=masks",
+   "+test=ordering",
+   "+test=eviction",
+   "+test=flush",
+   "+test=malformed",
+   "+test=registers",
+   "+test=resets",
+   "+test=drain"
+  ]
+ },
+ "spec": "doc/plan.rst",
+ "model": "tb/dmr_tb_model.sv",
+ "macros": [
+  "fakeregfile_64x64"
+ ],
+ "platform": "asap7",
+ "flow": {
+  "config": "flow/dmr_parser/config.mk",
+  "sdc": [
+   "constraints/dmr_parser.func.sdc"
+  ]
+ },
+ "goal": {
+  "figure": "area",
+  "claimed": null
+ },
+ "lineage": {
+  "kind": "own",
+  "documents": []
+ }
+}

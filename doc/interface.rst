@@ -1,0 +1,258 @@
+Cribyn-DMR interface
+====================
+
+This document gives what is seen at the ports and registers of
+``cribyn_dmr``, and the outcome wherever two requests meet on one address or
+resource. The frame format, the slot rules and the ordering rules are in the
+specification, sections Frames and records and Ordering. Every figure that the
+testbench checks is given here once.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Meaning
+   * - ``clk``
+     - in
+     - 1
+     -
+     - core clock, 1.0 ns
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - core reset, active low
+   * - ``hclk``
+     - in
+     - 1
+     -
+     - fabric clock, 2.0 ns, asynchronous to ``clk``
+   * - ``hresetn``
+     - in
+     - 1
+     - async
+     - fabric reset, active low
+   * - ``in_valid``
+     - in
+     - 1
+     - clk
+     - ingress beat valid
+   * - ``in_ready``
+     - out
+     - 1
+     - clk
+     - ingress beat accepted when both are high
+   * - ``in_data``
+     - in
+     - 256
+     - clk
+     - beat, byte k on bits 8k+7:8k
+   * - ``in_last``
+     - in
+     - 1
+     - clk
+     - last beat of a burst
+   * - ``eg_valid``
+     - out
+     - 1
+     - clk
+     - egress line valid
+   * - ``eg_ready``
+     - in
+     - 1
+     - clk
+     - egress line accepted when both are high
+   * - ``eg_data``
+     - out
+     - 512
+     - clk
+     - the expanded line, byte k on bits 8k+7:8k
+   * - ``eg_page``
+     - out
+     - 48
+     - clk
+     - page number
+   * - ``eg_line``
+     - out
+     - 6
+     - clk
+     - line index within the page
+   * - ``eg_mask``
+     - out
+     - 64
+     - clk
+     - written-line mask of the page, the same on every beat of the page
+   * - ``eg_last``
+     - out
+     - 1
+     - clk
+     - last written line of the page
+   * - ``ahb_hsel``, ``ahb_haddr[11:0]``, ``ahb_htrans[1:0]``,
+       ``ahb_hwrite``, ``ahb_hsize[2:0]``, ``ahb_hwdata[31:0]``,
+       ``ahb_hready``
+     - in
+     -
+     - hclk
+     - AHB-Lite slave inputs
+   * - ``ahb_hreadyout``, ``ahb_hrdata[31:0]``, ``ahb_hresp``
+     - out
+     -
+     - hclk
+     - AHB-Lite slave outputs
+   * - ``scan_mode``, ``scan_en``
+     - in
+     - 1 each
+     -
+     - test mode and shift enable, 0 in functional mode
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 32 each
+     -
+     - scan chains, shift mode only
+
+Ingress
+-------
+
+A beat transfers on a rising ``clk`` edge with ``in_valid`` and ``in_ready``
+high. ``in_valid``, ``in_data`` and ``in_last`` must stay stable while
+``in_valid`` is high and ``in_ready`` low. ``in_ready`` may fall without a
+transfer. ``in_ready`` is low during a core reset and in the first cycle of it.
+
+Egress
+------
+
+A line transfers on a rising ``clk`` edge with ``eg_valid`` and ``eg_ready``
+high. While ``eg_valid`` is high and ``eg_ready`` low every egress output holds.
+A page is one beat for each set bit of ``eg_mask``, in ascending line order,
+and ``eg_last`` marks the last one. Pages leave in the order in which their
+slots were handed over, which is the order in which they closed. A zero line
+leaves as 64 zero bytes. ``eg_valid`` is low during a core reset and in the
+first cycle of it, and a page cut by the reset never gets its ``eg_last``.
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Case
+     - Outcome
+   * - Two frames for one page
+     - Both merge into the page's OPEN slot when the page has one. The page
+       leaves once, with both frames' lines.
+   * - One line written twice
+     - The record with the newer sequence wins in either order of arrival. An
+       equal sequence (a replay) writes again. An older record is dropped and
+       counted in ``RECORDS_STALE``.
+   * - A frame for a CLOSED page
+     - It merges when its sequence is not newer than the slot's frozen last
+       sequence. A newer frame opens a second slot for the page, which leaves
+       after the first.
+   * - A frame for a page that is eligible, handed over or draining
+     - It opens a new slot. It is newer than every line of the draining page,
+       because older frames are already stale.
+   * - Flush during traffic
+     - Every OPEN slot closes at the next frame boundary. The frame in
+       progress completes first. The slots drain by the R or T rule.
+   * - Eligibility while a frame merges
+     - The hand-over waits for the end of that frame.
+   * - Core reset during an AHB access to a core register
+     - The access ends with an ERROR response.
+   * - Counter clear and increment in one cycle
+     - The counter reads 1 afterwards (the increment counts after the clear).
+   * - ``IDLE_LIMIT`` written while the idle counter runs
+     - The new limit applies from the next cycle. The count is not restarted.
+
+Registers
+---------
+
+The slave answers word accesses (``ahb_hsize`` = 2) at word addresses. Any
+other size, and any unmapped address, gets an ERROR response. Writes to
+read-only registers are ignored with an OKAY response. Core registers are read
+through a request and acknowledge handshake across the clock domains, so an
+access to them takes several ``hclk`` cycles with ``ahb_hreadyout`` low.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Domain
+     - Meaning
+   * - 0x000
+     - ID
+     - RO
+     - 0x444D5201
+     - fabric
+     - design identifier
+   * - 0x004
+     - CONTROL
+     - WO, reads 0
+     - 0
+     - core
+     - bit 0 FLUSH and bit 1 CLEAR_COUNTERS, each a one-cycle pulse on write
+   * - 0x008
+     - IDLE_LIMIT
+     - RW
+     - 64
+     - core
+     - bits 15:0, idle cycles T before an idle drain, 0 turns the rule off
+   * - 0x00C
+     - STATUS
+     - RO
+     - 1
+     - fabric
+     - bit 0, the core is in reset as seen on ``hclk``
+   * - 0x010
+     - FRAMES
+     - RO
+     - 0
+     - core
+     - frames accepted into a slot
+   * - 0x014
+     - FRAMES_STALE
+     - RO
+     - 0
+     - core
+     - frames dropped as more than R behind newest
+   * - 0x018
+     - FRAMES_MALFORMED
+     - RO
+     - 0
+     - core
+     - malformed frames
+   * - 0x01C
+     - RECORDS_STALE
+     - RO
+     - 0
+     - core
+     - records dropped by the lanes as older than the stored line
+   * - 0x020
+     - LINES_OUT
+     - RO
+     - 0
+     - core
+     - egress beats accepted
+   * - 0x024
+     - PAGES_OUT
+     - RO
+     - 0
+     - core
+     - egress beats with ``eg_last`` accepted
+   * - 0x028
+     - SCRATCH
+     - RW
+     - 0
+     - fabric
+     - free for software
+
+Counters are 32 bits and wrap.

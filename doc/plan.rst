@@ -1,0 +1,280 @@
+Cribyn-DMR specification
+========================
+
+Cribyn-DMR receives compressed write-back frames from the link layer, expands
+each record into a 64-byte line, merges the lines into open 4 KB pages by
+sequence number, and drains finished pages to the media controller. The
+far-memory appliance controller carries four receivers, one per x8 host port.
+The design is built in ASAP7 for a 1.0 GHz core clock at SS (0.63 V, 100 C)
+as three levels:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Instances
+     - Units
+     - Memories
+   * - ``dmr_parser``
+     - ``u_parser``
+     - ingress FIFO, prefetch and window, boundary loop, extract shifter,
+       header decode, slot table, dispatch
+     - 4 x ``fakeregfile_64x64`` (two-port)
+   * - ``dmr_lane``
+     - ``u_lane0`` to ``u_lane3``
+     - record queue, sequence table, page-buffer port, drain read and expander
+     - 4 x ``fakeram_256x64`` (single-port)
+   * - ``cribyn_dmr``
+     - top
+     - drain controller, egress, AHB-Lite slave and registers, clock-domain
+       crossing, reset synchronizers, counters
+     - none
+
+The ports and registers are specified in the interface document. This
+document covers the format, the ordering rules, the pipeline and the physical
+plan.
+
+Frames and records
+------------------
+
+Byte k of an ingress beat is ``in_data[8k+7:8k]`` and byte 0 comes first.
+Frames are packed back to back, so a frame can start at any byte and span
+beats. ``in_last`` marks the last beat of a burst. Every multi-byte field is
+little endian.
+
+.. list-table:: Header, 16 bytes
+   :header-rows: 1
+
+   * - Bytes
+     - Field
+   * - 0 to 7
+     - line mask, bit i for line i
+   * - 8 to 13
+     - page number, 48 bits
+   * - 14 to 15
+     - sequence, bits 9:0 (bits 15:10 are reserved and ignored)
+
+One record follows for each set mask bit, in ascending line order, packed
+without gaps. A record is a code byte and its payload.
+
+.. list-table:: Records
+   :header-rows: 1
+
+   * - Code
+     - Record
+     - Bytes
+   * - 0x00
+     - zero line
+     - 1
+   * - 0x01
+     - one 8-byte value, repeated in all eight words
+     - 9
+   * - 0x02, 0x03, 0x04
+     - 8-byte base, then eight deltas of 1, 2 or 4 bytes. Word i of the line
+       is the base plus delta i, sign-extended, modulo 2^64.
+     - 17, 25, 41
+   * - 0x05
+     - raw line
+     - 65
+
+Line byte k appears on ``eg_data[8k+7:8k]``, and word i is line bytes 8i to
+8i+7.
+
+End of a burst
+~~~~~~~~~~~~~~
+
+The link layer pads the rest of the ``in_last`` beat with zero bytes. At a
+frame boundary inside the ``in_last`` beat the rest of the beat is padding
+when fewer than 16 bytes remain or when the eight mask bytes there are zero.
+A zero mask anywhere else is malformed, so padding can never be read as a
+header with sequence 0.
+
+Malformed frames
+~~~~~~~~~~~~~~~~
+
+A frame is malformed when it has a code from 0x06 to 0xFF, a zero mask outside
+the ``in_last`` beat, or when the ``in_last`` beat ends inside it. The parser
+then discards everything up to and including the next ``in_last`` beat and
+counts the frame once in ``FRAMES_MALFORMED``. Records already dispatched stay,
+and their lines are in the page's written mask. The next frame starts at byte 0
+of the beat after ``in_last``.
+
+Ordering
+--------
+
+Sequence numbers are compared modulo 1024. Sequence a is newer than b when
+(a - b) mod 1024 lies in 1 to 511, equal when it is 0, and older otherwise.
+A frame is d behind newest when (newest - seq) mod 1024 = d.
+
+The reorder window is R = 3 sequence numbers (``REORDER``), at most
+NUM_SLOTS - 3. The idle limit T is the ``IDLE_LIMIT`` register, 64 cycles
+after reset. We rely on the link layer for three things:
+
+- a frame arrives at most R sequence numbers out of order,
+- no frame arrives after T idle cycles that follow a newer frame,
+- the sequence numbers in flight span less than 512.
+
+Newest and stale frames
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Newest is invalid after a core reset. Every complete header with a nonzero
+mask sets it when it is invalid or when the header's sequence is newer, and
+this includes a frame that then waits for a slot. A frame more than R behind
+newest is stale. Its records are parsed and dropped, none is dispatched, and
+``FRAMES_STALE`` counts it.
+
+Page slots
+~~~~~~~~~~
+
+The parser holds NUM_SLOTS = 8 page slots, each FREE, OPEN, CLOSED or HANDED,
+with its page number, its written-line mask, the sequence that opened it, its
+last sequence, an eligibility latch and its place in the close order. The
+written mask holds the lines actually dispatched.
+
+A header for page P with sequence s is placed by the first rule that applies:
+
+#. Among the CLOSED slots of P whose last sequence is not older than s, the one
+   that closed first takes the frame.
+#. An OPEN slot of P takes the frame, and its last sequence becomes s when s is
+   newer.
+#. The lowest FREE slot is opened for P with s as its opening and last
+   sequence. A clear command for that slot goes to every lane ahead of the
+   frame's records.
+#. Otherwise the frame waits, and ingress stalls, until a slot is returned.
+
+HANDED slots never take a frame. An OPEN slot closes, and its last sequence is
+frozen from then on, when:
+
+- its written mask is full,
+- a flush is requested (every OPEN slot closes at the next frame boundary),
+- an allocation leaves at most one slot FREE (the OPEN slot with the oldest
+  last sequence closes, so that two drains can overlap),
+- newest is 512 - 2R = 506 or more past its opening sequence,
+- T idle cycles have passed.
+
+A CLOSED slot becomes eligible, and stays so, once newest is more than R past
+its last sequence, or at the idle timeout. Flush never makes a slot eligible,
+so a drain never starts inside the reorder window. An eligible slot is handed
+to the top in close order, and only when no frame in progress is merging into
+it. At hand-over the parser sends a fence for the slot to every lane and the
+page event to the top. A slot whose written mask is empty goes straight back to
+FREE. The top returns a HANDED slot once the page's last beat has left.
+
+A cycle is idle when ``in_valid`` is low and the parser holds no unparsed
+bytes. A stall with ``in_valid`` high is not idle. A T of 0 turns the idle rule
+off.
+
+Why these rules hold
+~~~~~~~~~~~~~~~~~~~~
+
+A slot is eligible only when newest is more than R past its last sequence, so
+every frame older than its lines is already stale when the drain starts, and a
+later frame for the page is newer than every drained line. Freezing the last
+sequence at close bounds how long a slot can wait, and closing at 506 past the
+opening sequence keeps every stored sequence within half the range. The oldest
+last sequence among the open slots is at least NUM_SLOTS - 2 behind newest when
+the reserve rule fires, so with R <= NUM_SLOTS - 3 the closed slot is eligible at
+once and a waiting frame always gets a slot. The message model checks these
+claims.
+
+Lines within a page
+~~~~~~~~~~~~~~~~~~~
+
+Each lane keeps, for every slot and each of its 16 lines, a written bit, the
+record code and the stored sequence. A record is written when its line is not
+yet written in the slot or its sequence is newer than or equal to the stored
+one. An equal sequence is a replay and writes the same data again. An older
+record is dropped and counted in ``RECORDS_STALE``.
+
+Pipeline
+--------
+
+Latency counts clock edges from the ingress transfer of the beat that holds a
+record's last byte to the first page-buffer write of that line, with empty
+queues and no backpressure. The bound is 15.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Stage
+   * - 1
+     - ingress register in the parser
+   * - 2, 3
+     - FIFO write and read (bypassed when the FIFO is empty)
+   * - 4
+     - window register
+   * - 5
+     - boundary loop and shifter stage 1
+   * - 6
+     - shifter stage 2 and record register
+   * - 7
+     - dispatch register at the parser's edge
+   * - 8
+     - lane input register
+   * - 9
+     - sequence table read
+   * - 10
+     - compare and write register
+   * - 11
+     - first page-buffer write
+
+Throughput
+~~~~~~~~~~
+
+The receiver expands one line a cycle, which needs one record a cycle from the
+parser. Ingress carries 32 bytes a beat and every frame adds a 16-byte header,
+so we state the condition as ingress bytes per line, header included, of at
+most 32 over the measured window. The 8-beat prefetch absorbs runs of raw
+records. Records of exactly 32 bytes in 64-line frames take 65 beats for 64
+lines, so there the link itself limits the rate to 985 lines per 1,000 cycles.
+
+Page-buffer port
+~~~~~~~~~~~~~~~~
+
+Each lane moves one 256-bit row a cycle through its four SRAMs, and at one line
+a cycle it receives a line every fourth cycle. A zero line costs no port cycle,
+a record with a payload of up to 32 bytes costs one write and one read, and a
+delta-4 or raw record two of each. With records averaging at most 32 bytes the
+worst mix (delta-4 with delta-1) uses 81% of the port with full masks. A mask
+that sends most lines to one lane is limited by that lane to one line in four
+cycles for long records and one in two for short ones. Fill has priority over
+drain reads.
+
+Drain
+~~~~~
+
+The top drains HANDED slots in the order they were handed over. A slot's drain
+starts once all four lanes have acknowledged its fence, which they do after
+their last write for the slot. The top reads the written lines in ascending
+order from the lanes, at most four outstanding reads a lane, and starts the
+next slot in the cycle after the previous slot's last read request. Egress
+carries one line a beat.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Source
+   * - ``clk``
+     - 1.0 ns
+     - core, top edge centre
+   * - ``hclk``
+     - 2.0 ns, asynchronous to ``clk``
+     - fabric, short outer edge
+
+``rst_n`` resets the core domain and ``hresetn`` the fabric domain. Both are
+asserted asynchronously and released through a two-flop synchronizer in each
+level. ``in_ready`` and ``eg_valid`` are gated by the synchronized reset, which
+falls with ``rst_n``, so no beat is taken or offered in the first reset cycle.
+A page cut by a core reset ends without ``eg_last``, and ordering does not span
+a core reset. During a fabric reset the core runs on with the last written
+control values.
+
+Modes are ``func`` and ``shift``. In ``shift`` both clocks run at 10 ns with
+``scan_mode`` and ``scan_en`` at 1. ``scan_mode`` holds the synchronized resets
+inactive.

@@ -1,0 +1,48 @@
+include = "signoff/dmr_parser.limits.toml"
+design = "designs/dmr_parser.json"
+
+[files]
+synth = "build/dmr_parser/synth/dmr_parser.v"
+def = "build/dmr_parser/final/dmr_parser.def"
+gds = "build/dmr_parser/final/dmr_parser.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/dmr_parser.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/dmr_parser.shift.sdc"]
+
+# PORT BUDGETS
+# Derived in the specification, section Boundary timing.
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "in_*"
+input_ns = [0.0, 0.52]
+output_ns = [0.0, 0.52]
+
+[[timing.port]]
+name = "rec_*"
+input_ns = [0.0, 0.85]
+output_ns = [0.0, 0.85]
+
+[[timing.port]]
+name = "pg_*"
+input_ns = [0.0, 0.85]
+output_ns = [0.0, 0.85]
+
+[[timing.port]]
+name = "csr_*"
+input_ns = [0.0, 0.85]
+output_ns = [0.0, 0.85]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["tb/models/fakeregfile_64x64.sv"]
