@@ -30,13 +30,15 @@ module dmr_top_ahb (
   localparam logic [3:0] REG_STATUS = 4'd3;
   localparam logic [3:0] REG_SCRATCH = 4'd10;
 
+  // ERROR_FIRST is the only code with bit 1 set that the reset branch can
+  // reach, so four-state simulation from an unknown start settles in reset.
   typedef enum logic [2:0] {
-    IDLE,
-    FABRIC,
-    CORE_WAIT,
-    CORE_DONE,
-    ERROR_FIRST,
-    ERROR_SECOND
+    IDLE = 3'd0,
+    FABRIC = 3'd1,
+    CORE_WAIT = 3'd2,
+    CORE_DONE = 3'd3,
+    ERROR_SECOND = 3'd5,
+    ERROR_FIRST = 3'd6
   } state_t;
 
   state_t      state;
@@ -99,7 +101,7 @@ module dmr_top_ahb (
       ahb_hrdata <= 32'd0;
       if (state == ERROR_FIRST) begin
         state <= ERROR_SECOND;
-      end else if (ready_state && address_phase) begin
+      end else if (address_phase) begin
         state <= ERROR_FIRST;
       end else begin
         state <= IDLE;
