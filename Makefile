@@ -12,6 +12,8 @@ CLOCKS_cribyn_dmr := clk hclk
 .PHONY: all synth equiv $(foreach level,$(LEVELS),synth-$(level) equiv-$(level)) FORCE
 
 include tools/tools.mk
+include flow/flow.mk
+include flow/top.mk
 
 all: synth
 
@@ -62,3 +64,9 @@ synth: $(addprefix synth-,$(LEVELS))
 equiv: $(addprefix equiv-,$(LEVELS))
 
 FORCE:
+
+# PROTOCOL MODELS
+# Outside CI: about four minutes on four threads.
+.PHONY: model
+model:
+	MODEL_WORK=$(BUILD)/model model/run.sh
