@@ -4,6 +4,11 @@ POPPY ?= poppy
 EQCHECK ?= eqcheck
 
 FLOW_HOME ?= /opt/orfs/flow
+
+# LAYOUT
+# The stock flow runs every stage on the place-and-route program, which takes
+# OpenROAD's commands and variables.
+export OPENROAD_EXE ?= $(shell command -v $(LAYPNR))
 export LIB_DIR ?= $(FLOW_HOME)/platforms/asap7/lib/NLDM
 
 # SYNTHESIS
