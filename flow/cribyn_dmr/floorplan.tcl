@@ -1,0 +1,95 @@
+source [file join [file dirname [info script]] plan.tcl]
+
+set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
+
+# PARTITIONS
+# Without -exact, place_macro moves each corner onto the tracks, which a mirrored copy needs.
+place_macro -macro_name [$::plan(parser) getName] \
+  -location [list $::plan(parser_x) $::plan(parser_y)] -orientation R0
+
+# L0 is mirrored about x so that its record pins face the trunk channel.
+place_macro -macro_name [[lindex $::plan(lanes) 0] getName] \
+  -location [list $::plan(lane_x,0) $::plan(lane_y,0)] -orientation MX
+foreach index {1 2 3} {
+  place_macro -macro_name [[lindex $::plan(lanes) $index] getName] \
+    -location [list $::plan(lane_x,$index) $::plan(band_y)] -orientation R0
+}
+foreach inst [concat $::plan(lanes) $::plan(parser)] {
+  $inst setPlacementStatus FIRM
+}
+
+# NOTCH
+# The die is the bounding box of the L, so the notch is closed to cells and to every metal.
+# The supply rails of the trunk's first row lie on the notch's top edge, so the rail layers
+# are closed 0.1 um short of it, or the grid would cut those rails off.
+set notch [list 0 0 $::plan(notch_w) $::plan(notch_h)]
+create_blockage -region $notch
+foreach layer [$tech getLayers] {
+  if { [$layer getType] eq "ROUTING" } {
+    set top $::plan(notch_h)
+    if { [$layer getName] in {M1 M2} } {
+      set top [expr { $top - 0.1 }]
+    }
+    odb::dbObstruction_create $block $layer {*}[lmap value [list 0 0 $::plan(notch_w) $top] { ord::microns_to_dbu $value }]
+  }
+}
+
+# TRUNK CHANNEL
+# A soft blockage keeps the trunk for the record-bus repeaters and the clock trunk: global
+# placement leaves it empty, while repair and tree buffers may still be legalized into it.
+create_blockage -region [list 0 $::plan(leg_h) $::plan(die_w) $::plan(band_y)] -soft
+
+# B0 STRIP
+# In A0 the strip holds only ingress repeaters and decap, so the drain and egress logic is
+# placed as it will be in B0, where the strip is gone.
+if { !$::plan(b0) } {
+  create_blockage -region [list $::plan(notch_w) 0 [expr { $::plan(notch_w) + $::plan(b0_shift) }] $::plan(leg_h)] -soft
+}
+
+# ROWS
+# Cells go only in the trunk channel, the AHB and egress columns and (in A0) the B0 strip.
+# Every other gap is a plain channel, so the rows there are removed.
+set regions [list \
+  [list 0 $::plan(leg_h) $::plan(die_w) $::plan(band_y)] \
+  [list 0 $::plan(band_y) $::plan(lane_x,3) [expr { $::plan(die_h) - $::plan(top_margin) }]] \
+  [list $::plan(egress_x) 0 $::plan(die_w) $::plan(die_h)]]
+if { !$::plan(b0) } {
+  lappend regions [list $::plan(notch_w) 0 [expr { $::plan(notch_w) + $::plan(b0_shift) }] $::plan(leg_h)]
+}
+
+set site_w [plan_um [[[lindex [$block getRows] 0] getSite] getWidth]]
+set rows {}
+foreach row [$block getRows] {
+  lappend rows [list [$row getSite] [plan_um [lindex [$row getOrigin] 1]] [$row getOrient]]
+  odb::dbRow_destroy $row
+}
+
+set count 0
+foreach row $rows {
+  lassign $row site y orient
+  set spans {}
+  foreach region $regions {
+    lassign $region x0 y0 x1 y1
+    if { $y >= $y0 - 1e-6 && $y + $row_h <= $y1 + 1e-6 } {
+      lappend spans [list [expr { ceil($x0 / $site_w - 1e-6) }] [expr { floor($x1 / $site_w + 1e-6) }]]
+    }
+  }
+  set merged {}
+  foreach span [lsort -real -index 0 $spans] {
+    if { [llength $merged] && [lindex $span 0] <= [lindex $merged end 1] } {
+      lset merged end 1 [expr { max([lindex $merged end 1], [lindex $span 1]) }]
+    } else {
+      lappend merged $span
+    }
+  }
+  foreach span $merged {
+    lassign $span first last
+    odb::dbRow_create $block ROW_$count $site [ord::microns_to_dbu [expr { $first * $site_w }]] \
+      [ord::microns_to_dbu $y] $orient HORIZONTAL [expr { int($last - $first) }] [$site getWidth]
+    incr count
+  }
+}
+utl::info FLW 902 "$count row pieces in the top's cell regions"
+
+source [file join [file dirname [info script]] pins.tcl]

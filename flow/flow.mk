@@ -1,0 +1,92 @@
+# SETTINGS
+# OPENROAD_EXE, the layout program, is set in tools/tools.mk.
+FLOW_HOME ?= /opt/orfs/flow
+FLOW_CORES ?= 8
+FLOW_VIEWER ?= openroad
+BUILD ?= build
+FLOW_LEVELS := dmr_lane dmr_parser
+
+.PHONY: $(foreach step,place reports image check ir views size,$(addprefix $(step)-,$(FLOW_LEVELS))) check-cases-dmr_lane
+
+flow_work = $(abspath $(BUILD)/$(1)/flow)
+flow_results = $(call flow_work,$(1))/results/asap7/$(1)/base
+
+# The platform sets DONT_USE_CELLS itself, so the list goes on the command
+# line. DFFHQx4 has no scan twin.
+FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_*
+
+# $(call flow_make,LEVEL) runs the stock flow on a level. The netlist and SDC
+# are made here, so make must not rebuild them through synthesis.
+flow_make = $(call flow_make_config,$(1),$(abspath flow/$(1)/config.mk))
+flow_make_config = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(2) WORK_HOME=$(call flow_work,$(1)) \
+  NUM_CORES=$(FLOW_CORES) DONT_USE_CELLS="$(FLOW_DONT_USE)" \
+  -o $(call flow_results,$(1))/1_2_yosys.v -o $(call flow_results,$(1))/1_2_yosys.sdc
+
+define flow_level
+FLOW_NETLIST_$(1) ?= $(BUILD)/$(1)/synth/$(1).v
+
+# INPUTS
+# Make is told to take these two as given, so a new netlist or SDC clears the
+# stages built from the old one.
+$(call flow_results,$(1))/1_2_yosys.v: $$(FLOW_NETLIST_$(1))
+	mkdir -p $$(@D)
+	rm -f $$(@D)/1_synth.* $$(@D)/2_* $$(@D)/3_*
+	cp $$< $$@
+
+$(call flow_results,$(1))/1_2_yosys.sdc: constraints/$(1).func.sdc constraints/$(1).sdc constraints/common.sdc
+	mkdir -p $$(@D)
+	rm -f $$(@D)/1_synth.* $$(@D)/2_* $$(@D)/3_*
+	echo "source $(abspath constraints/$(1).func.sdc)" > $$@
+
+$(call flow_results,$(1))/3_place_views.sdc: $(call flow_results,$(1))/1_2_yosys.sdc
+	cp $$< $$@
+
+# PLACEMENT
+size-$(1): $(call flow_results,$(1))/1_2_yosys.v $(call flow_results,$(1))/1_2_yosys.sdc
+	$$(call flow_make,$(1)) synth
+	$$(call flow_make,$(1)) run RUN_SCRIPT=$(abspath flow/common/core_size.tcl) RUN_LOG_NAME_STEM=core_size
+
+place-$(1): $(call flow_results,$(1))/1_2_yosys.v $(call flow_results,$(1))/1_2_yosys.sdc
+	$$(call flow_make,$(1)) place
+
+reports-$(1): place-$(1)
+	$$(call flow_make,$(1)) run RUN_SCRIPT=$(abspath flow/common/place_report.tcl) RUN_LOG_NAME_STEM=place_report
+
+image-$(1): reports-$(1)
+	QT_QPA_PLATFORM=offscreen $$(call flow_make,$(1)) run OPENROAD_EXE=$$(FLOW_VIEWER) \
+	  RUN_SCRIPT=$(abspath flow/common/image.tcl) RUN_LOG_NAME_STEM=image
+
+check-$(1): reports-$(1)
+	$$(call flow_make,$(1)) run OPENROAD_EXE=$$(FLOW_VIEWER) CHECK_DEF=$(call flow_results,$(1))/3_place.def \
+	  RUN_SCRIPT=$(abspath checks/floorplan_check.tcl) RUN_LOG_NAME_STEM=floorplan_check
+
+ir-$(1): place-$(1)
+	$$(call flow_make,$(1)) run RUN_SCRIPT=$(abspath flow/common/ir_report.tcl) RUN_LOG_NAME_STEM=place_ir
+
+# EARLY VIEWS
+# One corner a session: with both loaded, the fast model takes the slow
+# clock-to-output times.
+views-$(1): place-$(1) $(call flow_results,$(1))/3_place_views.sdc
+	$$(foreach corner,slow fast,$$(call flow_make,$(1)) run CORNERS=$$(corner) \
+	  ABSTRACT_DIR=$(abspath $(BUILD)/$(1)/abstract) RUN_SCRIPT=$(abspath flow/common/abstract.tcl) \
+	  RUN_LOG_NAME_STEM=abstract_$$(corner) &&) true
+endef
+
+$(foreach level,$(FLOW_LEVELS),$(eval $(call flow_level,$(level))))
+
+# CHECK CASES
+# The floorplan check must fail on a flipped page RAM and on a top layer above
+# the lane's locked one.
+LANE_CASES := $(call flow_work,dmr_lane)/cases
+
+check-cases-dmr_lane: reports-dmr_lane
+	mkdir -p $(LANE_CASES)
+	sed -f tests/cases/dmr_lane_macro_flipped.sed $(call flow_results,dmr_lane)/3_place.def > $(LANE_CASES)/macro_flipped.def
+	! $(call flow_make,dmr_lane) run OPENROAD_EXE=$(FLOW_VIEWER) CHECK_DEF=$(LANE_CASES)/macro_flipped.def \
+	  RUN_SCRIPT=$(abspath checks/floorplan_check.tcl) RUN_LOG_NAME_STEM=case_macro_flipped > $(LANE_CASES)/macro_flipped.log 2>&1
+	grep "FAIL .*faces its pins away from the logic" $(LANE_CASES)/macro_flipped.log
+	! $(call flow_make_config,dmr_lane,$(abspath tests/cases/dmr_lane_top_layer_m6.mk)) run OPENROAD_EXE=$(FLOW_VIEWER) \
+	  CHECK_DEF=$(call flow_results,dmr_lane)/3_place.def RUN_SCRIPT=$(abspath checks/floorplan_check.tcl) \
+	  RUN_LOG_NAME_STEM=case_top_layer > $(LANE_CASES)/top_layer.log 2>&1
+	grep "FAIL MAX_ROUTING_LAYER is M6" $(LANE_CASES)/top_layer.log

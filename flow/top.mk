@@ -1,0 +1,76 @@
+# STOCK FLOW
+# The layout program comes from the tool layer as OPENROAD_EXE.
+TOP_FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(CURDIR)/build/$(1) \
+	FLOW_HOME=$(FLOW_HOME) NUM_CORES=4
+
+top_results = $(CURDIR)/build/$(1)/results/asap7/$(1)/base
+
+build/cribyn_dmr/cribyn_dmr.sdc build/cribyn_dmr-b0/cribyn_dmr.sdc: constraints/cribyn_dmr.func.sdc
+	mkdir -p $(dir $@)
+	printf 'source %s\n' $(CURDIR)/$< > $@
+
+.PHONY: top-floorplan top-place top-grt top-b0-floorplan top-b0-place top-pins top-clean \
+	top-place-report top-bus-report
+
+top-floorplan: build/cribyn_dmr/cribyn_dmr.sdc
+	$(call TOP_FLOW_MAKE,cribyn_dmr) floorplan
+
+top-place: build/cribyn_dmr/cribyn_dmr.sdc
+	$(call TOP_FLOW_MAKE,cribyn_dmr) place
+
+top-grt: build/cribyn_dmr/cribyn_dmr.sdc
+	$(call TOP_FLOW_MAKE,cribyn_dmr) grt
+
+# Worst setup paths at placement and the record bus by layer after global route.
+top-place-report: build/cribyn_dmr/cribyn_dmr.sdc
+	$(call TOP_FLOW_MAKE,cribyn_dmr) run RUN_SCRIPT=$(CURDIR)/flow/cribyn_dmr/report_place.tcl RUN_LOG_NAME_STEM=3_place_report
+
+top-bus-report: build/cribyn_dmr/cribyn_dmr.sdc
+	$(call TOP_FLOW_MAKE,cribyn_dmr) run RUN_SCRIPT=$(CURDIR)/flow/cribyn_dmr/report_bus.tcl RUN_LOG_NAME_STEM=5_1_bus_report
+
+top-b0-floorplan: build/cribyn_dmr-b0/cribyn_dmr.sdc
+	$(call TOP_FLOW_MAKE,cribyn_dmr-b0) floorplan
+
+top-b0-place: build/cribyn_dmr-b0/cribyn_dmr.sdc
+	$(call TOP_FLOW_MAKE,cribyn_dmr-b0) place
+
+# DEFS AND PICTURES
+# Layouts go to the pictures and the pin comparison as DEF; the pictures are drawn by the
+# open tool (QT_QPA_PLATFORM=offscreen) from those DEFs.
+PICTURE_EXE ?= openroad
+
+top_def = STAGE_ODB=$(call top_results,$(1))/$(2).odb STAGE_DEF=$(call top_results,$(1))/$(2).def \
+	$(call TOP_FLOW_MAKE,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/cribyn_dmr/write_def.tcl RUN_LOG_NAME_STEM=$(2)_def
+
+top_picture = STAGE_DEF=$(call top_results,$(1))/$(2).def STAGE_PNG=$(CURDIR)/build/$(1)/$(2).png \
+	$(if $(3),CONGESTION_PNG=$(CURDIR)/build/$(1)/$(2)_congestion.png) QT_QPA_PLATFORM=offscreen \
+	$(call TOP_FLOW_MAKE,$(1)) run OPENROAD_EXE=$(PICTURE_EXE) \
+	RUN_SCRIPT=$(CURDIR)/flow/cribyn_dmr/picture.tcl RUN_LOG_NAME_STEM=$(2)_picture
+
+.PHONY: top-defs top-pictures
+top-defs:
+	$(call top_def,cribyn_dmr,2_floorplan)
+	$(call top_def,cribyn_dmr,3_place)
+	$(call top_def,cribyn_dmr,5_1_grt)
+	$(call top_def,cribyn_dmr-b0,2_floorplan)
+	$(call top_def,cribyn_dmr-b0,3_place)
+
+top-pictures: top-defs
+	$(call top_picture,cribyn_dmr,2_floorplan)
+	$(call top_picture,cribyn_dmr,5_1_grt,congestion)
+	$(call top_picture,cribyn_dmr-b0,3_place)
+
+# A0 against B0: pins off the moved edge, the ingress order, and the partitions' views.
+top-pins:
+	$(call top_def,cribyn_dmr,2_floorplan)
+	$(call top_def,cribyn_dmr-b0,2_floorplan)
+	python3 checks/pin_compare.py \
+	  --a0 $(call top_results,cribyn_dmr)/2_floorplan.def \
+	  --b0 $(call top_results,cribyn_dmr-b0)/2_floorplan.def \
+	  --a0-views $$($(call TOP_FLOW_MAKE,cribyn_dmr) -s print-ADDITIONAL_LEFS print-ADDITIONAL_LIBS | sed 's/^[A-Z_]*: *//') \
+	  --b0-views $$($(call TOP_FLOW_MAKE,cribyn_dmr-b0) -s print-ADDITIONAL_LEFS print-ADDITIONAL_LIBS | sed 's/^[A-Z_]*: *//')
+
+top-clean:
+	rm -rf build/cribyn_dmr/results build/cribyn_dmr/logs build/cribyn_dmr/objects build/cribyn_dmr/reports
+	rm -rf build/cribyn_dmr-b0/results build/cribyn_dmr-b0/logs build/cribyn_dmr-b0/objects build/cribyn_dmr-b0/reports
