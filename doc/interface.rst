@@ -254,5 +254,21 @@ access to them takes several ``hclk`` cycles with ``ahb_hreadyout`` low.
      - 0
      - fabric
      - free for software
+   * - 0x02C
+     - INGRESS_STAMP
+     - RO
+     - 0
+     - core
+     - core cycle count at the last ingress transfer
+   * - 0x030
+     - WRITE_STAMP
+     - RO
+     - 0
+     - core
+     - core cycle count at the last page-buffer write of a record's first row,
+       in any lane
 
-Counters are 32 bits and wrap.
+Counters are 32 bits and wrap. The core cycle count starts at 0 when the
+core reset ends, and CLEAR_COUNTERS leaves it and the stamps alone. With one
+record in flight, WRITE_STAMP - INGRESS_STAMP + 1 is the ingress-to-write
+latency in edges, counting the edge of the ingress transfer as the first.

@@ -92,6 +92,7 @@ module cribyn_dmr
   logic                          csr_frame_stale;
   logic                          csr_frame_malformed;
   logic [LANES-1:0]              csr_record_stale;
+  logic [LANES-1:0]              csr_record_write;
 
   // PARSER
   dmr_parser u_parser (
@@ -145,6 +146,7 @@ module cribyn_dmr
     .dr_done_valid    (dr_done_valid[0]),
     .dr_done_slot     (dr_done_slot[2:0]),
     .csr_record_stale (csr_record_stale[0]),
+    .csr_record_write (csr_record_write[0]),
     .scan_mode        (scan_mode),
     .scan_en          (scan_en),
     .scan_in          (scan_in[5:0]),
@@ -170,6 +172,7 @@ module cribyn_dmr
     .dr_done_valid    (dr_done_valid[1]),
     .dr_done_slot     (dr_done_slot[5:3]),
     .csr_record_stale (csr_record_stale[1]),
+    .csr_record_write (csr_record_write[1]),
     .scan_mode        (scan_mode),
     .scan_en          (scan_en),
     .scan_in          (scan_in[11:6]),
@@ -195,6 +198,7 @@ module cribyn_dmr
     .dr_done_valid    (dr_done_valid[2]),
     .dr_done_slot     (dr_done_slot[8:6]),
     .csr_record_stale (csr_record_stale[2]),
+    .csr_record_write (csr_record_write[2]),
     .scan_mode        (scan_mode),
     .scan_en          (scan_en),
     .scan_in          (scan_in[17:12]),
@@ -220,6 +224,7 @@ module cribyn_dmr
     .dr_done_valid    (dr_done_valid[3]),
     .dr_done_slot     (dr_done_slot[11:9]),
     .csr_record_stale (csr_record_stale[3]),
+    .csr_record_write (csr_record_write[3]),
     .scan_mode        (scan_mode),
     .scan_en          (scan_en),
     .scan_in          (scan_in[23:18]),
@@ -314,6 +319,8 @@ module cribyn_dmr
   logic [31:0] records_stale;
   logic [31:0] lines_out;
   logic [31:0] pages_out;
+  logic [31:0] ingress_stamp;
+  logic [31:0] write_stamp;
 
   dmr_top_counters u_counters (
     .clk              (clk),
@@ -325,12 +332,16 @@ module cribyn_dmr
     .line_out         (line_out),
     .page_out         (page_out),
     .clear            (csr_clear),
+    .ingress          (in_valid && in_ready),
+    .record_write     (csr_record_write),
     .frames           (frames),
     .frames_stale     (frames_stale),
     .frames_malformed (frames_malformed),
     .records_stale    (records_stale),
     .lines_out        (lines_out),
-    .pages_out        (pages_out)
+    .pages_out        (pages_out),
+    .ingress_stamp    (ingress_stamp),
+    .write_stamp      (write_stamp)
   );
 
   // REGISTERS AND CROSSING
@@ -380,7 +391,9 @@ module cribyn_dmr
     .frames_malformed (frames_malformed),
     .records_stale    (records_stale),
     .lines_out        (lines_out),
-    .pages_out        (pages_out)
+    .pages_out        (pages_out),
+    .ingress_stamp    (ingress_stamp),
+    .write_stamp      (write_stamp)
   );
 
   // SCAN

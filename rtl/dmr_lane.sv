@@ -26,6 +26,7 @@ module dmr_lane
 
   // COUNTERS
   output logic                   csr_record_stale,
+  output logic                   csr_record_write,
 
   // SCAN
   input  logic                   scan_mode,
@@ -152,6 +153,17 @@ module dmr_lane
     .row_valid    (row_valid),
     .row_data     (row_data)
   );
+
+  // WRITE EVENT
+  // Pulses with the port register that writes a record's first row, so the
+  // top sees it at the edge of the SRAM write.
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      csr_record_write <= 1'b0;
+    end else begin
+      csr_record_write <= fill_valid && !fill_address[0];
+    end
+  end
 
   // DRAIN
   dmr_lane_drain u_drain (

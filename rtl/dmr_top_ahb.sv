@@ -29,6 +29,7 @@ module dmr_top_ahb (
   localparam logic [3:0] REG_ID = 4'd0;
   localparam logic [3:0] REG_STATUS = 4'd3;
   localparam logic [3:0] REG_SCRATCH = 4'd10;
+  localparam logic [3:0] REG_WRITE_STAMP = 4'd12;
 
   // ERROR_FIRST is the only code with bit 1 set that the reset branch can
   // reach, so four-state simulation from an unknown start settles in reset.
@@ -74,7 +75,7 @@ module dmr_top_ahb (
   // ADDRESS DECODE
   assign address_phase = ahb_hsel && ahb_htrans[1] && ahb_hready;
   assign index = ahb_haddr[5:2];
-  assign mapped = ahb_haddr[11:6] == 6'd0 && ahb_haddr[1:0] == 2'd0 && index <= REG_SCRATCH
+  assign mapped = ahb_haddr[11:6] == 6'd0 && ahb_haddr[1:0] == 2'd0 && index <= REG_WRITE_STAMP
                   && ahb_hsize == 3'b010;
   assign core_register = index != REG_ID && index != REG_STATUS && index != REG_SCRATCH;
 

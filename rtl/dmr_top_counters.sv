@@ -13,6 +13,8 @@ module dmr_top_counters
   input  logic             line_out,
   input  logic             page_out,
   input  logic             clear,
+  input  logic             ingress,           // a beat transfers at this edge
+  input  logic [LANES-1:0] record_write,      // a record's first row is written at this edge
 
   // VALUES
   output logic [31:0]      frames,
@@ -20,7 +22,9 @@ module dmr_top_counters
   output logic [31:0]      frames_malformed,
   output logic [31:0]      records_stale,
   output logic [31:0]      lines_out,
-  output logic [31:0]      pages_out
+  output logic [31:0]      pages_out,
+  output logic [31:0]      ingress_stamp,
+  output logic [31:0]      write_stamp
 );
 
   // EVENT REGISTERS
@@ -96,6 +100,27 @@ module dmr_top_counters
       end
       if (page_out_q) begin
         pages_out <= pages_out + 32'd1;
+      end
+    end
+  end
+
+  // LATENCY STAMPS
+  // Each stamp holds the cycle count at the edge of its last event, so the
+  // difference of the two gives the ingress-to-write latency in edges.
+  logic [31:0] cycle;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cycle <= '0;
+      ingress_stamp <= '0;
+      write_stamp <= '0;
+    end else begin
+      cycle <= cycle + 32'd1;
+      if (ingress) begin
+        ingress_stamp <= cycle;
+      end
+      if (record_write != '0) begin
+        write_stamp <= cycle;
       end
     end
   end

@@ -22,7 +22,9 @@ module dmr_top_csr (
   input  logic [31:0] frames_malformed,
   input  logic [31:0] records_stale,
   input  logic [31:0] lines_out,
-  input  logic [31:0] pages_out
+  input  logic [31:0] pages_out,
+  input  logic [31:0] ingress_stamp,
+  input  logic [31:0] write_stamp
 );
 
   localparam logic [3:0] REG_CONTROL = 4'd1;
@@ -33,6 +35,8 @@ module dmr_top_csr (
   localparam logic [3:0] REG_RECORDS_STALE = 4'd7;
   localparam logic [3:0] REG_LINES_OUT = 4'd8;
   localparam logic [3:0] REG_PAGES_OUT = 4'd9;
+  localparam logic [3:0] REG_INGRESS_STAMP = 4'd11;
+  localparam logic [3:0] REG_WRITE_STAMP = 4'd12;
 
   logic request_sync;
   logic [31:0] register_value;
@@ -54,6 +58,8 @@ module dmr_top_csr (
       REG_RECORDS_STALE:    register_value = records_stale;
       REG_LINES_OUT:        register_value = lines_out;
       REG_PAGES_OUT:        register_value = pages_out;
+      REG_INGRESS_STAMP:    register_value = ingress_stamp;
+      REG_WRITE_STAMP:      register_value = write_stamp;
       default:              register_value = 32'd0;
     endcase
   end

@@ -9,7 +9,7 @@ pins_on_edge bottom {rec_valid rec_line[*] rec_slot[*] rec_seq[*] rec_cmd rec_cr
 
 # DRAIN PORT AND COUNTER
 # Toward the egress column on the right, below the outer page RAM
-pins_on_edge right {dr_* csr_record_stale} 0.02 0.60
+pins_on_edge right {dr_* csr_record_stale csr_record_write} 0.02 0.60
 
 # SCAN
 # The chains start at the left end of their bands, and the top's scan pins

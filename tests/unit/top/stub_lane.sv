@@ -20,6 +20,7 @@ module dmr_lane
   output logic                   dr_done_valid,
   output logic [SLOT_W-1:0]      dr_done_slot,
   output logic                   csr_record_stale,
+  output logic                   csr_record_write,
   input  logic                   scan_mode,
   input  logic                   scan_en,
   input  logic [5:0]             scan_in,
@@ -36,6 +37,7 @@ module dmr_lane
   assign dr_done_valid = stub_pkg::done_valid[index];
   assign dr_done_slot = stub_pkg::done_slot[index];
   assign csr_record_stale = stub_pkg::record_stale[index];
+  assign csr_record_write = 1'b0;
 
   // Requests wait for a random due time and are answered in order.
   logic in_valid_q;

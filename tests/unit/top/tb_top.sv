@@ -478,8 +478,8 @@ module tb_top;
     reg_read(12'h020, rd, resp);
     check(rd == 0, "lines out cleared");
     // error responses
-    reg_read(12'h02C, rd, resp);
-    check(resp, "unmapped 0x02C error");
+    reg_read(12'h034, rd, resp);
+    check(resp, "unmapped 0x034 error");
     reg_read(12'h100, rd, resp);
     check(resp, "unmapped 0x100 error");
     begin
