@@ -51,6 +51,7 @@
   "top": "dmr_tb",
   "files": [
    "tb/dmr_tb_model.sv",
+   "tb/dmr_tb_stim.sv",
    "tb/dmr_tb.sv"
   ],
   "inc": [],
@@ -67,7 +68,8 @@
    "+test=registers",
    "+test=resets",
    "+test=drain"
-  ]
+  ],
+  "timescale": "1ns/1ps"
  },
  "spec": "doc/plan.rst",
  "model": "tb/dmr_tb_model.sv",

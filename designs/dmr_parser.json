@@ -46,6 +46,7 @@
    "rtl/dmr_top_egress.sv",
    "rtl/cribyn_dmr.sv",
    "tb/dmr_tb_model.sv",
+   "tb/dmr_tb_stim.sv",
    "tb/dmr_tb.sv"
   ],
   "inc": [],
@@ -63,7 +64,8 @@
    "+test=registers",
    "+test=resets",
    "+test=drain"
-  ]
+  ],
+  "timescale": "1ns/1ps"
  },
  "spec": "doc/plan.rst",
  "model": "tb/dmr_tb_model.sv",

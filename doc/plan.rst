@@ -133,8 +133,8 @@ written mask holds the lines actually dispatched.
 
 A header for page P with sequence s is placed by the first rule that applies:
 
-#. Among the CLOSED slots of P whose last sequence is not older than s, the one
-   that closed first takes the frame.
+#. Among the CLOSED slots of P that are not yet eligible and whose last
+   sequence is not older than s, the one that closed first takes the frame.
 #. An OPEN slot of P takes the frame, and its last sequence becomes s when s is
    newer.
 #. The lowest FREE slot is opened for P with s as its opening and last
@@ -142,7 +142,11 @@ A header for page P with sequence s is placed by the first rule that applies:
    frame's records.
 #. Otherwise the frame waits, and ingress stalls, until a slot is returned.
 
-HANDED slots never take a frame. An OPEN slot closes, and its last sequence is
+Eligible and HANDED slots never take a frame. A frame is stale when
+(newest - s) mod 1024 lies in R + 1 to 512. The age close below is checked
+against the newest that the header sets, before the frame is placed. Slots
+that close in the same cycle (flush, idle) enter the close order by slot
+index. An OPEN slot closes, and its last sequence is
 frozen from then on, when:
 
 - its written mask is full,
@@ -154,9 +158,11 @@ frozen from then on, when:
 
 A CLOSED slot becomes eligible, and stays so, once newest is more than R past
 its last sequence, or at the idle timeout. Flush never makes a slot eligible,
-so a drain never starts inside the reorder window. An eligible slot is handed
-to the top in close order, and only when no frame in progress is merging into
-it. At hand-over the parser sends a fence for the slot to every lane and the
+so a drain never starts inside the reorder window. The earliest-closed
+eligible slot is handed to the top first, never ahead of an earlier-closed
+slot of the same page, and only when no frame in progress is merging into it.
+Since eligible slots take no frame, the last condition is a guard that the
+rules never need. At hand-over the parser sends a fence for the slot to every lane and the
 page event to the top. A slot whose written mask is empty goes straight back to
 FREE. The top returns a HANDED slot once the page's last beat has left.
 
@@ -171,11 +177,27 @@ A slot is eligible only when newest is more than R past its last sequence, so
 every frame older than its lines is already stale when the drain starts, and a
 later frame for the page is newer than every drained line. Freezing the last
 sequence at close bounds how long a slot can wait, and closing at 506 past the
-opening sequence keeps every stored sequence within half the range. The oldest
-last sequence among the open slots is at least NUM_SLOTS - 2 behind newest when
-the reserve rule fires, so with R <= NUM_SLOTS - 3 the closed slot is eligible at
-once and a waiting frame always gets a slot. The message model checks these
-claims.
+opening sequence keeps every stored sequence within half the range.
+
+The message model (Protocol models, Message model) checks ownership, data,
+order and deadlock at four slots, R = 1 and a modulus of 8, and what it found
+is folded in above:
+
+- A CLOSED slot that is already eligible must not take a frame. Without this
+  rule a slot waiting behind the head of the close order was matched across
+  half the sequence range.
+- R = NUM_SLOTS - 2 deadlocks: the head of the close order stays within R of
+  newest while a frame waits for a slot and newest cannot move. The limit
+  R <= NUM_SLOTS - 3 is therefore needed.
+- The reserve rule is not needed for deadlock freedom in the model. It is a
+  throughput rule, so that two drains can overlap.
+- A frame sent after T idle cycles that follow a newer frame reaches the media
+  after newer data, and no check inside the receiver can see it. This is the
+  second link-layer assumption above.
+
+The models do not run at full size, do not count idle cycles, and leave out
+the record-bus credits, the lane queue, the drain requests, backpressure and
+core reset. The testbench covers these.
 
 Lines within a page
 ~~~~~~~~~~~~~~~~~~~
@@ -274,6 +296,35 @@ falls with ``rst_n``, so no beat is taken or offered in the first reset cycle.
 A page cut by a core reset ends without ``eg_last``, and ordering does not span
 a core reset. During a fabric reset the core runs on with the last written
 control values.
+
+Reset lengths
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - What it must cover
+   * - ``rst_n``
+     - 16 ``clk`` cycles (8 ``hclk`` cycles)
+     - the fabric side sees the core reset through its synchronizer (up to 3
+       ``hclk`` edges) and drops a pending request (1 more) before the core's
+       request synchronizer is released, 2 + 2 ``clk`` edges after ``rst_n``
+       rises; every core flop has a synchronous reset, so one cycle clears the
+       pipelines
+   * - ``hresetn``
+     - 4 ``hclk`` cycles
+     - one ``hclk`` edge resets the fabric flops and the synchronizer releases
+       two edges later; the core side holds no fabric state
+
+Both resets may be applied together from any state. After ``hresetn`` rises,
+a transfer in the first two ``hclk`` cycles gets a two-cycle ERROR response,
+and from the third cycle on accesses behave normally. After ``rst_n`` rises,
+accesses to core registers get ERROR and STATUS bit 0 reads 1 for up to two
+``clk`` plus three ``hclk`` edges. A fabric reset during an
+access to a core register abandons it. The core then either completes the
+access, and a write may take effect, or never sees it.
 
 Modes are ``func`` and ``shift``. In ``shift`` both clocks run at 10 ns with
 ``scan_mode`` and ``scan_en`` at 1. ``scan_mode`` holds the synchronized resets

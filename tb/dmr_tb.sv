@@ -1,0 +1,1992 @@
+module dmr_tb;
+  import dmr_pkg::*;
+  import dmr_tb_model::*;
+  import dmr_tb_stim::*;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  // RESET LENGTHS
+  localparam int CORE_RESET_HCLK_CYCLES = 8;     // shortest rst_n pulse, in hclk cycles (16 clk)
+  localparam int FABRIC_RESET_HCLK_CYCLES = 4;   // shortest hresetn pulse, in hclk cycles
+
+  // REGISTER MAP
+  localparam logic [11:0] A_ID = 12'h000;
+  localparam logic [11:0] A_CONTROL = 12'h004;
+  localparam logic [11:0] A_IDLE_LIMIT = 12'h008;
+  localparam logic [11:0] A_STATUS = 12'h00C;
+  localparam logic [11:0] A_FRAMES = 12'h010;
+  localparam logic [11:0] A_FRAMES_STALE = 12'h014;
+  localparam logic [11:0] A_FRAMES_MALFORMED = 12'h018;
+  localparam logic [11:0] A_RECORDS_STALE = 12'h01C;
+  localparam logic [11:0] A_LINES_OUT = 12'h020;
+  localparam logic [11:0] A_PAGES_OUT = 12'h024;
+  localparam logic [11:0] A_SCRATCH = 12'h028;
+  localparam logic [11:0] A_INGRESS_STAMP = 12'h02C;
+  localparam logic [11:0] A_WRITE_STAMP = 12'h030;
+  localparam logic [31:0] ID_VALUE = 32'h444D_5201;
+  localparam int IDLE_RESET_VALUE = 64;
+
+  // BENCH LIMITS
+  localparam int AHB_TIMEOUT = 200;              // hclk cycles for one access
+  localparam int SETTLE_TIMEOUT = 20000;         // clk cycles
+  localparam int IDLE_MARGIN = 40;               // cycles past T before a declared idle counts as done
+
+  // CLOCKS, RESETS AND PORTS
+  logic clk = 1'b0;
+  logic hclk = 1'b0;
+  logic rst_n = 1'b1;
+  logic hresetn = 1'b1;
+
+  logic         in_valid = 1'b0;
+  logic         in_ready;
+  logic [255:0] in_data = '0;
+  logic         in_last = 1'b0;
+
+  logic         eg_valid;
+  logic         eg_ready = 1'b0;
+  logic [511:0] eg_data;
+  logic [47:0]  eg_page;
+  logic [5:0]   eg_line;
+  logic [63:0]  eg_mask;
+  logic         eg_last;
+
+  logic         ahb_hsel = 1'b0;
+  logic [11:0]  ahb_haddr = '0;
+  logic [1:0]   ahb_htrans = 2'b00;
+  logic         ahb_hwrite = 1'b0;
+  logic [2:0]   ahb_hsize = 3'd2;
+  logic [31:0]  ahb_hwdata = '0;
+  logic         ahb_hready;
+  logic         ahb_hreadyout;
+  logic [31:0]  ahb_hrdata;
+  logic         ahb_hresp;
+
+  logic         scan_mode = 1'b0;
+  logic         scan_en = 1'b0;
+  logic [31:0]  scan_in = '0;
+  logic [31:0]  scan_out;
+
+  assign ahb_hready = ahb_hreadyout;
+
+  cribyn_dmr dut (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .hclk          (hclk),
+    .hresetn       (hresetn),
+    .in_valid      (in_valid),
+    .in_ready      (in_ready),
+    .in_data       (in_data),
+    .in_last       (in_last),
+    .eg_valid      (eg_valid),
+    .eg_ready      (eg_ready),
+    .eg_data       (eg_data),
+    .eg_page       (eg_page),
+    .eg_line       (eg_line),
+    .eg_mask       (eg_mask),
+    .eg_last       (eg_last),
+    .ahb_hsel      (ahb_hsel),
+    .ahb_haddr     (ahb_haddr),
+    .ahb_htrans    (ahb_htrans),
+    .ahb_hwrite    (ahb_hwrite),
+    .ahb_hsize     (ahb_hsize),
+    .ahb_hwdata    (ahb_hwdata),
+    .ahb_hready    (ahb_hready),
+    .ahb_hreadyout (ahb_hreadyout),
+    .ahb_hrdata    (ahb_hrdata),
+    .ahb_hresp     (ahb_hresp),
+    .scan_mode     (scan_mode),
+    .scan_en       (scan_en),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+  // RUN STATE
+  string  test_name;
+  real    period_ns;
+  real    hclk_half_ns;
+  longint cycle = 0;
+  int     errors = 0;
+  bit     reset_checks_on = 0;
+  bit     check_on = 0;
+
+  function automatic void fail(string text);
+    errors++;
+    if (errors <= 40)
+      $display("ERROR at %0.3f ns (cycle %0d): %s", $realtime, cycle, text);
+  endfunction
+
+  function automatic void note(string text);
+    $display("[%0d] %s", cycle, text);
+  endfunction
+
+  task automatic clk_wait(int n);
+    repeat (n) @(posedge clk);
+  endtask
+
+  task automatic hclk_wait(int n);
+    repeat (n) @(posedge hclk);
+  endtask
+
+  // MODEL AND STIMULUS
+  reference_model model = new();
+  frame_source src = new(model);
+
+  // INGRESS DRIVER STATE
+  bit     ing_loaded = 0;
+  int     ing_cur_serial = -1;
+  int     gap_percent = 0;
+  int     gap_max = 1;
+  int     gap_left = 0;
+  bit     gap_taken = 0;
+  int     idle_streak = 0;
+  bit     idle_declared = 0;
+  bit     idle_hold = 0;
+  int     idle_value = IDLE_RESET_VALUE;
+  int     idle_t_min = IDLE_RESET_VALUE;
+  int     idle_t_max = IDLE_RESET_VALUE;
+  int     watch_serial = -1;
+  longint watch_cycle = -1;
+  longint beats_in = 0;
+  longint last_in_cycle = 0;
+
+  // EGRESS STATE
+  int     eg_mode = 0;                           // 0 ready, 1 random, 2 stalled
+  int     eg_percent = 100;
+  int     eg_cur = -1;
+  int     eg_next_line = 0;
+  bit     eg_junk = 0;
+  longint eg_beats = 0;                          // since the last counter clear or core reset
+  longint eg_pages = 0;
+  longint eg_beats_total = 0;
+  longint eg_first_cycle = -1;
+  longint eg_last_cycle = -1;
+  bit     prev_eg_stall = 0;
+  logic [630:0] prev_eg_bundle;
+
+  // CLOCKS
+  task automatic start_clocks();
+    fork
+      forever #(period_ns / 2.0) clk = ~clk;
+      begin
+        #(period_ns * 0.37);
+        forever #(hclk_half_ns) hclk = ~hclk;
+      end
+    join_none
+  endtask
+
+  // CYCLE COUNT AND INGRESS TRANSFERS
+  always @(posedge clk) begin
+    cycle = cycle + 1;
+    model.now_cycle = cycle;
+    if (reset_checks_on && !rst_n) begin
+      if (in_ready !== 1'b0)
+        fail("in_ready high during core reset");
+      if (eg_valid !== 1'b0)
+        fail("eg_valid high during core reset");
+    end
+    if (in_valid && in_ready === 1'b1 && rst_n) begin
+      beats_in++;
+      last_in_cycle = cycle;
+      if (ing_cur_serial == watch_serial)
+        watch_cycle = cycle;
+      ing_loaded = 0;
+    end
+    if (in_valid)
+      idle_streak = 0;
+    else
+      idle_streak++;
+  end
+
+  // INGRESS DRIVER
+  always @(negedge clk) begin
+    if (!ing_loaded) begin
+      in_valid = 1'b0;
+      if (gap_left > 0) begin
+        gap_left--;
+      end else if (src.q_data.size() > 0 && !idle_hold) begin
+        if (src.q_hold[0]) begin
+          gap_taken = 0;
+        end else if (gap_percent > 0 && !gap_taken && $urandom_range(99) < gap_percent) begin
+          gap_left = $urandom_range(gap_max, 1) - 1;
+          gap_taken = 1;
+        end else begin
+          in_data = src.q_data.pop_front();
+          in_last = src.q_last.pop_front();
+          void'(src.q_hold.pop_front());
+          ing_cur_serial = src.q_serial.pop_front();
+          in_valid = 1'b1;
+          ing_loaded = 1;
+          gap_taken = 0;
+          idle_declared = 0;
+        end
+      end
+    end
+
+    // idle timeout, as the design will see it
+    if (!in_valid && src.q_data.size() == 0 && idle_t_min > 0 && !idle_declared && idle_streak >= idle_t_min - 4
+        && rst_n) begin
+      if (src.burst_frames > 0)
+        fail("bench: a burst was left open across an idle period");
+      model.idle();
+      idle_declared = 1;
+      idle_hold = 1;
+    end
+    if (idle_hold && idle_streak >= idle_t_max + IDLE_MARGIN && model.pending() == 0)
+      idle_hold = 0;
+  end
+
+  // EGRESS READY
+  always @(negedge clk) begin
+    case (eg_mode)
+      0: eg_ready = 1'b1;
+      1: eg_ready = ($urandom_range(99) < eg_percent);
+      default: eg_ready = 1'b0;
+    endcase
+  end
+
+  // EGRESS CHECKER
+  function automatic void check_egress_beat();
+    int i;
+    int y;
+    bit expect_last;
+    logic [511:0] line;
+    eg_beats++;
+    eg_beats_total++;
+    if (eg_first_cycle < 0)
+      eg_first_cycle = cycle;
+    eg_last_cycle = cycle;
+    if (eg_last)
+      eg_pages++;
+
+    if (eg_cur < 0 && !eg_junk) begin
+      i = model.find(eg_page);
+      if (i < 0) begin
+        fail($sformatf("egress page %012h line %0d is not expected", eg_page, eg_line));
+        eg_junk = !eg_last;
+        return;
+      end
+      if (!model.inst_expected[i]) begin
+        fail($sformatf("page %012h left before it was closed and eligible (mask %016h)", eg_page,
+                       model.inst_mask[i]));
+      end
+      y = model.overtaken(i);
+      if (y >= 0)
+        fail($sformatf("page %012h left ahead of page %012h, which closed earlier", eg_page, model.inst_page[y]));
+      eg_cur = i;
+      eg_next_line = low_bit(model.inst_mask[i], 0);
+    end
+    if (eg_junk) begin
+      eg_junk = !eg_last;
+      return;
+    end
+
+    i = eg_cur;
+    expect_last = (eg_next_line == high_bit(model.inst_mask[i]));
+    if (eg_page !== model.inst_page[i])
+      fail($sformatf("page %012h: eg_page %012h mid-page", model.inst_page[i], eg_page));
+    if (eg_mask !== model.inst_mask[i])
+      fail($sformatf("page %012h: eg_mask %016h, expected %016h", model.inst_page[i], eg_mask, model.inst_mask[i]));
+    if (eg_line !== 6'(eg_next_line))
+      fail($sformatf("page %012h: eg_line %0d, expected %0d", model.inst_page[i], eg_line, eg_next_line));
+    if (eg_last !== expect_last)
+      fail($sformatf("page %012h line %0d: eg_last %0b, expected %0b", model.inst_page[i], eg_line, eg_last,
+                     expect_last));
+    if (eg_next_line < 64) begin
+      line = model.expected_line(i, eg_next_line);
+      if (eg_data !== line)
+        fail($sformatf("page %012h line %0d: data mismatch, word0 %016h expected %016h", model.inst_page[i],
+                       eg_next_line, eg_data[63:0], line[63:0]));
+    end
+    eg_next_line = low_bit(model.inst_mask[i], eg_next_line + 1);
+    if (eg_last || expect_last) begin
+      model.drained(i);
+      eg_cur = -1;
+    end
+  endfunction
+
+  always @(posedge clk) begin
+    if (check_on && rst_n) begin
+      if (prev_eg_stall) begin
+        if (eg_valid !== 1'b1)
+          fail("eg_valid fell while eg_ready was low");
+        else if ({eg_data, eg_page, eg_line, eg_mask, eg_last} !== prev_eg_bundle)
+          fail("egress outputs changed while eg_ready was low");
+      end
+      if (eg_valid === 1'b1 && eg_ready)
+        check_egress_beat();
+      prev_eg_stall = (eg_valid === 1'b1) && !eg_ready;
+      prev_eg_bundle = {eg_data, eg_page, eg_line, eg_mask, eg_last};
+    end else begin
+      prev_eg_stall = 0;
+    end
+  end
+
+  // AHB-LITE MASTER
+  bit ahb_abort = 0;
+  bit ahb_data_phase = 0;
+  int fabric_up = 0;
+  bit ahb_prev_wait_error = 0;
+
+  always @(posedge hclk) begin
+    if (!hresetn)
+      fabric_up = 0;
+    else
+      fabric_up++;
+    if (reset_checks_on && fabric_up > 8 && !ahb_data_phase) begin
+      if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0)
+        fail($sformatf("AHB slave not idle-OKAY with no transfer (hreadyout %b hresp %b)", ahb_hreadyout,
+                       ahb_hresp));
+    end
+  end
+
+  // One transfer at a time, not pipelined, driven by a single process. done is 0 when a fabric reset cut the
+  // transfer. With immediate set the address phase is driven at once rather than from the next falling edge.
+  bit          ahb_request = 0;
+  bit          ahb_answer = 0;
+  bit          req_write;
+  logic [11:0] req_addr;
+  logic [2:0]  req_size;
+  logic [31:0] req_wdata;
+  bit          req_immediate;
+  logic [31:0] rsp_rdata;
+  bit          rsp_error;
+  bit          rsp_done;
+  int          rsp_waits;
+
+  task automatic ahb_xfer(input bit write, input logic [11:0] addr, input logic [2:0] size,
+                          input logic [31:0] wdata, output logic [31:0] rdata, output bit error,
+                          output bit done, output int waits, input bit immediate = 0);
+    while (ahb_request || ahb_answer)
+      @(posedge hclk);
+    req_write = write;
+    req_addr = addr;
+    req_size = size;
+    req_wdata = wdata;
+    req_immediate = immediate;
+    ahb_request = 1;
+    wait (ahb_answer);
+    rdata = rsp_rdata;
+    error = rsp_error;
+    done = rsp_done;
+    waits = rsp_waits;
+    ahb_request = 0;
+    wait (!ahb_answer);
+  endtask
+
+  task automatic ahb_serve();
+    int count;
+    bit first_error;
+    rsp_rdata = '0;
+    rsp_error = 0;
+    rsp_done = 0;
+    rsp_waits = 0;
+    if (!req_immediate)
+      @(negedge hclk);
+    if (ahb_abort)
+      return;
+    ahb_hsel = 1'b1;
+    ahb_htrans = 2'b10;
+    ahb_haddr = req_addr;
+    ahb_hwrite = req_write;
+    ahb_hsize = req_size;
+    count = 0;
+    do begin
+      @(posedge hclk);
+      count++;
+    end while (ahb_hreadyout !== 1'b1 && count < AHB_TIMEOUT && !ahb_abort);
+    if (ahb_abort || count >= AHB_TIMEOUT) begin
+      if (!ahb_abort)
+        fail($sformatf("AHB address phase at %03h never accepted", req_addr));
+      @(negedge hclk);
+      ahb_hsel = 1'b0;
+      ahb_htrans = 2'b00;
+      return;
+    end
+    ahb_data_phase = 1;
+    @(negedge hclk);
+    ahb_hsel = 1'b0;
+    ahb_htrans = 2'b00;
+    ahb_hwdata = req_wdata;
+    first_error = 0;
+    count = 0;
+    forever begin
+      @(posedge hclk);
+      count++;
+      if (ahb_abort || !hresetn)
+        break;
+      if (ahb_hreadyout === 1'b1) begin
+        rsp_error = (ahb_hresp === 1'b1);
+        rsp_rdata = ahb_hrdata;
+        rsp_done = 1;
+        if (rsp_error && !first_error)
+          fail($sformatf("AHB ERROR at %03h without its first cycle", req_addr));
+        if (!rsp_error && first_error)
+          fail($sformatf("AHB ERROR at %03h not followed by a second ERROR cycle", req_addr));
+        break;
+      end
+      if (ahb_hresp === 1'b1)
+        first_error = 1;
+      else if (first_error)
+        fail($sformatf("AHB ERROR at %03h: hresp fell before hreadyout rose", req_addr));
+      rsp_waits++;
+      if (count >= AHB_TIMEOUT) begin
+        fail($sformatf("AHB access at %03h hung", req_addr));
+        break;
+      end
+    end
+    ahb_data_phase = 0;
+  endtask
+
+  initial begin
+    forever begin
+      wait (ahb_request);
+      ahb_serve();
+      ahb_answer = 1;
+      wait (!ahb_request);
+      ahb_answer = 0;
+    end
+  end
+
+  task automatic ahb_read(input logic [11:0] addr, output logic [31:0] data, output bit error);
+    bit done;
+    int waits;
+    ahb_xfer(0, addr, 3'd2, '0, data, error, done, waits);
+    if (!done && !ahb_abort)
+      fail($sformatf("AHB read at %03h did not complete", addr));
+  endtask
+
+  task automatic ahb_write(input logic [11:0] addr, input logic [31:0] data, output bit error);
+    logic [31:0] unused;
+    bit done;
+    int waits;
+    ahb_xfer(1, addr, 3'd2, data, unused, error, done, waits);
+    if (!done && !ahb_abort)
+      fail($sformatf("AHB write at %03h did not complete", addr));
+  endtask
+
+  task automatic reg_read(input logic [11:0] addr, output logic [31:0] data);
+    bit error;
+    ahb_read(addr, data, error);
+    if (error)
+      fail($sformatf("read of %03h gave ERROR", addr));
+  endtask
+
+  task automatic reg_write(input logic [11:0] addr, input logic [31:0] data);
+    bit error;
+    ahb_write(addr, data, error);
+    if (error)
+      fail($sformatf("write of %03h gave ERROR", addr));
+  endtask
+
+  task automatic reg_expect(input logic [11:0] addr, input logic [31:0] value, input logic [31:0] mask,
+                            input string what);
+    logic [31:0] data;
+    reg_read(addr, data);
+    if ((data & mask) !== (value & mask))
+      fail($sformatf("%s: register %03h reads %08h, expected %08h", what, addr, data & mask, value & mask));
+  endtask
+
+  task automatic expect_error(input bit write, input logic [11:0] addr, input logic [2:0] size,
+                              input string what);
+    logic [31:0] data;
+    bit error;
+    bit done;
+    int waits;
+    ahb_xfer(write, addr, size, 32'hDEAD_BEEF, data, error, done, waits);
+    if (!done)
+      fail($sformatf("%s: access at %03h did not complete", what, addr));
+    else if (!error)
+      fail($sformatf("%s: access at %03h size %0d answered OKAY, expected ERROR", what, addr, size));
+  endtask
+
+  // IDLE LIMIT
+  // While a write is on its way both limits may apply, so the bench declares the idle timeout at the
+  // smaller one and waits out the larger one.
+  task automatic set_idle_limit(int value);
+    int old;
+    old = idle_value;
+    if (value == 0 && old != 0 && model.unsettled() > 0 && idle_streak > 8)
+      fail("bench: idle rule turned off while slots are open and ingress is quiet");
+    idle_t_min = (old == 0) ? value : (value == 0) ? old : (old < value ? old : value);
+    idle_t_max = (old > value) ? old : value;
+    reg_write(A_IDLE_LIMIT, 32'(value));
+    clk_wait(8);
+    idle_value = value;
+    idle_t_min = value;
+    idle_t_max = value;
+  endtask
+
+  // COUNTERS
+  task automatic check_counters(string tag);
+    reg_expect(A_FRAMES, model.cnt_frames, '1, {tag, " FRAMES"});
+    reg_expect(A_FRAMES_STALE, model.cnt_stale, '1, {tag, " FRAMES_STALE"});
+    reg_expect(A_FRAMES_MALFORMED, model.cnt_malformed, '1, {tag, " FRAMES_MALFORMED"});
+    reg_expect(A_RECORDS_STALE, model.cnt_records_stale, '1, {tag, " RECORDS_STALE"});
+    reg_expect(A_LINES_OUT, 32'(eg_beats), '1, {tag, " LINES_OUT"});
+    reg_expect(A_PAGES_OUT, 32'(eg_pages), '1, {tag, " PAGES_OUT"});
+  endtask
+
+  task automatic clear_counters();
+    reg_write(A_CONTROL, 32'h2);
+    clk_wait(8);
+    model.clear_counters();
+    eg_beats = 0;
+    eg_pages = 0;
+  endtask
+
+  // RESETS
+  // The model, the queue and the checker are reset at the moment rst_n falls, as the design is.
+  function automatic void on_core_reset();
+    model.reset();
+    src.clear_queue();
+    ing_loaded = 0;
+    in_valid = 1'b0;
+    gap_left = 0;
+    idle_declared = 0;
+    idle_hold = 0;
+    idle_value = IDLE_RESET_VALUE;
+    idle_t_min = IDLE_RESET_VALUE;
+    idle_t_max = IDLE_RESET_VALUE;
+    eg_cur = -1;
+    eg_junk = 0;
+    eg_beats = 0;
+    eg_pages = 0;
+  endfunction
+
+  function automatic void core_reset_start();
+    rst_n = 1'b0;
+    on_core_reset();
+  endfunction
+
+  task automatic core_reset_pulse(real low_ns);
+    core_reset_start();
+    #(low_ns);
+    rst_n = 1'b1;
+  endtask
+
+  task automatic fabric_reset_pulse(real low_ns);
+    hresetn = 1'b0;
+    ahb_abort = 1;
+    ahb_hsel = 1'b0;
+    ahb_htrans = 2'b00;
+    #(low_ns);
+    hresetn = 1'b1;
+    ahb_abort = 0;
+  endtask
+
+  function automatic real core_reset_ns();
+    return CORE_RESET_HCLK_CYCLES * 2.0 * hclk_half_ns;
+  endfunction
+
+  function automatic real fabric_reset_ns();
+    return FABRIC_RESET_HCLK_CYCLES * 2.0 * hclk_half_ns;
+  endfunction
+
+  task automatic wait_queue_room(int beats = 24);
+    while (src.q_data.size() >= beats)
+      @(posedge clk);
+  endtask
+
+  // Waits until the reserve close of this header is decided; the open burst is sent first.
+  task automatic wait_decided(logic [47:0] page, logic [9:0] seq, logic [63:0] mask);
+    int plan;
+    int count;
+    plan = model.plan(page, seq, mask);
+    if (plan == 1) begin
+      src.burst_end(0);
+      count = 0;
+      while (plan == 1 && count < 6000) begin
+        @(posedge clk);
+        count++;
+        plan = model.plan(page, seq, mask);
+      end
+      if (plan == 1)
+        fail($sformatf("bench: reserve close for page %012h never became decidable", page));
+    end
+    if (plan == 2)
+      fail($sformatf("bench: frame for page %012h has no decidable outcome", page));
+  endtask
+
+  // FRAME TASKS
+  // Each waits until the model can decide the header, then hands the frame to the builder.
+  task automatic emit_frame(logic [47:0] page, logic [9:0] seq, logic [63:0] mask);
+    wait_decided(page, seq, mask);
+    src.emit_frame(page, seq, mask);
+  endtask
+
+  task automatic send(logic [47:0] page, logic [9:0] seq, logic [63:0] mask, int mix);
+    src.fill_records(mask, mix);
+    emit_frame(page, seq, mask);
+  endtask
+
+  task automatic emit_bad_code(logic [47:0] page, logic [9:0] seq, logic [63:0] mask, int good,
+                               logic [7:0] code, int garbage);
+    wait_decided(page, seq, mask);
+    src.emit_bad_code(page, seq, mask, good, code, garbage);
+  endtask
+
+  task automatic emit_truncated(logic [47:0] page, logic [9:0] seq, logic [63:0] mask, int cut_beat);
+    wait_decided(page, seq, mask);
+    src.emit_truncated(page, seq, mask, cut_beat);
+  endtask
+
+  // WAITS
+  task automatic wait_sent();
+    int count;
+    count = 0;
+    while ((src.q_data.size() > 0 || ing_loaded) && count < SETTLE_TIMEOUT) begin
+      @(posedge clk);
+      count++;
+    end
+    if (count >= SETTLE_TIMEOUT)
+      fail("ingress did not take the queued beats");
+  endtask
+
+  // Quiet point: everything sent, every slot closed by the idle rule, every page out, every slot back.
+  task automatic settle(string tag);
+    int count;
+    src.burst_end(0);
+    wait_sent();
+    if (idle_value == 0 && model.unsettled() > 0)
+      fail({"bench: settle with the idle rule off and slots open (", tag, ")"});
+    count = 0;
+    while ((model.unsettled() > 0 || model.pending() > 0 || idle_hold) && count < SETTLE_TIMEOUT) begin
+      @(posedge clk);
+      count++;
+    end
+    if (count >= SETTLE_TIMEOUT)
+      fail($sformatf("%s: design did not drain (%0d pages outstanding, %0d slots open)", tag, model.pending(),
+                     model.unsettled()));
+    clk_wait(FREE_MARGIN + 40);
+    model.release_all();
+  endtask
+
+  // A page written by its frames back to back, delivered in a shuffled order within the reorder window.
+  task automatic page_group(int parts, int style, int mix, bit shuffle);
+    logic [47:0] page;
+    logic [9:0] seqs [8];
+    int order [8];
+    page = src.new_page();
+    src.split_page(parts, style);
+    for (int p = 0; p < parts; p++) begin
+      seqs[p] = src.gen_seq;
+      src.gen_seq = src.gen_seq + 1;
+      order[p] = p;
+    end
+    if (shuffle)
+      for (int p = 0; p < parts; p++) begin
+        int w;
+        int s;
+        w = p - (p % (REORDER + 1));
+        s = w + $urandom_range(((w + REORDER + 1 > parts) ? parts : w + REORDER + 1) - 1 - w);
+        if (s < parts) begin
+          int t;
+          t = order[p];
+          order[p] = order[s];
+          order[s] = t;
+        end
+      end
+    for (int p = 0; p < parts; p++) begin
+      wait_queue_room();
+      send(page, seqs[order[p]], src.part_mask[order[p]], mix);
+    end
+  endtask
+
+  // RUN SUMMARY
+  task automatic finish_run();
+    if (model.guard_count > 0)
+      fail($sformatf("bench model guard fired %0d times: %s", model.guard_count, model.guard_text));
+    if (stim_errors > 0)
+      fail($sformatf("bench stimulus fault %0d times: %s", stim_errors, stim_text));
+    $display("SUMMARY %s: frames sent %0d, lines sent %0d, egress beats %0d, errors %0d", test_name, src.stat_frames,
+             src.stat_lines, eg_beats_total, errors);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL: %0d errors in %s", errors, test_name);
+    $finish;
+  endtask
+
+  // Common start: both resets, long enough for any start state, then the registers at their reset values.
+  task automatic start_design();
+    #(period_ns * 0.21);
+    rst_n = 1'b0;
+    hresetn = 1'b0;
+    on_core_reset();
+    @(posedge clk);
+    reset_checks_on = 1;
+    hclk_wait(20);
+    #(period_ns * 0.33);
+    hresetn = 1'b1;
+    #(period_ns * 1.71);
+    rst_n = 1'b1;
+    check_on = 1;
+    hclk_wait(6);
+  endtask
+
+  // Idle traffic end: the last pages drain by the idle rule, then every counter is compared.
+  task automatic end_traffic(string tag);
+    if (idle_value == 0 || idle_value > 200)
+      set_idle_limit(IDLE_RESET_VALUE);
+    settle(tag);
+    check_counters(tag);
+  endtask
+
+  // ============================================================================================
+  // WORKLOAD
+  // ============================================================================================
+  bit     window_done = 0;
+  longint window_beats = 0;
+
+  task automatic measure_window(int delay, string tag, output longint beats);
+    longint start_beats;
+    int count;
+    count = 0;
+    while (eg_first_cycle < 0 && count < SETTLE_TIMEOUT) begin
+      @(posedge clk);
+      count++;
+    end
+    clk_wait(delay);
+    start_beats = eg_beats_total;
+    clk_wait(1000);
+    beats = eg_beats_total - start_beats;
+    window_done = 1;
+  endtask
+
+  task automatic run_workload();
+    longint bytes_start;
+    longint lines_start;
+    longint beats_a;
+    longint beats_link;
+    longint phase_start;
+    longint phase_beats;
+    logic [47:0] set_page [6];
+    longint set_used [6];
+    longint serial;
+    start_design();
+    eg_mode = 0;
+
+    // mixed records under 32 bytes a line, pages in one to three frames, runs of raw records
+    src.budget_target = 29;
+    src.budget_bytes = 0;
+    src.budget_lines = 0;
+    bytes_start = src.stat_bytes;
+    lines_start = src.stat_lines;
+    window_done = 0;
+    eg_first_cycle = -1;
+    fork
+      while (!window_done)
+        page_group(($urandom_range(3) == 0) ? $urandom_range(3, 2) : 1, $urandom_range(2) == 0 ? 2 : 0, MIX_BUDGET, 0);
+      measure_window(350, "mixed", beats_a);
+    join
+    note($sformatf("workload: %0.2f ingress bytes per line, header included, over %0d lines",
+                   real'(src.stat_bytes - bytes_start) / real'(src.stat_lines - lines_start), src.stat_lines - lines_start));
+    note($sformatf("workload: %0d egress lines in 1000 cycles", beats_a));
+    $display("FIGURE lines_per_kcycle %0d", beats_a);
+
+    // records of exactly 32 bytes in 64-line frames, against the link bound
+    src.exact_phase = 0;
+    bytes_start = src.stat_bytes;
+    lines_start = src.stat_lines;
+    window_done = 0;
+    fork
+      while (!window_done)
+        page_group(1, 0, MIX_EXACT32, 0);
+      begin
+        clk_wait(700);
+        measure_window(0, "link", beats_link);
+      end
+    join
+    note($sformatf("link-bound run: %0d lines per 1000 cycles (bound 985; %0.2f bytes per line here)", beats_link,
+                   real'(src.stat_bytes - bytes_start) / real'(src.stat_lines - lines_start)));
+
+    // partly filled pages: six open pages, a new page evicts the one with the oldest last sequence
+    settle("workload partial pages");
+    phase_start = cycle;
+    phase_beats = eg_beats_total;
+    serial = 0;
+    for (int j = 0; j < 6; j++) begin
+      set_page[j] = src.new_page();
+      send_budget(set_page[j], src.gen_seq, src.random_subset(~64'h1, $urandom_range(24, 8)));
+      src.gen_seq++;
+      set_used[j] = serial++;
+    end
+    for (int step = 0; step < 110; step++) begin
+      wait_queue_room();
+      if ($urandom_range(99) < 35) begin
+        int victim;
+        victim = 0;
+        for (int j = 1; j < 6; j++)
+          if (set_used[j] < set_used[victim])
+            victim = j;
+        set_page[victim] = src.new_page();
+        send_budget(set_page[victim], src.gen_seq, src.random_subset(~64'h1, $urandom_range(24, 8)));
+        set_used[victim] = serial++;
+      end else begin
+        int j;
+        j = $urandom_range(5);
+        send_budget(set_page[j], src.gen_seq, src.random_subset(~64'h1, $urandom_range(20, 4)));
+        set_used[j] = serial++;
+      end
+      src.gen_seq++;
+      if ($urandom_range(9) == 0)
+        src.burst_end(0);
+    end
+    src.burst_end(0);
+    wait_sent();
+    note($sformatf("workload partial pages: %0d lines out in %0d cycles while sending",
+                   eg_beats_total - phase_beats, cycle - phase_start));
+    end_traffic("workload");
+  endtask
+
+  task automatic send_budget(logic [47:0] page, logic [9:0] seq, logic [63:0] mask);
+    src.budget_bytes += 16;
+    send(page, seq, mask, MIX_BUDGET);
+  endtask
+
+  // ============================================================================================
+  // LATENCY
+  // ============================================================================================
+  // The page-buffer write is inside the design, so its edge comes from the
+  // latency stamps (INGRESS_STAMP, WRITE_STAMP). The stamps count the same
+  // clock, and the ingress edge is edge 1 of the latency.
+  task automatic latency_case(logic [7:0] code, int line, output longint edges);
+    logic [47:0] page;
+    logic [31:0] ingress_stamp;
+    logic [31:0] write_stamp;
+    int count;
+    page = src.new_page();
+    src.frm_n = 1;
+    src.frm[0] = src.make_record(code);
+    src.frm_line[0] = line;
+    eg_first_cycle = -1;
+    watch_cycle = -1;
+    emit_frame(page, src.gen_seq, 64'(1) << line);
+    src.gen_seq++;
+    watch_serial = src.beat_serial;
+    src.burst_end(0);
+    count = 0;
+    while (watch_cycle < 0 && count < 2000) begin
+      @(posedge clk);
+      count++;
+    end
+    // Read the ingress stamp before the bench sends another beat.
+    reg_read(A_INGRESS_STAMP, ingress_stamp);
+    while (eg_first_cycle < 0 && count < 2000) begin
+      @(posedge clk);
+      count++;
+    end
+    if (eg_first_cycle < 0 || watch_cycle < 0) begin
+      fail($sformatf("latency: no egress for code %0h", code));
+    end else begin
+      note($sformatf("latency: %0d edges from the ingress beat with the record's last byte to its first egress beat (code %0h)",
+                     eg_first_cycle - watch_cycle, code));
+    end
+    reg_read(A_WRITE_STAMP, write_stamp);
+    settle("latency");
+    edges = longint'(write_stamp - ingress_stamp) + 1;
+    if (write_stamp <= ingress_stamp || edges > 1000) begin
+      fail($sformatf("latency: stamps out of order, ingress %0d write %0d", ingress_stamp, write_stamp));
+      edges = -1;
+    end
+  endtask
+
+  task automatic run_latency();
+    longint edges;
+    longint edges_raw;
+    start_design();
+    eg_mode = 0;
+    set_idle_limit(1);
+    clk_wait(40);
+    latency_case(CODE_REPEAT, 5, edges);
+    latency_case(CODE_RAW, 6, edges_raw);
+    note($sformatf("latency: %0d edges from ingress to the page-buffer write for a repeat record, %0d for a raw one",
+                   edges, edges_raw));
+    if (edges >= 0 && edges_raw >= 0)
+      $display("FIGURE ingress_to_write_cycles %0d", (edges > edges_raw) ? edges : edges_raw);
+    end_traffic("latency");
+  endtask
+
+  // ============================================================================================
+  // MASKS: BACKPRESSURE, SPARSE AND ONE-LANE MASKS
+  // ============================================================================================
+  logic [47:0] recent_page [$];
+  logic [9:0]  recent_seq [$];
+  logic [63:0] recent_mask [$];
+
+  task automatic remember(logic [47:0] page, logic [9:0] seq, logic [63:0] mask);
+    recent_page.push_back(page);
+    recent_seq.push_back(seq);
+    recent_mask.push_back(mask);
+    if (recent_page.size() > 12) begin
+      void'(recent_page.pop_front());
+      void'(recent_seq.pop_front());
+      void'(recent_mask.pop_front());
+    end
+  endtask
+
+  // A replay or a stale copy of a recent frame, with new data.
+  task automatic resend_recent();
+    int k;
+    if (recent_page.size() == 0)
+      return;
+    k = $urandom_range(recent_page.size() - 1);
+    send(recent_page[k], recent_seq[k], recent_mask[k], MIX_ANY);
+  endtask
+
+  task automatic random_group(int mix);
+    int parts;
+    int style;
+    logic [47:0] page;
+    logic [9:0] seqs [8];
+    int order [8];
+    case ($urandom_range(5))
+      0: parts = 1;
+      1: parts = 2;
+      2: parts = 3;
+      3: parts = 4;
+      default: parts = 8;
+    endcase
+    style = $urandom_range(2);
+    if (style == 1 && parts > 4)
+      parts = 4;
+    page = src.new_page();
+    src.split_page(parts, style);
+    for (int p = 0; p < parts; p++) begin
+      seqs[p] = src.gen_seq;
+      src.gen_seq++;
+      order[p] = p;
+    end
+    // shuffle inside windows of R + 1 sequences
+    for (int w = 0; w < parts; w += REORDER + 1) begin
+      int top;
+      top = (w + REORDER + 1 > parts) ? parts : w + REORDER + 1;
+      for (int p = w; p < top; p++) begin
+        int s;
+        int t;
+        s = p + $urandom_range(top - 1 - p);
+        t = order[p];
+        order[p] = order[s];
+        order[s] = t;
+      end
+    end
+    for (int p = 0; p < parts; p++) begin
+      wait_queue_room();
+      send(page, seqs[order[p]], src.part_mask[order[p]], mix);
+      remember(page, seqs[order[p]], src.part_mask[order[p]]);
+      if ($urandom_range(15) == 0)
+        resend_recent();
+    end
+    if ($urandom_range(3) == 0)
+      src.burst_end($urandom_range(1));
+  endtask
+
+  task automatic one_lane_rate(int mix, string tag);
+    logic [47:0] page;
+    logic [63:0] lane_mask;
+    longint first_beat;
+    longint beats_start;
+    lane_mask = '0;
+    for (int b = 0; b < 64; b += 4)
+      lane_mask[b] = 1'b1;
+    page = src.new_page();
+    settle({"one-lane ", tag});
+    beats_start = beats_in;
+    first_beat = cycle;
+    for (int k = 0; k < 12; k++) begin
+      wait_queue_room();
+      send(page, src.gen_seq, lane_mask, mix);
+      src.gen_seq++;
+    end
+    src.burst_end(0);
+    wait_sent();
+    note($sformatf("one-lane mask, %s records: %0.2f cycles per line over %0d lines (bound %0d)", tag,
+                   real'(last_in_cycle - first_beat) / 192.0, 192, (mix == MIX_LONG) ? 4 : 2));
+  endtask
+
+  task automatic run_masks();
+    start_design();
+    set_idle_limit(0);
+    gap_percent = 30;
+    gap_max = 6;
+    eg_mode = 1;
+    eg_percent = 50;
+    for (int g = 0; g < 24; g++)
+      random_group(MIX_ANY);
+    eg_percent = 15;
+    for (int g = 0; g < 10; g++)
+      random_group(MIX_SHORT);
+    eg_mode = 2;
+    for (int g = 0; g < 6; g++)
+      random_group(MIX_LONG);
+    clk_wait(300);
+    eg_mode = 1;
+    eg_percent = 70;
+    for (int g = 0; g < 14; g++)
+      random_group($urandom_range(1) ? MIX_ZERO : MIX_DATA);
+    src.burst_end(0);
+    set_idle_limit(16);
+    settle("masks random");
+    check_counters("masks random");
+
+    // one lane takes every line
+    gap_percent = 0;
+    eg_mode = 0;
+    one_lane_rate(MIX_LONG, "long");
+    one_lane_rate(MIX_SHORT, "short");
+    end_traffic("masks");
+  endtask
+
+  // ============================================================================================
+  // ORDERING
+  // ============================================================================================
+  task automatic send_lines(logic [47:0] page, logic [9:0] seq, int first, int last, int mix);
+    logic [63:0] m;
+    m = '0;
+    for (int b = first; b <= last; b++)
+      m[b] = 1'b1;
+    send(page, seq, m, mix);
+  endtask
+
+  // Four frames in one window: a permutation of base .. base+3, each to its page and lines.
+  task automatic reorder_window(logic [47:0] pages [4], logic [63:0] masks [4], logic [9:0] base);
+    int order [4];
+    for (int k = 0; k < 4; k++)
+      order[k] = k;
+    for (int k = 0; k < 4; k++) begin
+      int s;
+      int t;
+      s = k + $urandom_range(3 - k);
+      t = order[k];
+      order[k] = order[s];
+      order[s] = t;
+    end
+    for (int k = 0; k < 4; k++)
+      send(pages[order[k]], base + 10'(order[k]), masks[order[k]], MIX_DATA);
+  endtask
+
+  task automatic run_ordering();
+    logic [47:0] p;
+    logic [47:0] q;
+    logic [47:0] r;
+    logic [47:0] pages [4];
+    logic [63:0] masks [4];
+    logic [9:0] s;
+    logic [47:0] late;
+    logic [47:0] others [5];
+    logic [47:0] old_page;
+    logic [47:0] busy_page;
+    start_design();
+    eg_mode = 0;
+
+    // one page, four full frames out of order: merges into the closed slot, a second slot, dropped records
+    p = src.new_page();
+    s = src.gen_seq;
+    src.gen_seq += 4;
+    send(p, s + 2, '1, MIX_DATA);
+    send(p, s, '1, MIX_DATA);
+    send(p, s + 3, '1, MIX_DATA);
+    send(p, s + 1, '1, MIX_DATA);
+
+    // three pages with overlapping partial frames, shuffled inside the window, twice
+    q = src.new_page();
+    r = src.new_page();
+    for (int w = 0; w < 2; w++) begin
+      pages[0] = q;
+      pages[1] = r;
+      pages[2] = q;
+      pages[3] = (w == 0) ? p : r;
+      masks[0] = src.random_subset('1, 20);
+      masks[1] = src.random_subset('1, 20);
+      masks[2] = masks[0] | src.random_subset('1, 6);
+      masks[3] = src.random_subset('1, 12);
+      reorder_window(pages, masks, src.gen_seq);
+      src.gen_seq += 4;
+    end
+    settle("reorder");
+    check_counters("reorder");
+
+    // replays: an equal sequence writes again, in an open slot and in a closed one
+    p = src.new_page();
+    s = src.gen_seq;
+    src.gen_seq += 2;
+    send_lines(p, s, 0, 15, MIX_DATA);
+    send_lines(p, s + 1, 8, 31, MIX_DATA);
+    send_lines(p, s, 0, 15, MIX_DATA);
+    q = src.new_page();
+    s = src.gen_seq;
+    src.gen_seq++;
+    send(q, s, '1, MIX_DATA);
+    send(q, s, '1, MIX_DATA);
+    send_lines(q, s, 40, 50, MIX_DATA);
+    settle("replay");
+    check_counters("replay");
+
+    // late frames: R behind is taken, R + 1 and more are stale, also after eligibility latched
+    eg_mode = 2;
+    late = src.new_page();
+    s = src.gen_seq;
+    send(late, s, '1, MIX_DATA);
+    for (int k = 0; k < 4; k++) begin
+      others[k] = src.new_page();
+      send(others[k], s + 10'(k + 1), '1, MIX_SHORT);
+    end
+    src.gen_seq = s + 5;
+    send(late, s, '1, MIX_DATA);
+    send_lines(late, s - 1, 0, 3, MIX_DATA);
+    send_lines(src.new_page(), s + 1, 0, 63, MIX_ZERO);
+    send_lines(src.new_page(), s, 5, 9, MIX_DATA);
+    send_lines(others[0], s - 10'd300, 0, 63, MIX_DATA);
+    send_lines(late, src.gen_seq, 10, 20, MIX_DATA);
+    src.gen_seq++;
+    src.burst_end(0);
+    wait_sent();
+    clk_wait(100);
+    eg_mode = 0;
+    settle("late frames");
+    check_counters("late frames");
+
+    // same page again after it has drained
+    p = src.new_page();
+    send(p, src.gen_seq, '1, MIX_DATA);
+    src.gen_seq++;
+    settle("rewrite after drain");
+    send_lines(p, src.gen_seq, 3, 9, MIX_DATA);
+    src.gen_seq++;
+    settle("rewrite after drain, second");
+
+    // more than 1024 sequences against open pages: age close, one page written by nearly every frame
+    old_page = src.new_page();
+    busy_page = src.new_page();
+    s = src.gen_seq;
+    send_lines(old_page, s, 5, 5, MIX_DATA);
+    for (int k = 1; k <= 1100; k++) begin
+      logic [63:0] m;
+      wait_queue_room();
+      if (k == 600) begin
+        send_lines(old_page, s + 10'(k), 5, 5, MIX_DATA);
+      end else if (k == 508) begin
+        // frame 507 age-closed the busy page's first slot; an older frame still merges into it
+        send_lines(busy_page, s + 10'd505, 0, 0, MIX_DATA);
+      end else begin
+        m = 64'h1;
+        if ($urandom_range(3) == 0)
+          m[$urandom_range(7, 1)] = 1'b1;
+        send(busy_page, s + 10'(k), m, ($urandom_range(3) == 0) ? MIX_DATA : MIX_SHORT);
+      end
+      if (k % 24 == 0)
+        src.burst_end(0);
+    end
+    src.gen_seq = s + 10'd1101;
+    settle("sequence wrap");
+    check_counters("sequence wrap");
+
+    // idle tail at a short limit: closed and open slots drain together after T idle cycles
+    set_idle_limit(30);
+    p = src.new_page();
+    q = src.new_page();
+    r = src.new_page();
+    send(p, src.gen_seq, '1, MIX_DATA);
+    send(q, src.gen_seq + 1, src.random_subset('1, 30), MIX_DATA);
+    send(r, src.gen_seq + 2, src.random_subset('1, 5), MIX_DATA);
+    send(q, src.gen_seq + 3, src.random_subset('1, 10), MIX_DATA);
+    src.gen_seq += 4;
+    settle("idle tail");
+    set_idle_limit(IDLE_RESET_VALUE);
+
+    // padding after the last frame of a burst
+    padding_cases();
+    end_traffic("ordering");
+  endtask
+
+  // Frames of chosen lengths so that the in_last beat ends with 24, 16, 7 and 0 bytes to spare.
+  task automatic fixed_frame(logic [47:0] page, logic [7:0] codes [$]);
+    logic [63:0] m;
+    m = src.fill_codes(codes);
+    emit_frame(page, src.gen_seq, m);
+    src.gen_seq++;
+  endtask
+
+  task automatic padding_cases();
+    // 16 + 24 bytes: 24 left, a zero mask then random bytes
+    fixed_frame(src.new_page(), '{CODE_REPEAT, CODE_REPEAT, CODE_ZERO, CODE_ZERO, CODE_ZERO, CODE_ZERO, CODE_ZERO,
+                              CODE_ZERO});
+    src.burst_end(1);
+    // 16 + 32 bytes: 16 left
+    fixed_frame(src.new_page(), '{CODE_DELTA1, CODE_REPEAT, CODE_ZERO, CODE_ZERO, CODE_ZERO, CODE_ZERO, CODE_ZERO,
+                              CODE_ZERO});
+    src.burst_end(1);
+    // 16 + 9 bytes: 7 left, random
+    fixed_frame(src.new_page(), '{CODE_REPEAT});
+    src.burst_end(1);
+    // 16 + 48 bytes: the frame ends with the beat
+    fixed_frame(src.new_page(), '{CODE_DELTA4, CODE_ZERO, CODE_ZERO, CODE_ZERO, CODE_ZERO, CODE_ZERO, CODE_ZERO,
+                              CODE_ZERO});
+    src.burst_end(1);
+    // two frames, the second ending 1 byte short of a header
+    fixed_frame(src.new_page(), '{CODE_RAW, CODE_RAW});
+    fixed_frame(src.new_page(), '{CODE_DELTA2, CODE_DELTA2, CODE_DELTA2, CODE_ZERO, CODE_ZERO, CODE_ZERO, CODE_ZERO,
+                              CODE_ZERO, CODE_ZERO, CODE_ZERO, CODE_ZERO, CODE_ZERO});
+    src.burst_end(1);
+    settle("padding");
+  endtask
+
+  // ============================================================================================
+  // EVICTION
+  // ============================================================================================
+  task automatic run_eviction();
+    logic [47:0] w [7];
+    logic [9:0] a;
+    longint first_beat;
+    longint lines;
+    start_design();
+    eg_mode = 0;
+
+    // six open pages; the reserve close must pick the oldest last sequence, not the oldest slot
+    a = src.gen_seq;
+    for (int k = 1; k <= 6; k++)
+      w[k] = src.new_page();
+    send(w[1], a, src.random_subset(~64'h1, 10), MIX_DATA);
+    send(w[2], a + 2, src.random_subset(~64'h1, 10), MIX_DATA);
+    send(w[3], a + 4, src.random_subset(~64'h1, 10), MIX_DATA);
+    send(w[4], a + 6, src.random_subset(~64'h1, 10), MIX_DATA);
+    // older than the slot's last sequence: merges, last sequence stays
+    send(w[4], a + 3, src.random_subset(~64'h1, 6), MIX_DATA);
+    send(w[5], a + 8, src.random_subset(~64'h1, 10), MIX_DATA);
+    send(w[6], a + 10, src.random_subset(~64'h1, 10), MIX_DATA);
+    send(w[1], a + 12, src.random_subset(~64'h1, 10), MIX_DATA);
+    // each new page closes the next oldest: w2, then w3, then w4
+    send(src.new_page(), a + 14, src.random_subset(~64'h1, 8), MIX_DATA);
+    send(w[2], a + 16, src.random_subset(~64'h1, 8), MIX_DATA);
+    send(w[3], a + 18, src.random_subset(~64'h1, 8), MIX_DATA);
+    send(w[1], a + 20, src.random_subset(~64'h1, 8), MIX_DATA);
+    send(w[4], a + 22, src.random_subset(~64'h1, 8), MIX_DATA);
+    send(w[5], a + 24, src.random_subset(~64'h1, 8), MIX_DATA);
+    src.gen_seq = a + 26;
+    src.burst_end(0);
+    wait_sent();
+    clk_wait(50);
+
+    // one page per frame, eight lines each: every header evicts
+    first_beat = cycle;
+    lines = 0;
+    for (int k = 0; k < 40; k++) begin
+      logic [63:0] m;
+      wait_queue_room();
+      m = src.random_subset(~64'h1, 8);
+      lines += 8;
+      send(src.new_page(), src.gen_seq, m, MIX_BUDGET);
+      src.gen_seq++;
+    end
+    src.burst_end(0);
+    wait_sent();
+    note($sformatf("one page per frame: %0d lines in %0d cycles, %0d lines per 1000 cycles", lines,
+                   last_in_cycle - first_beat, (1000 * lines) / (last_in_cycle - first_beat + 1)));
+    end_traffic("eviction");
+  endtask
+
+  // ============================================================================================
+  // FLUSH
+  // ============================================================================================
+  task automatic run_flush();
+    logic [47:0] a;
+    logic [47:0] b;
+    logic [47:0] c;
+    logic [63:0] m;
+    logic [9:0] s;
+    int hold_serial;
+    int count;
+    start_design();
+    eg_mode = 0;
+
+    // flush closes, it never makes a slot eligible
+    set_idle_limit(0);
+    a = src.new_page();
+    b = src.new_page();
+    s = src.gen_seq;
+    send(a, s + 1, src.random_subset('1, 20), MIX_DATA);
+    send(b, s + 3, src.random_subset('1, 20), MIX_DATA);
+    src.burst_end(0);
+    wait_sent();
+    clk_wait(40);
+    reg_write(A_CONTROL, 32'h1);
+    clk_wait(40);
+    model.flush();
+    clk_wait(300);
+    // a newer frame for a opens a second slot; an older one for b merges into the closed slot
+    send(a, s + 4, src.random_subset('1, 5), MIX_DATA);
+    send(b, s + 2, src.random_subset('1, 8), MIX_DATA);
+    src.gen_seq = s + 5;
+    for (int k = 0; k < 4; k++) begin
+      send(src.new_page(), src.gen_seq, '1, MIX_ZERO);
+      src.gen_seq++;
+    end
+    src.burst_end(0);
+    set_idle_limit(IDLE_RESET_VALUE);
+    settle("flush without drain");
+    check_counters("flush without drain");
+
+    // flush during traffic: the open pages take no more frames, new pages come in full
+    a = src.new_page();
+    b = src.new_page();
+    send(a, src.gen_seq, src.random_subset('1, 20), MIX_DATA);
+    send(b, src.gen_seq + 1, src.random_subset('1, 30), MIX_DATA);
+    src.gen_seq += 2;
+    src.burst_end(0);
+    wait_sent();
+    clk_wait(30);
+    model.flush_mark();
+    fork
+      reg_write(A_CONTROL, 32'h1);
+      begin
+        for (int k = 0; k < 4; k++) begin
+          wait_queue_room();
+          send(src.new_page(), src.gen_seq, '1, MIX_LONG);
+          src.gen_seq++;
+        end
+        src.burst_end(0);
+      end
+    join
+    wait_sent();
+    clk_wait(60);
+    model.flush_apply();
+    settle("flush during traffic");
+    check_counters("flush during traffic");
+
+    // flush while a frame is paused in its third beat: the frame completes first
+    c = src.new_page();
+    m = src.random_subset('1, 10);
+    send(c, src.gen_seq, m, MIX_DATA);
+    src.gen_seq++;
+    src.burst_end(0);
+    wait_sent();
+    clk_wait(30);
+    hold_serial = src.beat_serial + 2;
+    send(c, src.gen_seq, src.random_subset(~m, 30), MIX_LONG);
+    src.gen_seq++;
+    src.burst_end(0);
+    foreach (src.q_serial[k])
+      if (src.q_serial[k] == hold_serial)
+        src.q_hold[k] = 1;
+    count = 0;
+    while (!(src.q_data.size() > 0 && src.q_hold[0] && !ing_loaded) && count < 2000) begin
+      @(posedge clk);
+      count++;
+    end
+    if (count >= 2000)
+      fail("flush mid-frame: the driver never reached the pause");
+    clk_wait(20);
+    reg_write(A_CONTROL, 32'h1);
+    clk_wait(40);
+    model.flush();
+    src.q_hold[0] = 0;
+    send(c, src.gen_seq, src.random_subset('1, 12), MIX_DATA);
+    src.gen_seq++;
+    settle("flush mid-frame");
+
+    // flush with nothing open, then a quiet flush of open pages with the idle rule on
+    reg_write(A_CONTROL, 32'h1);
+    clk_wait(40);
+    a = src.new_page();
+    send(a, src.gen_seq, src.random_subset('1, 7), MIX_DATA);
+    src.gen_seq++;
+    src.burst_end(0);
+    wait_sent();
+    clk_wait(20);
+    reg_write(A_CONTROL, 32'h1);
+    clk_wait(40);
+    model.flush();
+    end_traffic("flush");
+  endtask
+
+  // ============================================================================================
+  // MALFORMED
+  // ============================================================================================
+  logic [7:0] bad_codes [4] = '{8'h06, 8'h07, 8'h80, 8'hFF};
+
+  task automatic good_frames(int n);
+    for (int k = 0; k < n; k++) begin
+      send(src.new_page(), src.gen_seq, src.random_subset('1, $urandom_range(12, 1)), MIX_ANY);
+      src.gen_seq++;
+    end
+  endtask
+
+  task automatic random_malformed();
+    logic [47:0] page;
+    logic [63:0] m;
+    page = src.new_page();
+    case ($urandom_range(3))
+      0: begin
+        m = src.random_subset('1, $urandom_range(12, 2));
+        src.fill_records(m, MIX_ANY);
+        emit_bad_code(page, src.gen_seq, m, $urandom_range(src.frm_n - 1), bad_codes[$urandom_range(3)], $urandom_range(80));
+      end
+      1: begin
+        m = src.random_subset('1, $urandom_range(10, 3));
+        src.fill_records(m, MIX_LONG);
+        emit_truncated(page, src.gen_seq, m, $urandom_range(3));
+      end
+      2: begin
+        src.emit_zero_mask_header($urandom_range(90, 20));
+      end
+      default: begin
+        good_frames(1);
+        src.burst_end(1);
+      end
+    endcase
+    src.gen_seq++;
+  endtask
+
+  task automatic run_malformed();
+    logic [47:0] q;
+    logic [63:0] m;
+    logic [9:0] s;
+    start_design();
+    eg_mode = 0;
+
+    // unknown code in the first record: the slot opens and stays empty
+    good_frames(2);
+    m = src.random_subset('1, 6);
+    src.fill_records(m, MIX_DATA);
+    emit_bad_code(src.new_page(), src.gen_seq, m, 0, 8'h06, 40);
+    src.gen_seq++;
+    good_frames(2);
+    src.burst_end(0);
+
+    // unknown code mid-frame, then garbage over two more beats
+    m = src.random_subset('1, 12);
+    src.fill_records(m, MIX_DATA);
+    emit_bad_code(src.new_page(), src.gen_seq, m, 5, 8'hFF, 70);
+    src.gen_seq++;
+
+    // unknown code close to the end of the in_last beat
+    good_frames(1);
+    m = src.random_subset('1, 3);
+    src.fill_records(m, MIX_SHORT);
+    emit_bad_code(src.new_page(), src.gen_seq, m, 2, 8'h80, 0);
+    src.gen_seq++;
+
+    // in_last inside the records
+    good_frames(1);
+    m = src.random_subset('1, 8);
+    src.fill_records(m, MIX_LONG);
+    emit_truncated(src.new_page(), src.gen_seq, m, 1);
+    src.gen_seq++;
+
+    // in_last right after a complete header: 48 bytes of frame first, so the header ends on the boundary
+    fixed_frame(src.new_page(), '{CODE_DELTA1, CODE_REPEAT, CODE_ZERO, CODE_ZERO, CODE_ZERO, CODE_ZERO, CODE_ZERO,
+                              CODE_ZERO});
+    m = src.random_subset('1, 5);
+    src.fill_records(m, MIX_DATA);
+    emit_truncated(src.new_page(), src.gen_seq, m, 0);
+    src.gen_seq++;
+
+    // zero mask outside the in_last beat
+    good_frames(2);
+    src.emit_zero_mask_header(48);
+
+    // a malformed frame for an open page keeps the records sent before the fault
+    q = src.new_page();
+    s = src.gen_seq;
+    send_lines(q, s, 0, 9, MIX_DATA);
+    m = '0;
+    for (int b = 10; b <= 30; b++)
+      m[b] = 1'b1;
+    src.fill_records(m, MIX_DATA);
+    emit_bad_code(q, s + 1, m, 4, 8'h07, 33);
+    src.gen_seq = s + 2;
+
+    // a stale frame with every code is parsed past, the frames behind it in the burst are kept
+    m = '1;
+    src.fill_records(m, MIX_ANY);
+    emit_frame(src.new_page(), src.gen_seq - 10'd8, m);
+    good_frames(3);
+    src.burst_end(1);
+
+    // malformed bursts back to back
+    m = src.random_subset('1, 9);
+    src.fill_records(m, MIX_DATA);
+    emit_bad_code(src.new_page(), src.gen_seq, m, 3, 8'hFF, 5);
+    src.gen_seq++;
+    m = src.random_subset('1, 9);
+    src.fill_records(m, MIX_LONG);
+    emit_truncated(src.new_page(), src.gen_seq, m, 0);
+    src.gen_seq++;
+    src.emit_zero_mask_header(40);
+    good_frames(2);
+    settle("malformed directed");
+    check_counters("malformed directed");
+
+    for (int k = 0; k < 30; k++) begin
+      wait_queue_room();
+      random_malformed();
+      good_frames($urandom_range(2));
+    end
+    end_traffic("malformed");
+  endtask
+
+  // ============================================================================================
+  // REGISTERS
+  // ============================================================================================
+  logic [31:0] scratch_values [6] = '{32'hFFFF_FFFF, 32'hA5A5_A5A5, 32'h5A5A_5A5A, 32'h0000_0001, 32'h8000_0000,
+                                       32'h0000_0000};
+  logic [11:0] unmapped [6] = '{12'h034, 12'h03C, 12'h0FC, 12'h400, 12'h800, 12'hFFC};
+  logic [11:0] read_only [8] = '{A_ID, A_STATUS, A_FRAMES, A_FRAMES_STALE, A_FRAMES_MALFORMED, A_RECORDS_STALE,
+                                  A_LINES_OUT, A_PAGES_OUT};
+
+  task automatic idle_bus_cycle(logic [1:0] trans, bit sel);
+    @(negedge hclk);
+    ahb_hsel = sel;
+    ahb_htrans = trans;
+    ahb_haddr = A_SCRATCH;
+    ahb_hwrite = 1'b1;
+    ahb_hsize = 3'd2;
+    @(negedge hclk);
+    ahb_hwdata = 32'h1234_5678;
+    ahb_hsel = 1'b0;
+    ahb_htrans = 2'b00;
+    hclk_wait(2);
+  endtask
+
+  task automatic run_registers();
+    logic [31:0] saved [8];
+    logic [31:0] value;
+    longint beats_write_start;
+    longint beats_write_end;
+    longint pages_write_start;
+    longint pages_write_end;
+    logic [47:0] p;
+    start_design();
+    eg_mode = 0;
+
+    // reset values
+    reg_expect(A_ID, ID_VALUE, '1, "reset value");
+    reg_expect(A_CONTROL, 0, '1, "reset value");
+    reg_expect(A_IDLE_LIMIT, IDLE_RESET_VALUE, '1, "reset value");
+    reg_expect(A_STATUS, 0, 32'h1, "core out of reset");
+    reg_expect(A_SCRATCH, 0, '1, "reset value");
+    check_counters("reset values");
+
+    // read-write registers
+    foreach (scratch_values[k]) begin
+      reg_write(A_SCRATCH, scratch_values[k]);
+      reg_expect(A_SCRATCH, scratch_values[k], '1, "SCRATCH");
+    end
+    reg_write(A_SCRATCH, 32'hC0DE_0042);
+    set_idle_limit(32'h1234_ABCD);
+    reg_expect(A_IDLE_LIMIT, 32'h0000_ABCD, '1, "IDLE_LIMIT keeps 16 bits");
+    set_idle_limit(0);
+    reg_expect(A_IDLE_LIMIT, 0, '1, "IDLE_LIMIT");
+    set_idle_limit(16'hFFFF);
+    reg_expect(A_IDLE_LIMIT, 32'h0000_FFFF, '1, "IDLE_LIMIT");
+    set_idle_limit(IDLE_RESET_VALUE);
+    idle_value = IDLE_RESET_VALUE;
+
+    // read-only writes are ignored, OKAY
+    foreach (read_only[k])
+      reg_read(read_only[k], saved[k]);
+    foreach (read_only[k])
+      reg_write(read_only[k], ~saved[k]);
+    reg_write(A_CONTROL, 32'h0);
+    foreach (read_only[k])
+      reg_expect(read_only[k], saved[k], (read_only[k] == A_STATUS) ? 32'h1 : '1, "read-only write");
+    reg_expect(A_CONTROL, 0, '1, "CONTROL reads 0");
+
+    // unmapped addresses and sizes other than a word
+    foreach (unmapped[k]) begin
+      expect_error(0, unmapped[k], 3'd2, "unmapped read");
+      expect_error(1, unmapped[k], 3'd2, "unmapped write");
+    end
+    for (int size = 0; size < 8; size++) begin
+      if (size == 2)
+        continue;
+      expect_error(1, A_SCRATCH, 3'(size), "byte or halfword write");
+      expect_error(0, A_ID, 3'(size), "byte or halfword read");
+    end
+    expect_error(1, A_IDLE_LIMIT, 3'd0, "byte write to a core register");
+    reg_expect(A_SCRATCH, 32'hC0DE_0042, '1, "SCRATCH after refused writes");
+    reg_expect(A_IDLE_LIMIT, IDLE_RESET_VALUE, '1, "IDLE_LIMIT after refused write");
+
+    // no transfer: IDLE and BUSY with the slave selected, NONSEQ without select
+    idle_bus_cycle(2'b00, 1'b1);
+    idle_bus_cycle(2'b01, 1'b1);
+    idle_bus_cycle(2'b10, 1'b0);
+    reg_expect(A_SCRATCH, 32'hC0DE_0042, '1, "SCRATCH after idle cycles");
+
+    // counters with traffic, then a clear at a quiet point
+    for (int k = 0; k < 6; k++) begin
+      send(src.new_page(), src.gen_seq, src.random_subset('1, 30), MIX_ANY);
+      if (k == 3)
+        send(src.new_page(), src.gen_seq - 10'd6, src.random_subset('1, 3), MIX_ANY);
+      src.gen_seq++;
+    end
+    end_traffic("counters");
+    clear_counters();
+    check_counters("after clear");
+
+    // clear while lines leave: the counter holds exactly the lines from the clear cycle on
+    set_idle_limit(16);
+    for (int k = 0; k < 3; k++) begin
+      send(src.new_page(), src.gen_seq, '1, MIX_ZERO);
+      src.gen_seq++;
+    end
+    src.burst_end(0);
+    begin
+      int count;
+      count = 0;
+      while (eg_valid !== 1'b1 && count < 4000) begin
+        @(posedge clk);
+        count++;
+      end
+    end
+    clk_wait(10);
+    beats_write_start = eg_beats_total;
+    pages_write_start = eg_pages;
+    reg_write(A_CONTROL, 32'h2);
+    beats_write_end = eg_beats_total;
+    pages_write_end = eg_pages;
+    settle("clear during egress");
+    reg_read(A_LINES_OUT, value);
+    if (value > eg_beats_total - beats_write_start || value < eg_beats_total - beats_write_end)
+      fail($sformatf("LINES_OUT %0d after a clear during egress, expected %0d to %0d", value,
+                     eg_beats_total - beats_write_end, eg_beats_total - beats_write_start));
+    note($sformatf("clear during egress: LINES_OUT %0d, bounds %0d to %0d", value, eg_beats_total - beats_write_end,
+                   eg_beats_total - beats_write_start));
+    eg_beats = value;
+    reg_read(A_PAGES_OUT, value);
+    if (value > eg_pages - pages_write_start + 1 || value < eg_pages - pages_write_end)
+      fail($sformatf("PAGES_OUT %0d after a clear during egress", value));
+    eg_pages = value;
+    model.clear_counters();
+    check_counters("clear during egress");
+    set_idle_limit(IDLE_RESET_VALUE);
+
+    // IDLE_LIMIT 0 keeps an open page in place; a limit of 300 holds it for 300 idle cycles
+    set_idle_limit(0);
+    p = src.new_page();
+    send(p, src.gen_seq, src.random_subset('1, 9), MIX_DATA);
+    src.gen_seq++;
+    src.burst_end(0);
+    wait_sent();
+    clk_wait(400);
+    set_idle_limit(300);
+    settle("idle limit 300");
+    set_idle_limit(20);
+    send(src.new_page(), src.gen_seq, src.random_subset('1, 9), MIX_DATA);
+    src.gen_seq++;
+    settle("idle limit 20");
+
+    // flush from CONTROL at a quiet point
+    set_idle_limit(IDLE_RESET_VALUE);
+    send(src.new_page(), src.gen_seq, src.random_subset('1, 9), MIX_DATA);
+    src.gen_seq++;
+    src.burst_end(0);
+    wait_sent();
+    clk_wait(20);
+    reg_write(A_CONTROL, 32'h1);
+    clk_wait(40);
+    model.flush();
+    end_traffic("flush register");
+
+    // core registers answer ERROR while the core is in reset, fabric registers answer
+    core_reset_start();
+    hclk_wait(6);
+    reg_expect(A_STATUS, 32'h1, 32'h1, "STATUS during core reset");
+    expect_error(0, A_FRAMES, 3'd2, "counter read in core reset");
+    expect_error(0, A_IDLE_LIMIT, 3'd2, "IDLE_LIMIT read in core reset");
+    expect_error(1, A_IDLE_LIMIT, 3'd2, "IDLE_LIMIT write in core reset");
+    expect_error(1, A_CONTROL, 3'd2, "CONTROL write in core reset");
+    reg_expect(A_ID, ID_VALUE, '1, "ID during core reset");
+    reg_expect(A_SCRATCH, 32'hC0DE_0042, '1, "SCRATCH during core reset");
+    rst_n = 1'b1;
+    wait_status_clear();
+    reg_expect(A_IDLE_LIMIT, IDLE_RESET_VALUE, '1, "IDLE_LIMIT after core reset");
+    check_counters("after core reset");
+    good_frames(3);
+    end_traffic("registers");
+  endtask
+
+  task automatic wait_status_clear();
+    logic [31:0] value;
+    int count;
+    count = 0;
+    do begin
+      reg_read(A_STATUS, value);
+      count++;
+    end while (value[0] && count < 20);
+    if (value[0])
+      fail("STATUS still shows the core in reset");
+  endtask
+
+  // ============================================================================================
+  // RESETS
+  // ============================================================================================
+  bit traffic_run = 0;
+  bit traffic_busy = 0;
+
+  task automatic traffic_loop();
+    traffic_busy = 1;
+    while (traffic_run)
+      page_group($urandom_range(3, 1), $urandom_range(2), MIX_ANY, 1);
+    src.burst_end(0);
+    traffic_busy = 0;
+  endtask
+
+  task automatic stop_traffic();
+    traffic_run = 0;
+    while (traffic_busy)
+      @(posedge clk);
+  endtask
+
+  // One crossing write with a reset starting k hclk cycles after the address phase.
+  task automatic write_under_reset(bit core, int k, logic [31:0] value, output bit error, output bit done);
+    logic [31:0] unused;
+    int waits;
+    fork
+      ahb_xfer(1, A_IDLE_LIMIT, 3'd2, value, unused, error, done, waits);
+      begin
+        hclk_wait(k);
+        #(hclk_half_ns * 0.61);
+        if (core)
+          core_reset_pulse(core_reset_ns());
+        else
+          fabric_reset_pulse(fabric_reset_ns());
+      end
+    join
+  endtask
+
+  task automatic run_resets();
+    logic [31:0] value;
+    logic [31:0] saved;
+    logic [31:0] rdata;
+    bit error;
+    bit done;
+    int waits;
+    int span;
+    logic [9:0] old_newest;
+
+    // both resets at their shortest from the start state, released apart, then a beat and an access at once
+    #(period_ns * 0.13);
+    rst_n = 1'b0;
+    hresetn = 1'b0;
+    on_core_reset();
+    @(posedge clk);
+    reset_checks_on = 1;
+    send(src.new_page(), src.gen_seq, src.random_subset('1, 20), MIX_ANY);
+    src.gen_seq++;
+    src.burst_end(0);
+    fork
+      begin
+        #(fabric_reset_ns() + period_ns * 0.29);
+        hresetn = 1'b1;
+        ahb_xfer(0, A_ID, 3'd2, '0, rdata, error, done, waits, 1);
+        if (!done || error || rdata !== ID_VALUE)
+          fail($sformatf("first access after fabric reset: done %0b error %0b data %08h", done, error, rdata));
+      end
+      begin
+        #(core_reset_ns() + period_ns * 1.47);
+        rst_n = 1'b1;
+        check_on = 1;
+      end
+    join
+    clk_wait(4);
+    if (beats_in == 0)
+      fail("the beat offered through the core reset was not taken after it");
+    good_frames(4);
+    end_traffic("both resets");
+
+    // core reset alone in mid-traffic; the frames after it start with an old sequence
+    traffic_run = 1;
+    fork
+      traffic_loop();
+    join_none
+    clk_wait(400 + $urandom_range(100));
+    // the thread stops generating, the beats it queued are still going in when the reset hits
+    stop_traffic();
+    old_newest = model.newest;
+    #(period_ns * 0.27);
+    core_reset_start();
+    src.gen_seq = old_newest - 10'd200;
+    send(src.new_page(), src.gen_seq, src.random_subset('1, 24), MIX_ANY);
+    src.gen_seq++;
+    src.burst_end(0);
+    #(core_reset_ns());
+    rst_n = 1'b1;
+    wait_status_clear();
+    traffic_run = 1;
+    fork
+      traffic_loop();
+    join_none
+    clk_wait(300);
+    stop_traffic();
+    end_traffic("core reset mid-traffic");
+
+    // core reset long enough for the fabric to see it: core registers ERROR, fabric registers answer
+    core_reset_start();
+    hclk_wait(8);
+    reg_expect(A_STATUS, 32'h1, 32'h1, "STATUS during core reset");
+    expect_error(0, A_LINES_OUT, 3'd2, "counter read in core reset");
+    expect_error(1, A_IDLE_LIMIT, 3'd2, "IDLE_LIMIT write in core reset");
+    reg_expect(A_ID, ID_VALUE, '1, "ID during core reset");
+    #(period_ns * 0.4);
+    rst_n = 1'b1;
+    wait_status_clear();
+    reg_expect(A_IDLE_LIMIT, IDLE_RESET_VALUE, '1, "IDLE_LIMIT after core reset");
+
+    // fabric reset alone during a crossing write, core traffic running on
+    set_idle_limit(200);
+    reg_write(A_SCRATCH, 32'h0BAD_CAFE);
+    traffic_run = 1;
+    fork
+      traffic_loop();
+    join_none
+    clk_wait(200);
+    idle_t_min = 200;
+    idle_t_max = 300;
+    write_under_reset(0, 2, 32'd300, error, done);
+    ahb_xfer(0, A_IDLE_LIMIT, 3'd2, '0, rdata, error, done, waits, 1);
+    if (!done || error || (rdata !== 32'd200 && rdata !== 32'd300))
+      fail($sformatf("first access after fabric reset: done %0b error %0b IDLE_LIMIT %08h", done, error, rdata));
+    idle_value = 300;
+    reg_expect(A_SCRATCH, 0, '1, "SCRATCH after fabric reset");
+    clk_wait(200);
+    stop_traffic();
+    set_idle_limit(IDLE_RESET_VALUE);
+    end_traffic("fabric reset mid-traffic");
+
+    // length of one crossing write
+    ahb_xfer(1, A_IDLE_LIMIT, 3'd2, 32'd90, rdata, error, done, waits);
+    span = waits + 3;
+    note($sformatf("a crossing write takes %0d wait cycles; resets swept over %0d cycles", waits, span));
+
+    // core reset starting in each cycle of a crossing write
+    for (int k = 0; k <= span; k++) begin
+      write_under_reset(1, k, 32'(100 + k), error, done);
+      if (!done)
+        fail($sformatf("crossing write with core reset at cycle %0d never completed", k));
+      wait_status_clear();
+      reg_read(A_IDLE_LIMIT, value);
+      if (value !== IDLE_RESET_VALUE && value !== 32'(100 + k))
+        fail($sformatf("IDLE_LIMIT %0d after core reset at cycle %0d", value, k));
+      reg_write(A_IDLE_LIMIT, 32'd90);
+      reg_expect(A_IDLE_LIMIT, 32'd90, '1, "IDLE_LIMIT after core reset sweep");
+    end
+
+    // fabric reset starting in each cycle of a crossing write, then an access at once
+    for (int k = 0; k <= span; k++) begin
+      saved = 32'd90 + 32'(k);
+      reg_write(A_IDLE_LIMIT, saved);
+      write_under_reset(0, k, 32'(200 + k), error, done);
+      ahb_xfer(0, A_IDLE_LIMIT, 3'd2, '0, rdata, error, done, waits, 1);
+      if (!done || error)
+        fail($sformatf("access right after fabric reset at cycle %0d: done %0b error %0b", k, done, error));
+      else if (rdata !== saved && rdata !== 32'(200 + k))
+        fail($sformatf("IDLE_LIMIT %0d after fabric reset at cycle %0d", rdata, k));
+    end
+
+    // a crossing read with a core reset in each cycle
+    for (int k = 0; k <= span; k++) begin
+      fork
+        ahb_xfer(0, A_FRAMES, 3'd2, '0, rdata, error, done, waits);
+        begin
+          hclk_wait(k);
+          #(hclk_half_ns * 0.37);
+          core_reset_pulse(core_reset_ns());
+        end
+      join
+      if (!done)
+        fail($sformatf("crossing read with core reset at cycle %0d never completed", k));
+      wait_status_clear();
+    end
+    idle_value = 90;
+    idle_t_min = 90;
+    idle_t_max = 90 + span + 200;
+    set_idle_limit(IDLE_RESET_VALUE);
+    clk_wait(20);
+    good_frames(5);
+    end_traffic("resets");
+  endtask
+
+  // ============================================================================================
+  // DRAIN
+  // ============================================================================================
+  task automatic drain_batch(int pages, int mix, bit full, string tag);
+    longint beats_start;
+    longint first;
+    int count;
+    eg_mode = 2;
+    set_idle_limit(0);
+    for (int k = 0; k < pages; k++) begin
+      send(src.new_page(), src.gen_seq, full ? '1 : src.random_subset('1, 12), mix);
+      src.gen_seq++;
+    end
+    src.burst_end(0);
+    wait_sent();
+    clk_wait(100);
+    set_idle_limit(4);
+    clk_wait(200);
+    beats_start = eg_beats_total;
+    eg_first_cycle = -1;
+    eg_mode = 0;
+    count = 0;
+    while (model.pending() > 0 && count < SETTLE_TIMEOUT) begin
+      @(posedge clk);
+      count++;
+    end
+    first = eg_first_cycle;
+    note($sformatf("drain-only, %s: %0d beats in %0d cycles, %0d beats per 1000 cycles", tag,
+                   eg_beats_total - beats_start, eg_last_cycle - first + 1,
+                   (1000 * (eg_beats_total - beats_start)) / (eg_last_cycle - first + 1)));
+    settle({"drain ", tag});
+  endtask
+
+  task automatic run_drain();
+    start_design();
+    drain_batch(7, MIX_DATA, 1, "data lines");
+    drain_batch(7, MIX_ZERO, 1, "zero lines");
+    drain_batch(6, MIX_ANY, 0, "partly filled pages");
+    set_idle_limit(IDLE_RESET_VALUE);
+    end_traffic("drain");
+  endtask
+
+  // WATCHDOG
+  initial begin
+    real limit_ns;
+    #1;
+    limit_ns = 250000.0 * period_ns;
+    #(limit_ns);
+    fail("watchdog: run did not finish");
+    $display("BENCH FAIL: watchdog in %s", test_name);
+    $finish;
+  end
+
+  // MAIN
+  initial begin
+    int seed;
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 1.0;
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    hclk_half_ns = period_ns * 1.003;
+    if ($value$plusargs("seed=%d", seed))
+      void'($urandom(seed));
+    start_clocks();
+    $display("RUN %s, clk %0.3f ns, hclk %0.3f ns", test_name, period_ns, 2.0 * hclk_half_ns);
+    case (test_name)
+      "workload":  run_workload();
+      "latency":   run_latency();
+      "masks":     run_masks();
+      "ordering":  run_ordering();
+      "eviction":  run_eviction();
+      "flush":     run_flush();
+      "malformed": run_malformed();
+      "registers": run_registers();
+      "resets":    run_resets();
+      "drain":     run_drain();
+      default: fail({"unknown test ", test_name});
+    endcase
+    finish_run();
+  end
+
+endmodule
