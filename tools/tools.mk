@@ -45,3 +45,34 @@ equivalence = mkdir -p $(2)/equiv && \
       -e "s|@CONTROL_RULE@|$(if $(word 2,$(3)),control_rule: off,)|" $(EQUIV_JOB) > $(2)/equiv/job.yaml && \
   cd $(2) && $(EQCHECK) --config equiv/job.yaml > equiv/equiv.txt 2>&1; \
   status=$$?; tail -n 1 $(2)/equiv/equiv.txt; exit $$status
+
+# EQUIVALENCE OF A PLACED NETLIST
+# The placed netlist has scan flops, stitched chains and clock gates opened by
+# scan_mode, so it is compared in functional mode with both test inputs held
+# at 0. Its scan outputs are rewired chains that the RTL lacks, so they are
+# taken off the reference and turned into plain wires in a copy of the netlist.
+# The checker compares the outputs that both sides have, so the port lists
+# are compared first.
+port_list = perl -ne 'print "$$1 $$3\n" if /^\s*(input|output)\s+(\[[^\]]*\]\s*)?(\w+)\s*;/' $(1) | sort
+# $(call equivalence_placed,LEVEL,FOLDER,CLOCKS,RTL,NETLIST)
+equivalence_placed = rm -rf $(2)/place_equiv && mkdir -p $(2)/place_equiv/netlist && \
+  $(GATESYN) ref --top $(1) $(foreach lib,$(EQUIV_LIBS),--lib $(lib)) --remove-port scan_out \
+      -o $(2)/place_equiv/netlist/reference.v $(4) > $(2)/place_equiv/reference.log 2>&1 && \
+  perl -0pe 's/,\s*scan_out\s*\)/)/; s/\boutput(\s+\[[^\]]*\])?\s+scan_out;/wire$$1 scan_out;/' $(5) \
+      > $(2)/place_equiv/netlist/$(1).v && \
+  printf '%s\n' "input_paths:" \
+      "  - ['netlist/reference.v', 'netlist/reference.v.boxes']" \
+      "  - ['netlist/$(1).v', 'netlist/reference.v.boxes']" \
+      "verilog_design1_top: '$(1)'" "verilog_design2_top: '$(1)'" \
+      "liberty_files: [$(call quoted,$(EQUIV_LIBS))]" \
+      "mode: replace" "golden_x: free" "coarse_cells: true" \
+      "clock: [$(call quoted,$(3))]" $(if $(word 2,$(3)),"control_rule: off",) \
+      "constants: {scan_en: 0, scan_mode: 0}" \
+      "report_json: 'report.json'" "log_file: 'equiv.log'" "threads: 4" "budget_wall_s: 1800" \
+      > $(2)/place_equiv/job.yaml && \
+  $(call port_list,$(2)/place_equiv/netlist/reference.v) > $(2)/place_equiv/ports_reference.txt && \
+  $(call port_list,$(2)/place_equiv/netlist/$(1).v) > $(2)/place_equiv/ports_netlist.txt && \
+  { diff $(2)/place_equiv/ports_reference.txt $(2)/place_equiv/ports_netlist.txt || \
+    { echo "ports differ between the RTL and the placed netlist"; exit 1; }; } && \
+  cd $(2)/place_equiv && $(EQCHECK) --config job.yaml > equiv.txt 2>&1; \
+  status=$$?; tail -n 1 $(2)/place_equiv/equiv.txt; exit $$status
