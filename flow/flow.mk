@@ -1,12 +1,12 @@
 # SETTINGS
 # OPENROAD_EXE, the layout program, is set in tools/tools.mk.
 FLOW_HOME ?= /opt/orfs/flow
-FLOW_CORES ?= 8
+FLOW_CORES ?= 4
 FLOW_VIEWER ?= openroad
 BUILD ?= build
 FLOW_LEVELS := dmr_lane dmr_parser
 
-.PHONY: $(foreach step,place reports image check ir views size,$(addprefix $(step)-,$(FLOW_LEVELS))) check-cases-dmr_lane
+.PHONY: $(foreach step,place reports image check ir views size netlist,$(addprefix $(step)-,$(FLOW_LEVELS))) check-cases-dmr_lane
 
 flow_work = $(abspath $(BUILD)/$(1)/flow)
 flow_results = $(call flow_work,$(1))/results/asap7/$(1)/base
@@ -28,16 +28,23 @@ FLOW_NETLIST_$(1) ?= $(BUILD)/$(1)/synth/$(1).v
 
 # INPUTS
 # Make is told to take these two as given, so a new netlist or SDC clears the
-# stages built from the old one.
-$(call flow_results,$(1))/1_2_yosys.v: $$(FLOW_NETLIST_$(1))
+# stages built from the old one. The stock flow does not follow its hooks, so
+# a change in the level's scripts or settings clears them too.
+$(call flow_work,$(1))/scripts.sha256: FORCE
+	$$(call stamp,$(1),$$(wildcard flow/$(1)/* flow/common/*))
+
+$(call flow_results,$(1))/1_2_yosys.v: $$(FLOW_NETLIST_$(1)) $(call flow_work,$(1))/scripts.sha256
 	mkdir -p $$(@D)
 	rm -f $$(@D)/1_synth.* $$(@D)/2_* $$(@D)/3_*
 	cp $$< $$@
 
-$(call flow_results,$(1))/1_2_yosys.sdc: constraints/$(1).func.sdc constraints/$(1).sdc constraints/common.sdc
+# A warning while the constraints are read stops the flow.
+$(call flow_results,$(1))/1_2_yosys.sdc: constraints/$(1).func.sdc constraints/$(1).sdc constraints/common.sdc \
+  flow/common/strict_sdc.tcl
 	mkdir -p $$(@D)
 	rm -f $$(@D)/1_synth.* $$(@D)/2_* $$(@D)/3_*
-	echo "source $(abspath constraints/$(1).func.sdc)" > $$@
+	printf 'source %s\nread_strict_sdc %s\n' $(abspath flow/common/strict_sdc.tcl) \
+	  $(abspath constraints/$(1).func.sdc) > $$@
 
 $(call flow_results,$(1))/3_place_views.sdc: $(call flow_results,$(1))/1_2_yosys.sdc
 	cp $$< $$@
@@ -61,6 +68,14 @@ check-$(1): reports-$(1)
 	$$(call flow_make,$(1)) run OPENROAD_EXE=$$(FLOW_VIEWER) CHECK_DEF=$(call flow_results,$(1))/3_place.def \
 	  RUN_SCRIPT=$(abspath checks/floorplan_check.tcl) RUN_LOG_NAME_STEM=floorplan_check
 
+# PLACED NETLIST AND DEF
+# Verilog without the physical-only cells, for equivalence, and the DEF for
+# the early sign-off
+netlist-$(1): place-$(1)
+	mkdir -p $(BUILD)/$(1)/place
+	$$(call flow_make,$(1)) run RUN_SCRIPT=$(abspath flow/common/write_netlist.tcl) \
+	  NETLIST_DIR=$(abspath $(BUILD)/$(1)/place) RUN_LOG_NAME_STEM=netlist
+
 ir-$(1): place-$(1)
 	$$(call flow_make,$(1)) run RUN_SCRIPT=$(abspath flow/common/ir_report.tcl) RUN_LOG_NAME_STEM=place_ir
 
@@ -77,11 +92,18 @@ $(foreach level,$(FLOW_LEVELS),$(eval $(call flow_level,$(level))))
 
 # CHECK CASES
 # The floorplan check must fail on a flipped page RAM and on a top layer above
-# the lane's locked one.
+# the lane's locked one. The placement checks must fail on a constraint that
+# matches nothing, an unconstrained endpoint, overlapping macros and a macro
+# off its supply.
 LANE_CASES := $(call flow_work,dmr_lane)/cases
+PLACE_CASES := unmatched_sdc:FLW-0940 unconstrained_endpoint:FLW-0941 macro_overlap:DPL-0033 supply_open:FLW-0941
 
 check-cases-dmr_lane: reports-dmr_lane
 	mkdir -p $(LANE_CASES)
+	$(foreach case,$(PLACE_CASES),! $(call flow_make,dmr_lane) run PLACE_CASE=$(word 1,$(subst :, ,$(case))) \
+	  RUN_SCRIPT=$(abspath flow/common/place_check_cases.tcl) RUN_LOG_NAME_STEM=case_$(word 1,$(subst :, ,$(case))) \
+	  > $(LANE_CASES)/$(word 1,$(subst :, ,$(case))).log 2>&1 && \
+	  grep "$(word 2,$(subst :, ,$(case)))" $(LANE_CASES)/$(word 1,$(subst :, ,$(case))).log &&) true
 	sed -f tests/cases/dmr_lane_macro_flipped.sed $(call flow_results,dmr_lane)/3_place.def > $(LANE_CASES)/macro_flipped.def
 	! $(call flow_make,dmr_lane) run OPENROAD_EXE=$(FLOW_VIEWER) CHECK_DEF=$(LANE_CASES)/macro_flipped.def \
 	  RUN_SCRIPT=$(abspath checks/floorplan_check.tcl) RUN_LOG_NAME_STEM=case_macro_flipped > $(LANE_CASES)/macro_flipped.log 2>&1

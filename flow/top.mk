@@ -57,7 +57,7 @@ top-defs:
 	$(call top_def,cribyn_dmr-b0,3_place)
 
 top-pictures: top-defs
-	$(call top_picture,cribyn_dmr,2_floorplan)
+	$(call top_picture,cribyn_dmr,3_place)
 	$(call top_picture,cribyn_dmr,5_1_grt,congestion)
 	$(call top_picture,cribyn_dmr-b0,3_place)
 

@@ -32,17 +32,24 @@ foreach inst [$block getInsts] {
 }
 
 # TAPS AND OUTLINE
-# One tap per 25 um of row and one at each end
+# One tap per 25 um of row and one at each end. CORE_HEIGHT, where set, fixes
+# the height and the width follows.
+proc core_height {core_area aspect} {
+  if {[info exists ::env(CORE_HEIGHT)]} {
+    return $::env(CORE_HEIGHT)
+  }
+  return [expr {sqrt($core_area * $aspect)}]
+}
 set tap [$db findMaster $::env(TAP_CELL_NAME)]
 set tap_area [expr {[ord::dbu_to_microns [$tap getWidth]] * $row_height}]
 set core_area [expr {($cell_area + $macro_area) / $util}]
 for {set pass 0} {$pass < 3} {incr pass} {
-  set height [expr {sqrt($core_area * $aspect)}]
+  set height [core_height $core_area $aspect]
   set width [expr {$core_area / $height}]
   set taps [expr {($height / $row_height) * (ceil($width / 25.0) + 2)}]
   set core_area [expr {($cell_area + $macro_area + $taps * $tap_area) / $util}]
 }
-set height [expr {round(sqrt($core_area * $aspect) / $row_height) * $row_height}]
+set height [expr {round([core_height $core_area $aspect] / $row_height) * $row_height}]
 set width [expr {round($core_area / $height / $site_width) * $site_width}]
 set die_width [expr {$width + 2 * $margin}]
 set die_height [expr {$height + 2 * $margin}]

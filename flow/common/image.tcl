@@ -5,7 +5,9 @@ foreach lef $::env(ADDITIONAL_LEFS) {
 }
 read_def $::env(RESULTS_DIR)/3_place.def
 set reports $::env(REPORTS_DIR)
-set resolution [expr {[ord::dbu_to_microns [[[ord::get_db_block] getBBox] getDY]] / 1000.0}]
+
+# Fine enough that the cells are drawn; a copy is shrunk for the records
+set resolution [expr {[ord::dbu_to_microns [[[ord::get_db_block] getBBox] getDY]] / 1200.0}]
 
 # PLACEMENT
 # Without a window the display settings go to save_image itself

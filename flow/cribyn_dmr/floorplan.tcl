@@ -19,6 +19,18 @@ foreach inst [concat $::plan(lanes) $::plan(parser)] {
   $inst setPlacementStatus FIRM
 }
 
+# DRAINS OF L2 AND L3
+# They run over the lanes to their right on M6, where no row can hold a
+# repeater. Repair would pull them down into the trunk for one, so it leaves
+# these nets alone. At about 260 um of M6 the wire adds some 90 ps.
+foreach index {2 3} {
+  foreach iterm [[lindex $::plan(lanes) $index] getITerms] {
+    if { [string match dr_* [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL" } {
+      [$iterm getNet] setDoNotTouch 1
+    }
+  }
+}
+
 # NOTCH
 # The die is the bounding box of the L, so the notch is closed to cells and to every metal.
 # The supply rails of the trunk's first row lie on the notch's top edge, so the rail layers
@@ -35,17 +47,12 @@ foreach layer [$tech getLayers] {
   }
 }
 
-# TRUNK CHANNEL
-# A soft blockage keeps the trunk for the record-bus repeaters and the clock trunk: global
-# placement leaves it empty, while repair and tree buffers may still be legalized into it.
-create_blockage -region [list 0 $::plan(leg_h) $::plan(die_w) $::plan(band_y)] -soft
-
-# B0 STRIP
-# In A0 the strip holds only ingress repeaters and decap, so the drain and egress logic is
-# placed as it will be in B0, where the strip is gone.
-if { !$::plan(b0) } {
-  create_blockage -region [list $::plan(notch_w) 0 [expr { $::plan(notch_w) + $::plan(b0_shift) }] $::plan(leg_h)] -soft
-}
+# TRUNK CHANNEL AND B0 STRIP
+# No placement blockage here. The trunk holds the record-bus repeaters and the clock trunk,
+# the B0 strip (A0 only) the ingress repeaters. The placer inserts repeaters itself while
+# it places, so a soft blockage drove them out to the AHB column and the strip, and their
+# wires back along the trunk overflowed it. A density limit would cover the taps, which
+# the placement check then fails. The top's own logic keeps to the columns by its pins.
 
 # ROWS
 # Cells go only in the trunk channel, the AHB and egress columns and (in A0) the B0 strip.

@@ -39,8 +39,19 @@ proc place_edge { names layer edge fixed low high pitch offset } {
 }
 
 # INGRESS ON THE NOTCH'S INNER EDGE
-place_edge [port_names in_*] M4 left $::plan(notch_w) \
-  $::plan(outer_margin) [expr { $::plan(leg_h) - $::plan(outer_margin) }] $m4_pitch $m4_offset
+# Each port faces the parser's pin of the same name across the B0 strip, on the
+# same M4 track, so the ingress wires run straight and never cross.
+foreach name [port_names in_*] {
+  set iterm [$::plan(parser) findITerm $name]
+  if { $iterm eq "NULL" } {
+    utl::error FLW 906 "the parser has no pin $name"
+  }
+  set box [$iterm getBBox]
+  set y [plan_um [expr { ([$box yMin] + [$box yMax]) / 2 }]]
+  set y [expr { round(($y - $m4_offset) / $m4_pitch) * $m4_pitch + $m4_offset }]
+  place_pin -pin_name $name -layer M4 -location [list [expr { $::plan(notch_w) + $::plan(pin_depth) / 2 }] $y] \
+    -pin_size [list $::plan(pin_depth) 0.024]
+}
 
 # EGRESS ON THE RIGHT EDGE
 place_edge [port_names eg_*] M4 right $::plan(die_w) \

@@ -51,3 +51,7 @@ export GPL_ROUTABILITY_DRIVEN = 1
 # inputs get port buffers
 export BUFFER_PORTS_ARGS = -inputs
 export PLACE_DENSITY_LB_ADDON = 0.15
+
+# CHECKS
+# Constraints, legality, macros and supply, after detailed placement
+export POST_DETAIL_PLACE_TCL = $(COMMON_DIR)/place_checks.tcl

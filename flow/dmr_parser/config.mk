@@ -17,12 +17,14 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # FLOORPLAN
 # Cells at their scan twins' area, taps and the four beat RAMs fill 46% of
-# the core. The outline came from core_size.tcl on a larger netlist, and the
-# present one, with its placement buffers, fills 45% of it.
-export DIE_AREA = 0 0 112.320 157.410
-export CORE_AREA = 0.540 0.540 111.780 156.870
+# the core. The core is as tall as the lane's, so that the parser fits the
+# top's lower leg beside L0, and core_size.tcl gives the width from the
+# synthesized netlist.
+export DIE_AREA = 0 0 143.532 115.020
+export CORE_AREA = 0.540 0.540 142.992 114.480
 export CORE_TARGET_UTIL = 0.46
-export CORE_ASPECT_RATIO = 1.405
+export CORE_ASPECT_RATIO = 0.800
+export CORE_HEIGHT = 113.940
 export CORE_EDGE_MARGIN = 0.540
 export POST_FLOORPLAN_TCL = $(COMMON_DIR)/scan_swap.tcl
 export SCAN_EXCLUDE = *reset_sync*
@@ -52,3 +54,7 @@ export GPL_ROUTABILITY_DRIVEN = 1
 # inputs get port buffers
 export BUFFER_PORTS_ARGS = -inputs
 export PLACE_DENSITY_LB_ADDON = 0.15
+
+# CHECKS
+# Constraints, legality, macros and supply, after detailed placement
+export POST_DETAIL_PLACE_TCL = $(COMMON_DIR)/place_checks.tcl

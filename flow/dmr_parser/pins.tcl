@@ -1,20 +1,23 @@
 source [file join [file dirname [info script]] .. common pins.tcl]
 
 # INGRESS
-# Above the beat RAM at the left edge
-pins_on_edge left {in_*} 0.30 0.98
+# Above the beat RAM at the left edge, in the order of the top's ingress pins,
+# which face them across the B0 strip
+spread_pins left [port_names in_*] M4 {{0.30 0.96}}
 
 # RECORD BUS
-# Up into the trunk channel, with the clock and reset at the centre
+# Up into the trunk channel, in the lanes' order, with the clock and reset in
+# the gap at the centre
+set record [concat [port_names {rec_data[*]}] [port_names {rec_line[*]}] [port_names {rec_slot[*]}] \
+  [port_names {rec_seq[*]}] [port_names rec_cmd] [port_names {rec_valid[*]}] [port_names {rec_credit[*]}]]
+spread_pins top $record M5 {{0.02 0.48} {0.52 0.98}}
 pin_at_centre top clk
-pins_on_edge top {rst_n} 0.45 0.55
-bus_on_edge top {rec_data[*]} 0.02 0.98
-pins_on_edge top {rec_valid[*] rec_line[*] rec_slot[*] rec_seq[*] rec_cmd rec_credit[*]} 0.02 0.98
+pins_on_edge top {rst_n} 0.48 0.52
 
 # PAGE EVENTS AND CONTROL
 # Toward the top's egress column on the right
 pins_on_edge right {pg_* csr_*} 0.30 0.98
 
 # SCAN
-# Below the ingress pins, where the chains start
-pins_on_edge left {scan_*} 0.30 0.98
+# Above the ingress pins, nearest the top's scan pins on its upper left edge
+pins_on_edge left {scan_*} 0.965 0.995
