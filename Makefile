@@ -70,3 +70,18 @@ FORCE:
 .PHONY: model
 model:
 	MODEL_WORK=$(BUILD)/model model/run.sh
+
+# CI STEPS
+# The lane through placement, its placed netlist proved against the RTL, and
+# the floorplan and scan targets held to the placed design.
+.PHONY: ci gpl-dmr_lane equiv-place-dmr_lane check-floorplan-dmr_lane
+ci:
+	checks/ci.sh
+
+gpl-dmr_lane: netlist-dmr_lane
+
+equiv-place-dmr_lane: netlist-dmr_lane
+	@echo "equivalence of the placed dmr_lane"
+	@$(call equivalence_placed,dmr_lane,$(realpath $(BUILD))/dmr_lane,$(CLOCKS_dmr_lane),$(RTL_dmr_lane),$(realpath $(BUILD))/dmr_lane/place/dmr_lane.v)
+
+check-floorplan-dmr_lane: check-dmr_lane

@@ -44,7 +44,7 @@ step place-dmr_lane 2400 make gpl-dmr_lane
 step equiv-dmr_lane 1800 make equiv-dmr_lane
 
 # CONSTRAINTS AND TAPS BEFORE ROUTING
-step early-dmr_lane 1200 signoff run signoff/dmr_lane.toml --early build/dmr_lane/gpl/dmr_lane.def --out build/signoff/early-dmr_lane
+step early-dmr_lane 1200 signoff run signoff/dmr_lane.toml --early build/dmr_lane/place/dmr_lane.def --out build/signoff/early-dmr_lane
 step early-dmr_parser 1200 signoff run signoff/dmr_parser.toml --early build/dmr_parser/synth/dmr_parser.v --out build/signoff/early-dmr_parser
 step early-cribyn_dmr 1200 signoff run signoff/cribyn_dmr.toml --early build/cribyn_dmr/synth/cribyn_dmr.v --out build/signoff/early-cribyn_dmr
 

@@ -328,12 +328,19 @@ module dmr_tb;
   int fabric_up = 0;
   bit ahb_prev_wait_error = 0;
 
+  // The master ends a data phase at the same edge that the monitor checks,
+  // so the monitor reads the data phase as it stood at the falling edge.
+  bit ahb_data_phase_seen = 0;
+
+  always @(negedge hclk)
+    ahb_data_phase_seen = ahb_data_phase;
+
   always @(posedge hclk) begin
     if (!hresetn)
       fabric_up = 0;
     else
       fabric_up++;
-    if (reset_checks_on && fabric_up > 8 && !ahb_data_phase) begin
+    if (reset_checks_on && fabric_up > 8 && !ahb_data_phase && !ahb_data_phase_seen) begin
       if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0)
         fail($sformatf("AHB slave not idle-OKAY with no transfer (hreadyout %b hresp %b)", ahb_hreadyout,
                        ahb_hresp));
@@ -1780,9 +1787,15 @@ module dmr_tb;
       begin
         #(fabric_reset_ns() + period_ns * 0.29);
         hresetn = 1'b1;
+        // The slave is still held by its reset synchronizer, so the
+        // specification gives this access an ERROR response; the next one
+        // completes.
+        ahb_xfer(0, A_ID, 3'd2, '0, rdata, error, done, waits, 1);
+        if (!done || !error)
+          fail($sformatf("first access after fabric reset: done %0b error %0b, ERROR expected", done, error));
         ahb_xfer(0, A_ID, 3'd2, '0, rdata, error, done, waits, 1);
         if (!done || error || rdata !== ID_VALUE)
-          fail($sformatf("first access after fabric reset: done %0b error %0b data %08h", done, error, rdata));
+          fail($sformatf("second access after fabric reset: done %0b error %0b data %08h", done, error, rdata));
       end
       begin
         #(core_reset_ns() + period_ns * 1.47);
@@ -1846,6 +1859,9 @@ module dmr_tb;
     idle_t_max = 300;
     write_under_reset(0, 2, 32'd300, error, done);
     ahb_xfer(0, A_IDLE_LIMIT, 3'd2, '0, rdata, error, done, waits, 1);
+    if (!done || !error)
+      fail($sformatf("first access after fabric reset: done %0b error %0b, ERROR expected", done, error));
+    ahb_xfer(0, A_IDLE_LIMIT, 3'd2, '0, rdata, error, done, waits, 1);
     if (!done || error || (rdata !== 32'd200 && rdata !== 32'd300))
       fail($sformatf("first access after fabric reset: done %0b error %0b IDLE_LIMIT %08h", done, error, rdata));
     idle_value = 300;
@@ -1878,6 +1894,10 @@ module dmr_tb;
       saved = 32'd90 + 32'(k);
       reg_write(A_IDLE_LIMIT, saved);
       write_under_reset(0, k, 32'(200 + k), error, done);
+      ahb_xfer(0, A_IDLE_LIMIT, 3'd2, '0, rdata, error, done, waits, 1);
+      if (!done || !error)
+        fail($sformatf("access right after fabric reset at cycle %0d: done %0b error %0b, ERROR expected", k, done,
+                       error));
       ahb_xfer(0, A_IDLE_LIMIT, 3'd2, '0, rdata, error, done, waits, 1);
       if (!done || error)
         fail($sformatf("access right after fabric reset at cycle %0d: done %0b error %0b", k, done, error));
