@@ -1,0 +1,80 @@
+Top level: global route on the L outline
+========================================
+
+Runs T1 to T4. The top is placed with the partitions as hardened blocks from
+their placement-stage abstracts, on the L outline with the notch blocked on
+every layer for the link-layer block.
+
+T1 used provisional abstracts at the planned sizes and reached global route
+with 3,350 tracks over the derated capacity. The egress column had to grow
+from the planned 12 to 16 um to 29 um, since the response buffers, drain
+controller and egress registers are about 3,000 um2 of cells.
+
+T2, with the real abstracts, failed::
+
+    3,430 nets must cross from the notch corner to the parser's left edge,
+    against 2,332 tracks; worst gcell 815%.
+
+Three causes were found from the congestion map, the layout picture and the
+router's net counts:
+
+- The pin placer had packed each bus into a small part of its edge (the
+  parser's 259 ingress pins into 14 um, the record pins into 50 um), and the
+  top's pins did not face them. Pins are now spread evenly on their tracks in
+  the same order on every level.
+- L2's and L3's drain nets run about 260 um over the lanes on M6, where there
+  are no rows, so every repair buffer on them landed in the trunk. They are
+  now kept from repair and stay on M6.
+- Soft blockages on the trunk and the B0 strip pushed about 700 record-bus
+  and 256 ingress repeaters into the AHB column, whose wires then ran back
+  along the trunk. The blockages are gone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Derated overflow
+     - Worst gcell
+   * - T2
+     - real abstracts
+     - 103,714 (failed)
+     - 815%
+   * - R1
+     - parser at the lane's height
+     - 67,310 (failed)
+     - 1,607%
+   * - R2
+     - pins spread in matching order
+     - 55,181 (failed)
+     - 941%
+   * - R3
+     - drain nets kept on M6
+     - 14,200 (failed)
+     - 148%
+   * - T3
+     - no blockages in trunk and strip
+     - 2,914, none over the raw tracks
+     - 134%
+
+From the T3 log::
+
+    [INFO GRT-9010] 2453 gcell edges exceed the adjusted capacity by 2914 tracks; all have free tracks.
+    [INFO GRT-9011] Tightest area (145.9, 131.1) (148.2, 133.4) um: 134% of what detailed routing can fill; 2.2% of the die is above 100%.
+    [INFO GRT-0018] Total wirelength: 985733 um
+
+The record bus from the parser pin to the farthest lane pin is 280.8 ps at
+placement (slow corner, estimated wires) against its 550 ps budget; 264.9 ps
+in B0. The top's worst setup paths at placement are ``scan_in[4]`` to L0 in
+function mode, where the flow leaves scan free (-231.8 ps), and the
+``eg_data`` outputs (-218 ps): top-level logic and egress placement, not the
+floorplan.
+
+B0 (T4) places with the ingress edge moved from x = 55.2 to 96.2 um; the pin
+comparison passes 15 of 15 checks (ingress order kept, 789 other pins and the
+five partitions at their A0 places, view hashes equal).
+
+Open: zero overflow (DR-9's test) is not reached; the congestion picture is
+the placer's RUDY estimate, not the router's own map; the notch came out at
+about 55 x 119 um instead of 118 x 108, since it is what the real partition
+sizes leave; clock tree, routing and sign-off have not run at the top.
