@@ -201,7 +201,10 @@ package dmr_tb_stim;
       q_last.push_back(last);
       q_hold.push_back(1'b0);
       q_serial.push_back(beat_serial++);
-      burst_bytes = burst_bytes[32:$];
+      // The simulator's slice [32:$] of a 32-byte queue keeps one byte, so the
+      // beat is taken off byte by byte.
+      for (int k = 0; k < 32; k++)
+        void'(burst_bytes.pop_front());
     endfunction
 
     function void put_byte(logic [7:0] value);
