@@ -164,7 +164,8 @@ module dmr_parser_slots
     end
     closed_view = is_closed | closing_view;
     open_view = is_open & ~closing_view;
-    closed_candidate = page_equal & seq_covered & closed_view;
+    // An eligible slot takes no frame, even one older than its last sequence.
+    closed_candidate = page_equal & seq_covered & closed_view & ~eligible;
     open_candidate = page_equal & open_view;
 
     // earliest closed: slots already closed by close order, then those closing now by index
