@@ -131,7 +131,8 @@ A line transfers on a rising ``clk`` edge with ``eg_valid`` and ``eg_ready``
 high. While ``eg_valid`` is high and ``eg_ready`` low every egress output holds.
 A page is one beat for each set bit of ``eg_mask``, in ascending line order,
 and ``eg_last`` marks the last one. Pages leave in the order in which their
-slots were handed over, which is the order in which they closed. A zero line
+slots were handed over: the earliest-closed eligible slot first, never ahead
+of an earlier-closed slot of the same page. A zero line
 leaves as 64 zero bytes. ``eg_valid`` is low during a core reset and in the
 first cycle of it, and a page cut by the reset never gets its ``eg_last``.
 

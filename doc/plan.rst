@@ -318,7 +318,9 @@ Reset lengths
      - one ``hclk`` edge resets the fabric flops and the synchronizer releases
        two edges later; the core side holds no fabric state
 
-Both resets may be applied together from any state. After ``hresetn`` rises,
+Both resets may be applied together from any state. A beat offered through a
+core reset transfers by the fourth ``clk`` edge after ``rst_n`` rises (two
+synchronizer stages, then the ready flop). After ``hresetn`` rises,
 a transfer in the first two ``hclk`` cycles gets a two-cycle ERROR response,
 and from the third cycle on accesses behave normally. After ``rst_n`` rises,
 accesses to core registers get ERROR and STATUS bit 0 reads 1 for up to two

@@ -1801,11 +1801,14 @@ module dmr_tb;
         #(core_reset_ns() + period_ns * 1.47);
         rst_n = 1'b1;
         check_on = 1;
+        // Two synchronizer stages and the ready flop: the beat transfers by
+        // the fourth clk edge after rst_n rises, and the count shows it after
+        // the fifth.
+        clk_wait(5);
+        if (beats_in == 0)
+          fail("the beat offered through the core reset was not taken after it");
       end
     join
-    clk_wait(4);
-    if (beats_in == 0)
-      fail("the beat offered through the core reset was not taken after it");
     good_frames(4);
     end_traffic("both resets");
 

@@ -557,6 +557,11 @@ package dmr_tb_model;
         y = live[k];
         if (y == x || inst_state[y] != ST_CLOSED || inst_drained[y] || inst_order_free[y] || inst_mask[y] == '0)
           continue;
+        // The earliest-closed eligible slot goes first, and a slot never
+        // overtakes an earlier-closed one of its own page; an earlier-closed
+        // slot of another page that is not yet eligible may be overtaken.
+        if (!inst_expected[y] && inst_page[y] != inst_page[x])
+          continue;
         if (inst_close_step[y] + 3 <= inst_close_step[x])
           return y;
       end
