@@ -167,6 +167,30 @@ module dmr_parser
     .busy              (extract_busy)
   );
 
+  // CONTROL INPUTS
+  // These arrive late across the partition edge and feed the slot table's
+  // close and free logic, so they are registered first.
+  logic              flush_q;
+  logic [15:0]       idle_limit_q;
+  logic              free_valid_q;
+  logic [SLOT_W-1:0] free_slot_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      flush_q <= 1'b0;
+      idle_limit_q <= 16'd64;
+      free_valid_q <= 1'b0;
+    end else begin
+      flush_q <= csr_flush;
+      idle_limit_q <= csr_idle_limit;
+      free_valid_q <= pg_free_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    free_slot_q <= pg_free_slot;
+  end
+
   // SLOT TABLE
   logic              header_block;
   logic              header_enter;
@@ -220,10 +244,10 @@ module dmr_parser
     .pg_close_slot   (pg_close_slot),
     .pg_close_page   (pg_close_page),
     .pg_close_mask   (pg_close_mask),
-    .pg_free_valid   (pg_free_valid),
-    .pg_free_slot    (pg_free_slot),
-    .flush           (csr_flush),
-    .idle_limit      (csr_idle_limit),
+    .pg_free_valid   (free_valid_q),
+    .pg_free_slot    (free_slot_q),
+    .flush           (flush_q),
+    .idle_limit      (idle_limit_q),
     .idle            (idle),
     .frame_accepted  (csr_frame),
     .frame_stale     (csr_frame_stale)
