@@ -169,7 +169,8 @@ Requests that meet
    * - Counter clear and increment in one cycle
      - The counter reads 1 afterwards (the increment counts after the clear).
    * - ``IDLE_LIMIT`` written while the idle counter runs
-     - The new limit applies from the next cycle. The count is not restarted.
+     - The new limit applies from the second cycle after it reaches the
+       core. The count is not restarted.
 
 Registers
 ---------

@@ -331,3 +331,162 @@ access, and a write may take effect, or never sees it.
 Modes are ``func`` and ``shift``. In ``shift`` both clocks run at 10 ns with
 ``scan_mode`` and ``scan_en`` at 1. ``scan_mode`` holds the synchronized resets
 inactive.
+
+Sizes
+-----
+
+The first synthesis set the sizes below (runs S2 and P4, see the runs
+table). Every register enable is an ICG clock gate, which took the lane from
+28,966 cells to 18,157. We keep NUM_SLOTS at 8: the slot table and the
+sequence tables are a small part of either partition, and 6 slots would not
+bring a level near its first estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - First estimate
+     - Synthesized cells
+     - Flops
+     - Reason for the difference
+   * - ``dmr_lane``
+     - 23,000
+     - 17,653
+     - 7,943
+     - clock gates replace the queue's enable multiplexers
+   * - ``dmr_parser``
+     - 20,000
+     - 36,951
+     - 8,622
+     - the prefetch and window (12 beats of 256 bits with their per-byte
+       classes and mask counts) and the match logic of the slot table
+   * - ``cribyn_dmr`` (own cells)
+     - 10,000
+     - 19,552
+     - 10,635
+     - four credits a lane need four 512-bit response buffers a lane
+       (8,192 flops)
+
+The block holds about 4 x 17,653 + 36,951 + 19,552 = 127,100 cells after
+synthesis, and about 136,000 placed with taps and repair buffers.
+
+Floorplan
+---------
+
+Utilization counts cells, taps and macros over the core. Each partition's
+core is its placed cell area plus its macros over the target utilization,
+with a core margin of 0.54 um (two rows).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Target
+     - Die (um)
+     - Placed
+     - Macros
+   * - ``dmr_lane``
+     - 54%
+     - 114.966 x 115.020
+     - 55.1%
+     - 4 x ``fakeram_256x64`` along the top edge, in facing pairs
+   * - ``dmr_parser``
+     - 46%
+     - 143.532 x 115.020
+     - 47.5%
+     - 4 x ``fakeregfile_64x64`` along the bottom edge, in facing pairs
+
+The parser has the lane's height, so the lower leg lines up with the trunk
+channel. Every SRAM sits flush with the partition edge with its pins (all on
+the macro's left side, M4) facing the logic, so the outer macros are MY or R0
+by side. Lane record pins run along the whole bottom edge on M5 with ``clk``
+and ``rst_n`` at the centre, drain and counter pins on the right edge on M4,
+scan on the left. Parser ingress pins run over the left edge on M4 and M6,
+record pins along the top edge in the lanes' order, page-event and counter
+pins on the right.
+
+The top is an L around the link-layer block's notch at the bottom left. From
+the partition sizes and the channels:
+
+- width: AHB column 12 um, three lanes of 115 um with 8 um between them, an
+  egress column of 29 um (its 3,000 um2 of response, drain and egress cells at
+  about 70%), and margins, 409.9 um in all;
+- height: two rows of partitions of 115 um and the 12 um trunk channel,
+  250.3 um in all;
+- the notch is what the lower leg leaves, about 55 x 119 um, and the B0 strip
+  is 10% of the width, 41.0 um.
+
+The sign-off die area is the bounding box, 409.914 x 250.290 um =
+102,597 um2. In B0 the notch's inner edge moves right by 40.99 um, the
+ingress pins move with it in order, and the B0 channel to the parser is
+10 um. The trunk has about 770 horizontal tracks (596 after the router's
+derating) on M4 and M6, and the 30 um M6 band along the upper lanes adds the
+rest of the 991 tracks that the router counts for the 548 record-bus wires.
+
+Layers and power grid
+~~~~~~~~~~~~~~~~~~~~~
+
+The lanes route M2 to M5 with M1 and M2 rails and M5 straps, supply pins on
+M5. The parser routes M2 to M6 with supply pins on M6. The top routes to M7,
+with M6 straps over the lanes except over the record-bus band and M7 straps
+everywhere, supply pins on M7. Static IR drop is shared as 1.5% of VDD for
+each partition and 1.5% for the top, at 4 mW per 256x64 and 2 mW per 64x64
+SRAM.
+
+Clocks
+~~~~~~
+
+``clk`` enters at the top edge centre and runs down into the trunk channel,
+which passes every partition's clock pin at the centre of its edge. Each
+partition builds its own tree, with the SRAM clock pins on the register tree,
+and the top balances to the partitions' insertion delays from their timing
+views. ``hclk`` serves only the AHB column.
+
+Boundary timing
+---------------
+
+Each budget is the period less uncertainty (30 ps), setup, 5% derate and skew
+between the levels' registers. Port delays count from the mean clock arrival
+at the registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Crossing
+     - Budget at SS (ps)
+     - Port delay in the partition's constraints (ps)
+   * - partition flop to pin
+     - 120
+     - 850 (1000 - 120 - 30)
+   * - top-level record bus, parser pin to the farthest lane pin
+     - 550
+     -
+   * - partition pin to flop, setup included
+     - 120
+     - 850
+   * - uncertainty, derate, skew between levels, margin
+     - 210
+     -
+   * - ingress pin to parser flop (after 400 external)
+     - 450
+     - 520
+   * - ``in_ready`` parser flop to pin (after 400 external)
+     - 450
+     - 520
+   * - egress flop to pin, flops within 20 um of their pins (after 500
+       external)
+     - 200
+     -
+
+The clock-domain crossing is bounded by ``set_max_delay
+-ignore_clock_latency`` of one ``clk`` period with ``set_false_path -hold``.
+
+Scan
+----
+
+Every flop is a scan flop, swapped after the floorplan and stitched by
+location after global placement, and every clock gate is opened by
+``scan_mode``. The lanes have 6 chains each, the parser 4 and the top 4 (two
+on ``hclk``), wired straight to the 32 top-level scan pins. With the flop
+counts above a lane chain holds about 1,324 flops and a parser chain about
+2,155, longer than the 1,000 first planned.
