@@ -41,3 +41,8 @@ output_ns = [0.0, 0.85]
 [[macro]]
 name = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.sv"]
+
+# The bench runs the whole design, so the parser's memory needs its model too.
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["tb/models/fakeregfile_64x64.sv"]

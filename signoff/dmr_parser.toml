@@ -46,3 +46,8 @@ output_ns = [0.0, 0.85]
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["tb/models/fakeregfile_64x64.sv"]
+
+# The bench runs the whole design, so the lanes' memory needs its model too.
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
