@@ -21,7 +21,7 @@ step() {
   local log="$log_dir/$name.log"
   local start=$SECONDS
   if timeout "$limit" "$@" >"$log" 2>&1; then
-    echo "PASS  $name ($((SECONDS - start)) s)"
+    echo "PASS  $name ($((SECONDS - start)) s) $(grep -h '^SIGNOFF' "$log" | cut -c1-60)"
     passed=$((passed + 1))
   elif pending_has "$name"; then
     echo "OPEN  $name ($((SECONDS - start)) s), listed in signoff/pending; log $log"

@@ -83,6 +83,16 @@ and fix.
      - not run
      - 143.53 x 115.02 um, 41,062 placed cells, 47.5%
      - partitions
+   * - P5
+     - dmr_parser
+     - detailed placement, control inputs registered
+     - -134.3
+     - -26,254
+     - -9.7
+     - not run
+     - not run
+     - 7,718 um2 of cells, 48%
+     - partitions
    * - T1
      - cribyn_dmr A0
      - global route, provisional abstracts

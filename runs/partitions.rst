@@ -34,6 +34,13 @@ The worst paths are inside the RTL, not at the pins::
     dmr_parser  u_extract.header_seq[1] -> u_slots.h2_slot[2]    slack -161.80 (slow, internal)
     dmr_lane    u_drain.head_delta4[7] -> u_drain.beat_hold[248] slack -16.48 (slow, internal)
 
+Run P5 registers the parser's ``csr_idle_limit``, ``csr_flush`` and
+``pg_free`` inputs at its edge, which took 142 ps off the worst synthesis
+estimate; at placement the parser goes from -201.4 to -134.3 ps (TNS -27,814
+to -26,254 ps). The worst path is now only the match::
+
+    dmr_parser  u_extract.header_seq[1] -> u_slots.h2_slot[0]    slack -134.29 (slow, internal)
+
 The parser's match stage compares the header against every slot and picks
 the earliest-closed candidate in one cycle; it needs a stage split in the
 RTL. The lane's expander path meets in synthesis and loses about 20 ps to
