@@ -1024,7 +1024,16 @@ module dmr_tb;
     eg_percent = 15;
     for (int g = 0; g < 10; g++)
       random_group(MIX_SHORT);
+    // Egress stalls for a while and then resumes on its own: with every slot
+    // waiting for egress, ingress stops too, so the frames cannot all be
+    // queued before egress comes back.
     eg_mode = 2;
+    fork
+      begin
+        clk_wait(2000);
+        eg_mode = 1;
+      end
+    join_none
     for (int g = 0; g < 6; g++)
       random_group(MIX_LONG);
     clk_wait(300);
@@ -1940,6 +1949,14 @@ module dmr_tb;
     int count;
     eg_mode = 2;
     set_idle_limit(0);
+    // An idle timeout may have been declared while the limit was being
+    // written; the driver holds ingress until the model has seen it out, so
+    // the pages are queued only after that.
+    count = 0;
+    while (idle_hold && count < 2000) begin
+      @(posedge clk);
+      count++;
+    end
     for (int k = 0; k < pages; k++) begin
       send(src.new_page(), src.gen_seq, full ? '1 : src.random_subset('1, 12), mix);
       src.gen_seq++;
