@@ -557,13 +557,17 @@ package dmr_tb_model;
         y = live[k];
         if (y == x || inst_state[y] != ST_CLOSED || inst_drained[y] || inst_order_free[y] || inst_mask[y] == '0)
           continue;
-        // The earliest-closed eligible slot goes first, and a slot never
-        // overtakes an earlier-closed one of its own page; an earlier-closed
-        // slot of another page that is not yet eligible may be overtaken.
-        if (!inst_expected[y] && inst_page[y] != inst_page[x])
-          continue;
-        if (inst_close_step[y] + 3 <= inst_close_step[x])
+        // A slot never overtakes an earlier-closed one of its own page. Of
+        // other pages, the earliest-closed eligible slot goes first at each
+        // hand-over, so x may not leave ahead of a slot that closed earlier
+        // and was clearly eligible before x was.
+        if (inst_page[y] == inst_page[x]) begin
+          if (inst_close_step[y] + 3 <= inst_close_step[x])
+            return y;
+        end else if (inst_eligible[y] && inst_close_step[y] + 3 <= inst_close_step[x]
+                     && inst_elig_step[y] + 3 <= inst_elig_step[x]) begin
           return y;
+        end
       end
       return -1;
     endfunction
