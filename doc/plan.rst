@@ -241,6 +241,11 @@ queues and no backpressure. The bound is 15.
    * - 11
      - first page-buffer write
 
+The bench measures 14 edges with the latency stamps (run ``latency``):
+every beat passes the prefetch register before the window, and the slot
+match takes two stages, so the parser spends three edges more than the table
+gives. The bound of 15 still holds.
+
 Throughput
 ~~~~~~~~~~
 
