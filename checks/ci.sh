@@ -34,7 +34,9 @@ step() {
 }
 
 # SIGN-OFF GROUPS ON THE SOURCES
-for level in cribyn_dmr dmr_parser dmr_lane; do
+# Coverage and mutants run once, at the top, whose bench holds every module.
+step signoff-cribyn_dmr 3000 signoff run signoff/cribyn_dmr.toml --only "$(cat signoff/ci_checks),coverage,mutants" --out build/signoff/ci-cribyn_dmr
+for level in dmr_parser dmr_lane; do
   step "signoff-$level" 1800 signoff run "signoff/$level.toml" --only "$(cat signoff/ci_checks)" --out "build/signoff/ci-$level"
 done
 

@@ -910,8 +910,12 @@ module dmr_tb;
     latency_case(CODE_RAW, 6, edges_raw);
     note($sformatf("latency: %0d edges from ingress to the page-buffer write for a repeat record, %0d for a raw one",
                    edges, edges_raw));
-    if (edges >= 0 && edges_raw >= 0)
+    if (edges >= 0 && edges_raw >= 0) begin
       $display("FIGURE ingress_to_write_cycles %0d", (edges > edges_raw) ? edges : edges_raw);
+      // The specification bounds the latency at 15 edges without contention.
+      if (edges > 15 || edges_raw > 15)
+        fail($sformatf("latency: %0d and %0d edges, over the bound of 15", edges, edges_raw));
+    end
     end_traffic("latency");
   endtask
 
