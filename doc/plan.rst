@@ -495,3 +495,53 @@ location after global placement, and every clock gate is opened by
 on ``hclk``), wired straight to the 32 top-level scan pins. With the flop
 counts above a lane chain holds about 1,324 flops and a parser chain about
 2,155, longer than the 1,000 first planned.
+
+Verification
+------------
+
+The self-checking testbench drives the top's ports only and compares every
+egress beat, counter and AHB response with a reference model of the rules
+above. Its runs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it covers
+   * - ``workload``
+     - sustained frames at up to 32 ingress bytes per line with runs of raw
+       records and partly filled pages; prints ``FIGURE lines_per_kcycle`` and
+       gives the power activity; a phase at exactly 32 bytes per line is
+       reported against the link's bound of 985
+   * - ``latency``
+     - one record into an idle design; prints ``FIGURE
+       ingress_to_write_cycles`` from the latency stamps and fails over 15
+   * - ``masks``
+     - backpressure on both sides, sparse masks, and masks that send every
+       line to one lane (rate printed)
+   * - ``ordering``
+     - reorder within R, replay, late frames beyond R, same-page rewrite after
+       close, sequence wrap past 1,024 against one page, a late frame after
+       eligibility, the frequently written page
+   * - ``eviction``
+     - one page per frame, the reserve rule with the oldest last sequence
+   * - ``flush``
+     - flush during traffic and in the middle of a frame, idle tail
+   * - ``malformed``
+     - unknown codes, truncated frames, zero masks outside the last beat,
+       padding after the last frame
+   * - ``registers``
+     - every register, reset values, read-only writes, unmapped addresses and
+       sizes, counter clear against an increment
+   * - ``resets``
+     - each reset alone in mid-traffic, both at their minimum length from a
+       random start, a reset in each cycle of a crossing access, accesses in
+       the first cycle after each reset
+   * - ``drain``
+     - drain rate with many pages closed (full, zero and partly filled pages)
+
+The message model's counterexamples are bench cases in ``ordering`` (a frame
+for an eligible slot across the wrap) and ``eviction`` (the hang that
+R = NUM_SLOTS - 2 would cause cannot arise at R = 3 with 8 slots). A frame
+sent after the idle timeout that follows a newer one breaks a link-layer
+assumption and is not sent by the bench.
