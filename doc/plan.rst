@@ -540,8 +540,9 @@ above. Its runs:
    * - ``drain``
      - drain rate with many pages closed (full, zero and partly filled pages)
 
-The message model's counterexamples are bench cases in ``ordering`` (a frame
-for an eligible slot across the wrap) and ``eviction`` (the hang that
-R = NUM_SLOTS - 2 would cause cannot arise at R = 3 with 8 slots). A frame
-sent after the idle timeout that follows a newer one breaks a link-layer
-assumption and is not sent by the bench.
+The message model's counterexamples are not bench cases yet: the frame for
+an eligible slot across the wrap needs a slot held eligible while newest moves
+about 506 sequences on, which the ``ordering`` run does not build; the hang at
+R = NUM_SLOTS - 2 cannot arise at R = 3 with 8 slots; and a frame sent after
+the idle timeout that follows a newer one breaks a link-layer assumption, so
+the bench never sends it.
