@@ -53,6 +53,6 @@ step early-cribyn_dmr 1200 signoff run signoff/cribyn_dmr.toml --early build/cri
 # FLOORPLAN AND SCAN TARGETS
 step floorplan-dmr_lane 600 make check-floorplan-dmr_lane
 
-echo "ci: $open open (listed in signoff/pending)"
+echo "ci: $open of the own steps open (listed in signoff/pending)"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
