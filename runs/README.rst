@@ -136,5 +136,5 @@ and fix.
 
 The testbench runs on the RTL as of commit e7e1876 pass all ten runs at every
 level; the sign-off bench figures are 968 lines per 1,000 cycles and 14 edges
-from ingress to the page-buffer write. CI from a clean clone (commit 6a9c0e0
-and its parent) took about 16 minutes, mutants 8 of them.
+from ingress to the page-buffer write. CI from a clean clone of commit 0c0abb5 took about 16 minutes, mutants 8 of
+them.
