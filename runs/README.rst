@@ -136,5 +136,7 @@ and fix.
 
 The testbench runs on the RTL as of commit e7e1876 pass all ten runs at every
 level; the sign-off bench figures are 968 lines per 1,000 cycles and 14 edges
-from ingress to the page-buffer write. CI from a clean clone of commit 0c0abb5 took about 16 minutes, mutants 8 of
+from ingress to the page-buffer write. The throughput loss is the record
+bus: each frame that opens a page also sends a CLEAR and, at hand-over, a
+FENCE, so 64-line frames to new pages reach about 64 records in 66 cycles. CI from a clean clone of commit 0c0abb5 took about 16 minutes, mutants 8 of
 them.
