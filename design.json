@@ -23,6 +23,7 @@
   "rtl/dmr_parser.sv",
   "rtl/dmr_top_ahb.sv",
   "rtl/dmr_top_csr.sv",
+  "rtl/dmr_top_count.sv",
   "rtl/dmr_top_counters.sv",
   "rtl/dmr_top_drain.sv",
   "rtl/dmr_top_response.sv",

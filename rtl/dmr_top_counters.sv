@@ -31,11 +31,11 @@ module dmr_top_counters
   logic             frame_q;
   logic             frame_stale_q;
   logic             frame_malformed_q;
-  logic [LANES-1:0] record_stale_q;
   logic             line_out_q;
   logic             page_out_q;
   logic             clear_q;
   logic [2:0]       record_stale_sum;
+  logic [2:0]       record_stale_q;     // stale records of the four lanes in one cycle
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -50,7 +50,7 @@ module dmr_top_counters
       frame_q <= frame;
       frame_stale_q <= frame_stale;
       frame_malformed_q <= frame_malformed;
-      record_stale_q <= record_stale;
+      record_stale_q <= record_stale_sum;
       line_out_q <= line_out;
       page_out_q <= page_out;
       clear_q <= clear;
@@ -60,62 +60,79 @@ module dmr_top_counters
   always_comb begin
     record_stale_sum = '0;
     for (int l = 0; l < LANES; l++) begin
-      record_stale_sum = record_stale_sum + {2'b00, record_stale_q[l]};
+      record_stale_sum = record_stale_sum + {2'b00, record_stale[l]};
     end
   end
 
   // COUNTERS
   // Every event is delayed by one register, and so is the clear, so an event
   // in the cycle of the clear still counts once after it.
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      frames <= '0;
-      frames_stale <= '0;
-      frames_malformed <= '0;
-      records_stale <= '0;
-      lines_out <= '0;
-      pages_out <= '0;
-    end else if (clear_q) begin
-      frames <= {31'd0, frame_q};
-      frames_stale <= {31'd0, frame_stale_q};
-      frames_malformed <= {31'd0, frame_malformed_q};
-      records_stale <= {29'd0, record_stale_sum};
-      lines_out <= {31'd0, line_out_q};
-      pages_out <= {31'd0, page_out_q};
-    end else begin
-      if (frame_q) begin
-        frames <= frames + 32'd1;
-      end
-      if (frame_stale_q) begin
-        frames_stale <= frames_stale + 32'd1;
-      end
-      if (frame_malformed_q) begin
-        frames_malformed <= frames_malformed + 32'd1;
-      end
-      if (record_stale_q != '0) begin
-        records_stale <= records_stale + {29'd0, record_stale_sum};
-      end
-      if (line_out_q) begin
-        lines_out <= lines_out + 32'd1;
-      end
-      if (page_out_q) begin
-        pages_out <= pages_out + 32'd1;
-      end
-    end
-  end
+  dmr_top_count u_frames (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .clear     (clear_q),
+    .increment ({2'd0, frame_q}),
+    .value     (frames)
+  );
+
+  dmr_top_count u_frames_stale (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .clear     (clear_q),
+    .increment ({2'd0, frame_stale_q}),
+    .value     (frames_stale)
+  );
+
+  dmr_top_count u_frames_malformed (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .clear     (clear_q),
+    .increment ({2'd0, frame_malformed_q}),
+    .value     (frames_malformed)
+  );
+
+  dmr_top_count u_records_stale (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .clear     (clear_q),
+    .increment (record_stale_q),
+    .value     (records_stale)
+  );
+
+  dmr_top_count u_lines_out (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .clear     (clear_q),
+    .increment ({2'd0, line_out_q}),
+    .value     (lines_out)
+  );
+
+  dmr_top_count u_pages_out (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .clear     (clear_q),
+    .increment ({2'd0, page_out_q}),
+    .value     (pages_out)
+  );
 
   // LATENCY STAMPS
   // Each stamp holds the cycle count at the edge of its last event, so the
   // difference of the two gives the ingress-to-write latency in edges.
   logic [31:0] cycle;
 
+  dmr_top_count u_cycle (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .clear     (1'b0),
+    .increment (3'd1),
+    .value     (cycle)
+  );
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      cycle <= '0;
       ingress_stamp <= '0;
       write_stamp <= '0;
     end else begin
-      cycle <= cycle + 32'd1;
       if (ingress) begin
         ingress_stamp <= cycle;
       end

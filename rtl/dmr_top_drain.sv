@@ -63,19 +63,69 @@ module dmr_top_drain
     end
   end
 
+  // LOWEST SET LINE
+  // Eight groups of eight, so no priority chain is longer than eight.
+  function automatic logic [LINES-1:0] lowest_of(input logic [LINES-1:0] lines);
+    logic [7:0]       group_any;
+    logic [7:0]       group_first;
+    logic             group_seen;
+    logic             line_seen;
+    logic [LINES-1:0] result;
+    for (int g = 0; g < 8; g++) begin
+      group_any[g] = |lines[8*g +: 8];
+    end
+    group_seen = 1'b0;
+    for (int g = 0; g < 8; g++) begin
+      group_first[g] = group_any[g] && !group_seen;
+      group_seen = group_seen || group_any[g];
+    end
+    for (int g = 0; g < 8; g++) begin
+      line_seen = 1'b0;
+      for (int b = 0; b < 8; b++) begin
+        result[8*g + b] = lines[8*g + b] && !line_seen && group_first[g];
+        line_seen = line_seen || lines[8*g + b];
+      end
+    end
+    return result;
+  endfunction
+
+  // AT MOST ONE LINE SET
+  // A balanced tree of (any, more than one) pairs.
+  function automatic logic one_or_none(input logic [LINES-1:0] lines);
+    logic [LINES-1:0] any;
+    logic [LINES-1:0] many;
+    any = lines;
+    many = '0;
+    for (int width = 1; width < LINES; width = width * 2) begin
+      for (int i = 0; i + width < LINES; i = i + 2 * width) begin
+        many[i] = many[i] || many[i + width] || (any[i] && any[i + width]);
+        any[i] = any[i] || any[i + width];
+      end
+    end
+    return !many[0];
+  endfunction
+
   // SLOT TABLE
+  // Each slot also keeps its mask's lowest line and whether that is the only
+  // one, so a slot's first request needs no search.
   logic [PAGE_W-1:0] page_table [NUM_SLOTS];
   logic [LINES-1:0]  mask_table [NUM_SLOTS];
+  logic [LINES-1:0]  lowest_table [NUM_SLOTS];
+  logic [NUM_SLOTS-1:0] single_table;
+  logic [LINES-1:0]  close_lowest;
 
   always_ff @(posedge clk) begin
     for (int s = 0; s < NUM_SLOTS; s++) begin
       if (close_valid && close_slot == s[SLOT_W-1:0]) begin
         page_table[s] <= close_page;
         mask_table[s] <= close_mask;
+        lowest_table[s] <= close_lowest;
+        single_table[s] <= one_or_none(close_mask);
       end
     end
   end
 
+  assign close_lowest = lowest_of(close_mask);
   assign lookup_page = page_table[lookup_slot];
   assign lookup_mask = mask_table[lookup_slot];
 
@@ -129,10 +179,16 @@ module dmr_top_drain
   logic [LANES-1:0] done_now;
   logic             clear_done;
 
-  // The registered done pulses are bypassed into the start check to save a cycle.
+  // The current slot's done bits are kept in a register of their own, loaded
+  // with the slot, and the registered done pulses are bypassed into the start
+  // check to save a cycle.
+  logic [LANES-1:0] current_done;
+  logic [LANES-1:0] head_done;
+
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
-      done_now[l] = done_bits[current_slot][l] | (done_valid[l] && done_slot[l] == current_slot);
+      done_now[l] = current_done[l] | (done_valid[l] && done_slot[l] == current_slot);
+      head_done[l] = done_bits[queue_head][l] | (done_valid[l] && done_slot[l] == queue_head);
     end
   end
 
@@ -157,27 +213,26 @@ module dmr_top_drain
   assign start = current_valid && (&done_now);
 
   // LOWEST REMAINING LINE
-  // Log-depth prefix OR, so the request loop stays within one cycle.
-  logic [LINES-1:0] prefix [LINE_W+1];
-  logic [LINES-1:0] below;
-  logic [LINES-1:0] lowest;
-  logic             single;
+  // The lowest line and whether it is the last are registered with the mask,
+  // from the mask as it will be, so the request loop starts at flops.
+
+  logic [LINES-1:0]  lowest;
+  logic              single;
   logic [LINE_W-1:0] line;
+  logic [LINES-1:0]  rest;
+  logic [LINES-1:0]  rest_lowest;
+  logic              rest_single;
+  logic [LINES-1:0]  next_mask;
+  logic [LINES-1:0]  next_lowest;
+  logic              next_single;
 
   always_comb begin
-    prefix[0] = remaining;
-    for (int level = 0; level < LINE_W; level++) begin
-      for (int i = 0; i < LINES; i++) begin
-        if (i >= (1 << level)) begin
-          prefix[level + 1][i] = prefix[level][i] | prefix[level][i - (1 << level)];
-        end else begin
-          prefix[level + 1][i] = prefix[level][i];
-        end
-      end
-    end
-    below = {prefix[LINE_W][LINES-2:0], 1'b0};
-    lowest = remaining & ~below;
-    single = ~|(remaining & below);
+    rest = remaining & ~lowest;
+    rest_lowest = lowest_of(rest);
+    rest_single = one_or_none(rest);
+    next_mask = mask_table[queue_head];
+    next_lowest = lowest_table[queue_head];
+    next_single = single_table[queue_head];
     for (int b = 0; b < LINE_W; b++) begin
       line[b] = 1'b0;
       for (int i = 0; i < LINES; i++) begin
@@ -247,14 +302,25 @@ module dmr_top_drain
       current_valid <= 1'b0;
       current_slot <= '0;
       remaining <= '0;
+      lowest <= '0;
+      single <= 1'b0;
+      current_done <= '0;
     end else if (advance) begin
       current_valid <= !queue_empty;
       if (!queue_empty) begin
         current_slot <= queue_head;
-        remaining <= mask_table[queue_head];
+        current_done <= head_done;
+        remaining <= next_mask;
+        lowest <= next_lowest;
+        single <= next_single;
       end
-    end else if (issue) begin
-      remaining <= remaining & ~lowest;
+    end else begin
+      current_done <= done_now;
+      if (issue) begin
+        remaining <= rest;
+        lowest <= rest_lowest;
+        single <= rest_single;
+      end
     end
   end
 

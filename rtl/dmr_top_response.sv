@@ -18,10 +18,9 @@ module dmr_top_response (
   localparam int DEPTH = 4;
 
   logic [1:0]   write_index;
-  logic [1:0]   read_index;
   logic [2:0]   count;
   logic         second_half;          // first data beat taken
-  logic [DEPTH-1:0] zero;
+  logic [DEPTH-1:0] read_select [8];  // one-hot read index, one copy for each 64-bit group
   logic [DEPTH-1:0] write_low;
   logic [DEPTH-1:0] write_high;
   logic [DEPTH-1:0] gclk_low;
@@ -29,13 +28,35 @@ module dmr_top_response (
   logic [511:0] entry_line [DEPTH];
   logic         entry_done;
 
-  assign entry_done = dr_rzero | (dr_rvalid & second_half);
+  // INPUT STAGE
+  // A lane two partitions away from the egress column is a cycle of wire from
+  // it, so every lane's response passes one register placed on the way.
+  logic         rvalid;
+  logic         rzero;
+  logic [255:0] rdata;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rvalid <= 1'b0;
+      rzero <= 1'b0;
+    end else begin
+      rvalid <= dr_rvalid;
+      rzero <= dr_rzero;
+    end
+  end
+
+  // A zero response is stored as a line of zeros, so the head select needs no
+  // zero flags.
+  always_ff @(posedge clk) begin
+    rdata <= dr_rdata & ~{256{dr_rzero}};
+  end
+
+  assign entry_done = rzero | (rvalid & second_half);
 
   // POINTERS
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_index <= 2'd0;
-      read_index <= 2'd0;
       count <= 3'd0;
       second_half <= 1'b0;
     end else begin
@@ -43,23 +64,22 @@ module dmr_top_response (
         write_index <= write_index + 2'd1;
       end
       if (pop) begin
-        read_index <= read_index + 2'd1;
-      end
-      if (pop) begin
         count <= entry_done ? count : count - 3'd1;
       end else begin
         count <= entry_done ? count + 3'd1 : count;
       end
-      if (dr_rvalid) begin
+      if (rvalid) begin
         second_half <= ~second_half;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int k = 0; k < DEPTH; k++) begin
-      if (entry_done && write_index == k[1:0]) begin
-        zero[k] <= dr_rzero;
+    for (int g = 0; g < 8; g++) begin
+      if (!rst_n) begin
+        read_select[g] <= DEPTH'(1);
+      end else if (pop) begin
+        read_select[g] <= {read_select[g][DEPTH-2:0], read_select[g][DEPTH-1]};
       end
     end
   end
@@ -72,7 +92,7 @@ module dmr_top_response (
   always_comb begin
     for (int k = 0; k < DEPTH; k++) begin
       write_low[k] = write_index == k[1:0] && !second_half && count != 3'd4;
-      write_high[k] = write_index == k[1:0] && second_half;
+      write_high[k] = write_index == k[1:0] && (second_half || rzero);
     end
   end
 
@@ -95,11 +115,11 @@ module dmr_top_response (
     );
 
     always_ff @(posedge gclk_low[k]) begin
-      line_low <= dr_rdata;
+      line_low <= rdata;
     end
 
     always_ff @(posedge gclk_high[k]) begin
-      line_high <= dr_rdata;
+      line_high <= rdata;
     end
 
     assign entry_line[k] = {line_high, line_low};
@@ -111,8 +131,8 @@ module dmr_top_response (
   always_comb begin
     head_line = '0;
     for (int k = 0; k < DEPTH; k++) begin
-      if (read_index == k[1:0] && !zero[k]) begin
-        head_line = head_line | entry_line[k];
+      for (int g = 0; g < 8; g++) begin
+        head_line[g*64 +: 64] = head_line[g*64 +: 64] | (entry_line[k][g*64 +: 64] & {64{read_select[g][k]}});
       end
     end
   end
