@@ -59,6 +59,23 @@ set_output_delay {*}$clk_edge -min 0 $scan_clk_out
 set_output_delay {*}$hclk_edge -max 100 $scan_hclk_out
 set_output_delay {*}$hclk_edge -min 0 $scan_hclk_out
 
+# The layout flow leaves scan_en free. It changes only in test mode, whose
+# clocks run at the shift period, so there it is bounded by that period and
+# its tree to 12,000 flops is not built for 1 GHz. Sign-off holds it constant
+# in both modes.
+if {!($scan_mode || [info exists ::SIGNOFF_MODE] || [info exists ::env(SIGNOFF_MODE)])} {
+  set_max_delay 10000 -from [get_ports scan_en]
+}
+
+# In function scan_en is 0, so scan_in reaches only scan inputs that no flop
+# selects and scan_out carries nothing that function needs. The placed-netlist
+# equivalence holds scan_en at 0 and proves every functional output free of
+# scan_in. Shift times these paths at its own period; hold stays timed here.
+if {!$scan_mode} {
+  set_false_path -setup -from [get_ports {scan_in[*]}]
+  set_false_path -setup -to [get_ports {scan_out[*]}]
+}
+
 # RESETS
 set_input_delay {*}$clk_edge -max 0 [get_ports rst_n]
 set_input_delay {*}$clk_edge -min 0 [get_ports rst_n]
