@@ -274,3 +274,70 @@ Counters are 32 bits and wrap. The core cycle count starts at 0 when the
 core reset ends, and CLEAR_COUNTERS leaves it and the stamps alone. With one
 record in flight, WRITE_STAMP - INGRESS_STAMP + 1 is the ingress-to-write
 latency in edges, counting the edge of the ingress transfer as the first.
+
+Record bus
+----------
+
+Inside ``cribyn_dmr`` the parser passes records and page commands to the four
+lanes on the record bus ``rec_``, which is registered at both ends. A record
+goes to lane (line mod 4) only, and a command goes to every lane. One record
+and one command can share a cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Dir
+     - Width
+     - Meaning
+   * - ``rec_valid``
+     - to lanes
+     - 4
+     - a record for lane i on bit i
+   * - ``rec_data``
+     - to lanes
+     - 520
+     - record code on bits 7:0, payload byte k on bits 8k+15:8k+8
+   * - ``rec_line``
+     - to lanes
+     - 6
+     - line of the record in its page
+   * - ``rec_slot``
+     - to lanes
+     - 3
+     - page slot of the record
+   * - ``rec_seq``
+     - to lanes
+     - 10
+     - sequence of the record's frame
+   * - ``rec_cmd_valid``
+     - to lanes
+     - 1
+     - a command for every lane
+   * - ``rec_cmd_code``
+     - to lanes
+     - 1
+     - 0 clear (``CMD_CLEAR``), 1 fence (``CMD_FENCE``)
+   * - ``rec_cmd_slot``
+     - to lanes
+     - 3
+     - page slot of the command
+   * - ``rec_credit``
+     - to parser
+     - 4
+     - one pulse for each freed queue entry of lane i
+
+Each lane queues up to LANE_QUEUE = 8 entries and passes one a cycle to its
+sequence table. The parser starts with 8 credits for each lane. A record
+spends one credit of its own lane, a command one credit of every lane, and a
+record beside a command needs two in its lane.
+
+When a record and a command arrive together, the lane queues a clear ahead of
+the record and a fence behind it. The parser keeps two rules:
+
+- A fence for slot k is sent only when no record of slot k is left to send,
+  so in every lane it follows all of the slot's records. The lane reports the
+  fence on ``dr_done_valid`` once every entry ahead of it is written.
+- A clear for slot k is sent before the first record of the frame that opened
+  the slot, in an earlier cycle or in the same one. The parser sends that
+  record one cycle after the clear at the earliest.

@@ -162,9 +162,10 @@ so a drain never starts inside the reorder window. The earliest-closed
 eligible slot is handed to the top first, never ahead of an earlier-closed
 slot of the same page, and only when no frame in progress is merging into it.
 Since eligible slots take no frame, the last condition is a guard that the
-rules never need. At hand-over the parser sends a fence for the slot to every lane and the
-page event to the top. A slot whose written mask is empty goes straight back to
-FREE. The top returns a HANDED slot once the page's last beat has left.
+rules never need. At hand-over the parser sends a fence for the slot to every
+lane, behind all of the slot's records, and the page event to the top. A slot
+whose written mask is empty goes straight back to FREE. The top returns a
+HANDED slot once the page's last beat has left.
 
 A cycle is idle when ``in_valid`` is low and the parser holds no unparsed
 bytes. A stall with ``in_valid`` high is not idle. A T of 0 turns the idle rule
@@ -255,6 +256,13 @@ so we state the condition as ingress bytes per line, header included, of at
 most 32 over the measured window. The 8-beat prefetch absorbs runs of raw
 records. Records of exactly 32 bytes in 64-line frames take 65 beats for 64
 lines, so there the link itself limits the rate to 985 lines per 1,000 cycles.
+
+Clears and fences travel beside the records on the record bus (interface
+document, Record bus), so a fence costs no record cycle. The first record of a
+frame that opens a slot still waits one cycle after the slot's clear, because
+the slot table sets up the new slot's written mask in the clear's cycle. Every
+new page therefore costs the parser one cycle, about 15 cycles in 1,000 with
+full pages.
 
 Page-buffer port
 ~~~~~~~~~~~~~~~~

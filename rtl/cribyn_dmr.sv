@@ -66,7 +66,9 @@ module cribyn_dmr
   logic [LINE_W-1:0]             rec_line;
   logic [SLOT_W-1:0]             rec_slot;
   logic [SEQ_W-1:0]              rec_seq;
-  logic                          rec_cmd;
+  logic                          rec_cmd_valid;
+  logic                          rec_cmd_code;
+  logic [SLOT_W-1:0]             rec_cmd_slot;
   logic [LANES-1:0]              rec_credit;
 
   logic                          pg_close_valid;
@@ -107,7 +109,9 @@ module cribyn_dmr
     .rec_line            (rec_line),
     .rec_slot            (rec_slot),
     .rec_seq             (rec_seq),
-    .rec_cmd             (rec_cmd),
+    .rec_cmd_valid       (rec_cmd_valid),
+    .rec_cmd_code        (rec_cmd_code),
+    .rec_cmd_slot        (rec_cmd_slot),
     .rec_credit          (rec_credit),
     .pg_close_valid      (pg_close_valid),
     .pg_close_slot       (pg_close_slot),
@@ -135,7 +139,9 @@ module cribyn_dmr
     .rec_line         (rec_line),
     .rec_slot         (rec_slot),
     .rec_seq          (rec_seq),
-    .rec_cmd          (rec_cmd),
+    .rec_cmd_valid    (rec_cmd_valid),
+    .rec_cmd_code     (rec_cmd_code),
+    .rec_cmd_slot     (rec_cmd_slot),
     .rec_credit       (rec_credit[0]),
     .dr_req_valid     (dr_req_valid[0]),
     .dr_req_slot      (dr_req_slot[2:0]),
@@ -161,7 +167,9 @@ module cribyn_dmr
     .rec_line         (rec_line),
     .rec_slot         (rec_slot),
     .rec_seq          (rec_seq),
-    .rec_cmd          (rec_cmd),
+    .rec_cmd_valid    (rec_cmd_valid),
+    .rec_cmd_code     (rec_cmd_code),
+    .rec_cmd_slot     (rec_cmd_slot),
     .rec_credit       (rec_credit[1]),
     .dr_req_valid     (dr_req_valid[1]),
     .dr_req_slot      (dr_req_slot[5:3]),
@@ -187,7 +195,9 @@ module cribyn_dmr
     .rec_line         (rec_line),
     .rec_slot         (rec_slot),
     .rec_seq          (rec_seq),
-    .rec_cmd          (rec_cmd),
+    .rec_cmd_valid    (rec_cmd_valid),
+    .rec_cmd_code     (rec_cmd_code),
+    .rec_cmd_slot     (rec_cmd_slot),
     .rec_credit       (rec_credit[2]),
     .dr_req_valid     (dr_req_valid[2]),
     .dr_req_slot      (dr_req_slot[8:6]),
@@ -213,7 +223,9 @@ module cribyn_dmr
     .rec_line         (rec_line),
     .rec_slot         (rec_slot),
     .rec_seq          (rec_seq),
-    .rec_cmd          (rec_cmd),
+    .rec_cmd_valid    (rec_cmd_valid),
+    .rec_cmd_code     (rec_cmd_code),
+    .rec_cmd_slot     (rec_cmd_slot),
     .rec_credit       (rec_credit[3]),
     .dr_req_valid     (dr_req_valid[3]),
     .dr_req_slot      (dr_req_slot[11:9]),

@@ -11,7 +11,9 @@ module dmr_lane
   input  logic [LINE_W-1:0]      rec_line,
   input  logic [SLOT_W-1:0]      rec_slot,
   input  logic [SEQ_W-1:0]       rec_seq,
-  input  logic                   rec_cmd,
+  input  logic                   rec_cmd_valid,
+  input  logic                   rec_cmd_code,
+  input  logic [SLOT_W-1:0]      rec_cmd_slot,
   output logic                   rec_credit,
 
   // DRAIN PORT
@@ -46,57 +48,105 @@ module dmr_lane
 
   // INPUT REGISTERS
   // The low line bits name the lane and the code byte needs only its low bits, so the rest is not kept.
-  logic                   in_valid;
-  logic                   in_cmd;
+  logic                   in_record;
   logic [2:0]             in_code;
   logic [SLOT_W-1:0]      in_slot;
   logic [LANE_LINE_W-1:0] in_line;
   logic [SEQ_W-1:0]       in_seq;
   logic [511:0]           in_payload;
+  logic                   in_command;
+  logic                   in_command_code;
+  logic [SLOT_W-1:0]      in_command_slot;
   logic                   request_valid;
   logic [SLOT_W-1:0]      request_slot;
   logic [LANE_LINE_W-1:0] request_line;
 
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
-      in_valid <= 1'b0;
+      in_record <= 1'b0;
+      in_command <= 1'b0;
       request_valid <= 1'b0;
     end else begin
-      in_valid <= rec_valid;
+      in_record <= rec_valid;
+      in_command <= rec_cmd_valid;
       request_valid <= dr_req_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    in_cmd <= rec_cmd;
     in_code <= rec_data[2:0];
     in_slot <= rec_slot;
     in_line <= rec_line[LINE_W-1:LINE_W-LANE_LINE_W];
     in_seq <= rec_seq;
     in_payload <= rec_data[REC_DATA_W-1:8];
+    in_command_code <= rec_cmd_code;
+    in_command_slot <= rec_cmd_slot;
     request_slot <= dr_req_slot;
     request_line <= dr_req_line;
   end
 
+  // RECORD QUEUE
+  logic                   feed_valid;
+  logic                   feed_cmd;
+  logic [2:0]             feed_code;
+  logic [SLOT_W-1:0]      feed_slot;
+  logic [LANE_LINE_W-1:0] feed_line;
+  logic [SEQ_W-1:0]       feed_seq;
+  logic [2:0]             feed_entry;
+  logic                   decide_valid;
+  logic [2:0]             decide_entry;
+  logic                   decide_fence;
+  logic                   decide_write;
+  logic                   decide_long;
+  logic                   fill_valid;
+  logic [7:0]             fill_address;
+  logic [255:0]           fill_data;
+
+  dmr_lane_queue u_queue (
+    .clk             (clk),
+    .rst_sync_n      (rst_sync_n),
+    .in_record       (in_record),
+    .in_code         (in_code),
+    .in_slot         (in_slot),
+    .in_line         (in_line),
+    .in_seq          (in_seq),
+    .in_payload      (in_payload),
+    .in_command      (in_command),
+    .in_command_code (in_command_code),
+    .in_command_slot (in_command_slot),
+    .feed_valid      (feed_valid),
+    .feed_cmd        (feed_cmd),
+    .feed_code       (feed_code),
+    .feed_slot       (feed_slot),
+    .feed_line       (feed_line),
+    .feed_seq        (feed_seq),
+    .feed_entry      (feed_entry),
+    .decide_valid    (decide_valid),
+    .decide_entry    (decide_entry),
+    .decide_fence    (decide_fence),
+    .decide_write    (decide_write),
+    .decide_long     (decide_long),
+    .fill_valid      (fill_valid),
+    .fill_address    (fill_address),
+    .fill_data       (fill_data),
+    .credit          (rec_credit),
+    .done_valid      (dr_done_valid),
+    .done_slot       (dr_done_slot)
+  );
+
   // SEQUENCE TABLE
-  logic [2:0] in_entry;
-  logic       decide_valid;
-  logic [2:0] decide_entry;
-  logic       decide_fence;
-  logic       decide_write;
-  logic       decide_long;
   logic [2:0] request_code;
 
   dmr_lane_seqtab u_seqtab (
     .clk          (clk),
     .rst_sync_n   (rst_sync_n),
-    .in_valid     (in_valid),
-    .in_cmd       (in_cmd),
-    .in_code      (in_code),
-    .in_slot      (in_slot),
-    .in_line      (in_line),
-    .in_seq       (in_seq),
-    .in_entry     (in_entry),
+    .in_valid     (feed_valid),
+    .in_cmd       (feed_cmd),
+    .in_code      (feed_code),
+    .in_slot      (feed_slot),
+    .in_line      (feed_line),
+    .in_seq       (feed_seq),
+    .in_entry     (feed_entry),
     .decide_valid (decide_valid),
     .decide_entry (decide_entry),
     .decide_fence (decide_fence),
@@ -106,32 +156,6 @@ module dmr_lane
     .look_line    (request_line),
     .look_code    (request_code),
     .stale        (csr_record_stale)
-  );
-
-  // RECORD QUEUE
-  logic         fill_valid;
-  logic [7:0]   fill_address;
-  logic [255:0] fill_data;
-
-  dmr_lane_queue u_queue (
-    .clk          (clk),
-    .rst_sync_n   (rst_sync_n),
-    .in_valid     (in_valid),
-    .in_slot      (in_slot),
-    .in_line      (in_line),
-    .in_payload   (in_payload),
-    .in_entry     (in_entry),
-    .decide_valid (decide_valid),
-    .decide_entry (decide_entry),
-    .decide_fence (decide_fence),
-    .decide_write (decide_write),
-    .decide_long  (decide_long),
-    .fill_valid   (fill_valid),
-    .fill_address (fill_address),
-    .fill_data    (fill_data),
-    .credit       (rec_credit),
-    .done_valid   (dr_done_valid),
-    .done_slot    (dr_done_slot)
   );
 
   // PAGE BUFFER

@@ -17,7 +17,9 @@ module dmr_parser
   output logic [LINE_W-1:0]     rec_line,
   output logic [SLOT_W-1:0]     rec_slot,
   output logic [SEQ_W-1:0]      rec_seq,
-  output logic                  rec_cmd,
+  output logic                  rec_cmd_valid,
+  output logic                  rec_cmd_code,
+  output logic [SLOT_W-1:0]     rec_cmd_slot,
   input  logic [LANES-1:0]      rec_credit,
 
   // PAGE EVENTS
@@ -285,7 +287,9 @@ module dmr_parser
     .rec_line          (rec_line),
     .rec_slot          (rec_slot),
     .rec_seq           (rec_seq),
-    .rec_cmd           (rec_cmd),
+    .rec_cmd_valid     (rec_cmd_valid),
+    .rec_cmd_code      (rec_cmd_code),
+    .rec_cmd_slot      (rec_cmd_slot),
     .rec_credit        (rec_credit)
   );
 

@@ -28,7 +28,7 @@ package dmr_pkg;
   localparam int REC_DATA_W = 520;           // code byte and up to 64 payload bytes
   localparam int LANE_QUEUE = 8;             // record queue entries, one credit each
 
-  // COMMANDS ON THE RECORD BUS (rec_cmd = 1, code byte)
+  // COMMANDS ON THE RECORD BUS (bit 0 is rec_cmd_code)
   localparam logic [7:0] CMD_CLEAR = 8'h00;
   localparam logic [7:0] CMD_FENCE = 8'h01;
 

@@ -5,7 +5,7 @@ source [file join [file dirname [info script]] .. common pins.tcl]
 # wires to the four lanes and the parser run side by side. Clock and reset
 # take the gap at the centre.
 set record [concat [port_names {rec_data[*]}] [port_names {rec_line[*]}] [port_names {rec_slot[*]}] \
-  [port_names {rec_seq[*]}] [port_names rec_cmd] [port_names rec_valid] [port_names rec_credit]]
+  [port_names {rec_seq[*]}] [port_names {rec_cmd_valid rec_cmd_code rec_cmd_slot[*]}] [port_names rec_valid] [port_names rec_credit]]
 spread_pins bottom $record M5 {{0.02 0.48} {0.52 0.98}}
 pin_at_centre bottom clk
 pins_on_edge bottom {rst_n} 0.48 0.52
