@@ -1,6 +1,6 @@
 // Written by hand: four chains of three scan flops, where the second flop of chain 2 takes its scan input from chain 1.
 module dmr_parser(clk, rst_n, in_valid, in_ready, in_data, in_last, rec_valid, rec_data, rec_line, rec_slot,
-    rec_seq, rec_cmd, rec_credit, pg_close_valid, pg_close_slot, pg_close_page, pg_close_mask, pg_free_valid,
+    rec_seq, rec_cmd_valid, rec_cmd_code, rec_cmd_slot, rec_credit, pg_close_valid, pg_close_slot, pg_close_page, pg_close_mask, pg_free_valid,
     pg_free_slot, csr_flush, csr_idle_limit, csr_frame, csr_frame_stale, csr_frame_malformed, scan_mode, scan_en,
     scan_in, scan_out);
   input clk;
@@ -14,7 +14,9 @@ module dmr_parser(clk, rst_n, in_valid, in_ready, in_data, in_last, rec_valid, r
   output [5:0] rec_line;
   output [2:0] rec_slot;
   output [9:0] rec_seq;
-  output rec_cmd;
+  output rec_cmd_valid;
+  output rec_cmd_code;
+  output [2:0] rec_cmd_slot;
   input [3:0] rec_credit;
   output pg_close_valid;
   output [2:0] pg_close_slot;

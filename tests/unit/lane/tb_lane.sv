@@ -12,7 +12,10 @@ module tb_lane;
   logic [LINE_W-1:0]      rec_line = '0;
   logic [SLOT_W-1:0]      rec_slot = '0;
   logic [SEQ_W-1:0]       rec_seq = '0;
-  logic                   rec_cmd = 1'b0;
+  logic                   rec_cmd_valid = 1'b0;
+  logic                   rec_cmd_code = 1'b0;
+  logic [SLOT_W-1:0]      rec_cmd_slot = '0;
+  logic                   csr_record_write;
   logic                   rec_credit;
   logic                   dr_req_valid = 1'b0;
   logic [SLOT_W-1:0]      dr_req_slot = '0;
@@ -27,10 +30,10 @@ module tb_lane;
 
   dmr_lane dut (
     .clk, .rst_n,
-    .rec_valid, .rec_data, .rec_line, .rec_slot, .rec_seq, .rec_cmd, .rec_credit,
+    .rec_valid, .rec_data, .rec_line, .rec_slot, .rec_seq, .rec_cmd_valid, .rec_cmd_code, .rec_cmd_slot, .rec_credit,
     .dr_req_valid, .dr_req_slot, .dr_req_line,
     .dr_rvalid, .dr_rzero, .dr_rdata, .dr_done_valid, .dr_done_slot,
-    .csr_record_stale,
+    .csr_record_stale, .csr_record_write,
     .scan_mode(1'b0), .scan_en(1'b0), .scan_in(6'd0), .scan_out
   );
 
@@ -114,10 +117,15 @@ module tb_lane;
     end
   endfunction
 
+  int merged = 0;
+  int max_waiting = 0;
+  always @(posedge clk) if (dut.u_queue.waiting > max_waiting) max_waiting = dut.u_queue.waiting;
+  int merge_percent = 70;
   always @(posedge clk) begin
     if (rec_credit) credits++;
     if (csr_record_stale) seen_stale++;
     rec_valid <= 1'b0;
+    rec_cmd_valid <= 1'b0;
     if (send_queue.size() > 0) begin
       if (!gap_loaded) begin
         gap_left = send_queue[0].gap;
@@ -129,17 +137,33 @@ module tb_lane;
         credit_stalls++;
       end else begin
         record_t r;
-        r = send_queue.pop_front();
+        int n;
+        n = 1;
+        // a clear may share its cycle with the record behind it, a record with the fence behind it
+        if (send_queue.size() > 1 && credits > 1 && send_queue[1].gap == 0 && $urandom_range(99) < merge_percent) begin
+          if ((send_queue[0].cmd && send_queue[0].code == 8'h00 && !send_queue[1].cmd) ||
+              (!send_queue[0].cmd && send_queue[1].cmd && send_queue[1].code == 8'h01))
+            n = 2;
+        end
+        if (n == 2) merged++;
+        for (int k = 0; k < n; k++) begin
+          r = send_queue.pop_front();
+          credits--;
+          model_apply(r);
+          if (r.cmd) begin
+            rec_cmd_valid <= 1'b1;
+            rec_cmd_code <= r.code[0];
+            rec_cmd_slot <= r.slot;
+          end else begin
+            rec_valid <= 1'b1;
+            rec_slot <= r.slot;
+            rec_seq <= r.seq;
+            rec_line <= {r.line, 2'(lane_index)};
+            rec_data <= {r.payload, r.code};
+          end
+        end
         gap_loaded = 0;
-        credits--;
         last_send_cycle = cycle;
-        model_apply(r);
-        rec_valid <= 1'b1;
-        rec_cmd <= r.cmd;
-        rec_slot <= r.slot;
-        rec_seq <= r.seq;
-        rec_line <= {r.line, 2'(lane_index)};
-        rec_data <= {r.payload, r.code};
       end
     end
     if (credits > LANE_QUEUE) fail("credit count above queue size");
@@ -184,7 +208,7 @@ module tb_lane;
     if (dr_done_valid) begin
       if (done_seen[dr_done_slot]) fail($sformatf("second done for slot %0d", dr_done_slot));
       done_seen[dr_done_slot] = 1;
-      if (dut.u_queue.count != 0 && fence_expect_empty) fail("done while records still queued");
+      if ((dut.u_queue.waiting + dut.u_queue.ready) != 0 && fence_expect_empty) fail("done while records still queued");
       checks++;
     end
   end
@@ -283,7 +307,7 @@ module tb_lane;
 
   task automatic wait_idle();
     int timeout = 0;
-    while (send_queue.size() > 0 || drain_queue.size() > 0 || expect_queue.size() > 0 || dut.u_queue.count != 0) begin
+    while (send_queue.size() > 0 || drain_queue.size() > 0 || expect_queue.size() > 0 || (dut.u_queue.waiting + dut.u_queue.ready) != 0) begin
       @(posedge clk);
       timeout++;
       if (timeout > 20000) begin
@@ -496,6 +520,35 @@ module tb_lane;
       checks++;
     end
     report("sustained quarter rate");
+
+    // clears of other slots beside every record, so entries wait for the table
+    begin
+      merge_percent = 100;
+      push_command(0, CMD_CLEAR);
+      for (int n = 0; n < 60; n++) begin
+        push_command(3'(1 + n % 7), CMD_CLEAR);
+        push_record(0, 4'(n % 16), 10'(600 + n), 8'($urandom_range(0, 5)));
+      end
+      push_command(0, CMD_FENCE);
+      wait_done(0);
+      drain_slot(0);
+      wait_idle();
+      // records each with a fence of an idle slot behind it
+      for (int round = 0; round < 5; round++) begin
+        for (int k = 0; k < 7; k++) begin
+          push_record(0, 4'((round * 7 + k) % 16), 10'(700 + round * 7 + k), 8'($urandom_range(0, 5)));
+          push_command(3'(1 + k), CMD_FENCE);
+        end
+        for (int k = 0; k < 7; k++) wait_done(3'(1 + k));
+      end
+      push_command(0, CMD_FENCE);
+      wait_done(0);
+      drain_slot(0);
+      wait_idle();
+      merge_percent = 70;
+      $display("MEASURE merged_cycles %0d max_waiting %0d", merged, max_waiting);
+    end
+    report("two entries a cycle");
 
     // random traffic over all slots
     for (int round = 0; round < 40; round++) begin

@@ -8,7 +8,7 @@ RTL=$ROOT/rtl
 mkdir -p "$OUT"
 verilator --binary --timing -j 3 -Wno-fatal -Wno-lint -Wno-style --top-module tb_top -o tb_top --Mdir "$OUT/obj" \
   $RTL/dmr_pkg.sv $HERE/stub_pkg.sv $HERE/stub_parser.sv $HERE/stub_lane.sv $RTL/cribyn_dmr.sv \
-  $RTL/dmr_top_drain.sv $RTL/dmr_top_egress.sv $RTL/dmr_top_response.sv $RTL/dmr_top_counters.sv \
+  $RTL/dmr_top_drain.sv $RTL/dmr_top_egress.sv $RTL/dmr_top_response.sv $RTL/dmr_top_count.sv $RTL/dmr_top_counters.sv \
   $RTL/dmr_top_csr.sv $RTL/dmr_top_ahb.sv $RTL/dmr_reset_sync.sv $RTL/dmr_sync2.sv $RTL/dmr_clock_gate.sv $ROOT/tb/models/ICGx1_ASAP7_75t_R.sv \
   $HERE/tb_top.sv > "$OUT/build.log" 2>&1
 status=0

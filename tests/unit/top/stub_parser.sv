@@ -13,7 +13,9 @@ module dmr_parser
   output logic [LINE_W-1:0]     rec_line,
   output logic [SLOT_W-1:0]     rec_slot,
   output logic [SEQ_W-1:0]      rec_seq,
-  output logic                  rec_cmd,
+  output logic                  rec_cmd_valid,
+  output logic                  rec_cmd_code,
+  output logic [2:0]            rec_cmd_slot,
   input  logic [LANES-1:0]      rec_credit,
   output logic                  pg_close_valid,
   output logic [SLOT_W-1:0]     pg_close_slot,
@@ -37,7 +39,9 @@ module dmr_parser
   assign rec_line = '0;
   assign rec_slot = '0;
   assign rec_seq = '0;
-  assign rec_cmd = 1'b0;
+  assign rec_cmd_valid = 1'b0;
+  assign rec_cmd_code = 1'b0;
+  assign rec_cmd_slot = 3'd0;
   assign scan_out = '0;
   assign pg_close_valid = stub_pkg::close_valid;
   assign pg_close_slot = stub_pkg::close_slot;
