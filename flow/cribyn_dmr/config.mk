@@ -18,6 +18,9 @@ export ADDITIONAL_LEFS = $(PARTITION_VIEWS)/dmr_lane/abstract/dmr_lane.lef \
 export ADDITIONAL_LIBS = $(PARTITION_VIEWS)/dmr_lane/abstract/dmr_lane_slow.lib \
                          $(PARTITION_VIEWS)/dmr_parser/abstract/dmr_parser_slow.lib
 
+# WIRE ESTIMATE
+export LAYER_PARASITICS_FILE = $(CRIBYN_FLOW)/wire_rc.tcl
+
 # LIBRARIES
 export CORNER = WC
 export ASAP7_USE_VT = RVT LVT SLVT
@@ -26,6 +29,9 @@ export ASAP7_USE_VT = RVT LVT SLVT
 # The die, partitions, rows and pins are derived from the partitions' sizes in plan.tcl.
 export PRE_FLOORPLAN_TCL = $(CRIBYN_FLOW)/plan.tcl
 export FOOTPRINT_TCL = $(CRIBYN_FLOW)/floorplan.tcl
+# Every flop gets its scan twin once the floorplan stands; the chains are
+# stitched by location after global placement.
+export POST_FLOORPLAN_TCL = $(CRIBYN_FLOW)/scan_swap.tcl
 export FASTROUTE_TCL = $(CRIBYN_FLOW)/bus.tcl
 export MACRO_ROWS_HALO_X = 0.5
 export MACRO_ROWS_HALO_Y = 0.5
@@ -37,6 +43,7 @@ export PLACE_DENSITY = 0.75
 export GPL_ROUTABILITY_DRIVEN = 1
 export GPL_TIMING_DRIVEN = 1
 export PRE_GLOBAL_PLACE_TCL = $(CRIBYN_FLOW)/bus.tcl
+export POST_GLOBAL_PLACE_TCL = $(CRIBYN_FLOW)/post_place.tcl
 
 # CLOCK TREE
 # Timing repair waits until the tree is balanced against the partitions' insertion delays;

@@ -56,9 +56,17 @@ if { [$die dx] > 0 } {
 } else {
   set egress_density 0.42
   set egress_area 0.0
+  # Flops count at their scan twins' size, which they take after the floorplan.
+  set db [ord::get_db]
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if { [$master getType] eq "CORE" && [regexp {^(u_egress|u_drain|g_response)} [$inst getName]] } {
+      if { [regexp {^DFFHQNx([0-9]+)_(ASAP7_75t_[A-Z]+)$} [$master getName] -> drive suffix] } {
+        set twin [$db findMaster SDFHx${drive}_$suffix]
+        if { $twin ne "NULL" } {
+          set master $twin
+        }
+      }
       set egress_area [expr { $egress_area + [plan_um [$master getWidth]] * [plan_um [$master getHeight]] }]
     }
   }
