@@ -141,6 +141,8 @@ module dmr_parser
   logic [LINES-1:0]      header_mask;
   logic [PAGE_W-1:0]     header_page;
   logic [SEQ_W-1:0]      header_seq;
+  logic [PAGE_W-1:0]     incoming_page;
+  logic [SEQ_W-1:0]      incoming_seq;
   logic                  abort_valid;
   logic                  extract_busy;
 
@@ -162,6 +164,8 @@ module dmr_parser
     .header_mask       (header_mask),
     .header_page       (header_page),
     .header_seq        (header_seq),
+    .incoming_page     (incoming_page),
+    .incoming_seq      (incoming_seq),
     .abort_valid       (abort_valid),
     .frame_count       (frame_count),
     .busy              (extract_busy)
@@ -224,6 +228,9 @@ module dmr_parser
     .header_seq      (header_seq),
     .header_abort    (abort_valid),
     .header_block    (header_block),
+    .hold            (hold),
+    .incoming_page   (incoming_page),
+    .incoming_seq    (incoming_seq),
     .record_pending  (record_valid),
     .record_line     (record_line),
     .record_sent     (record_sent),

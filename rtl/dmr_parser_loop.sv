@@ -43,7 +43,7 @@ module dmr_parser_loop (
   function automatic logic [2:0] add_saturated(input logic [2:0] a, input logic [2:0] b);
     logic [3:0] sum;
     sum = {1'b0, a} + {1'b0, b};
-    return (sum > 4'd4) ? 3'd4 : sum[2:0];
+    return (sum > 4'd5) ? 3'd5 : sum[2:0];
   endfunction
 
   // LOOP STATE
@@ -51,7 +51,7 @@ module dmr_parser_loop (
   logic [4:0]  ptr;
   logic [31:0] ptr_onehot;
   logic        last_q;           // record at the pointer is its frame's last
-  logic [2:0]  frame_saturated;  // set-bit count of the frame's mask, 4 = four or more
+  logic [2:0]  frame_saturated;  // set-bit count of the frame's mask, 5 = five or more
   logic [6:0]  record_index;     // 1 for the frame's first record
 
   // IN-LAST BEAT OF THE WINDOW
@@ -100,6 +100,8 @@ module dmr_parser_loop (
   logic [31:0] bad;
   logic [2:0]  after_count [32];
 
+  // The classes of a position are one-hot or zero, so each outcome is an OR
+  // of the class bits and never a chain.
   always_comb begin
     for (int q = 0; q < 32; q++) begin
       logic [5:0] code_class;
@@ -122,20 +124,39 @@ module dmr_parser_loop (
         int frame_end;
         record_end = q + record_length(j);
         frame_end = record_end + 16;
-        if (code_class[j]) begin
-          pop_plain[q] = 2'(record_end / 32);
-          pop_frame[q] = 2'(frame_end / 32);
-          next_plain[q] = 5'(record_end % 32);
-          next_frame[q] = 5'(frame_end % 32);
-          fits_plain[q] = (8'(record_end) <= {beats, 5'd0});
-          fits_frame[q] = (8'(frame_end) <= {beats, 5'd0});
-          over[q] = last_present && (8'(record_end) > {last_beat + 3'd1, 5'd0});
-          at_burst_end[q] = last_present && (8'(record_end) == {last_beat + 3'd1, 5'd0});
-          header_in_last[q] = last_present && (2'(record_end / 32) == last_beat) && (record_end < 128);
-          header_short[q] = last_present && (2'(record_end / 32) == last_beat) && (record_end < 128) && (record_end % 32 > 16);
-          header_at_16[q] = (record_end % 32 == 16);
-          after_count[q] = count_at[record_end];
-        end
+        pop_plain[q] |= 2'(record_end / 32) & {2{code_class[j]}};
+        pop_frame[q] |= 2'(frame_end / 32) & {2{code_class[j]}};
+        next_plain[q] |= 5'(record_end % 32) & {5{code_class[j]}};
+        next_frame[q] |= 5'(frame_end % 32) & {5{code_class[j]}};
+        fits_plain[q] |= code_class[j] && (8'(record_end) <= {beats, 5'd0});
+        fits_frame[q] |= code_class[j] && (8'(frame_end) <= {beats, 5'd0});
+        over[q] |= code_class[j] && last_present && (8'(record_end) > {last_beat + 3'd1, 5'd0});
+        at_burst_end[q] |= code_class[j] && last_present && (8'(record_end) == {last_beat + 3'd1, 5'd0});
+        header_in_last[q] |= code_class[j] && last_present && (2'(record_end / 32) == last_beat) && (record_end < 128);
+        header_short[q] |= code_class[j] && last_present && (2'(record_end / 32) == last_beat) && (record_end < 128) && (record_end % 32 > 16);
+        header_at_16[q] |= code_class[j] && (record_end % 32 == 16);
+        after_count[q] |= count_at[record_end] & {3{code_class[j]}};
+      end
+    end
+  end
+
+  // NEXT POINTER, ONE-HOT
+  // Each position is reached from one earlier position per record length, so
+  // the one-hot pointer is formed directly rather than decoded from the select.
+  logic [31:0] next_plain_onehot;
+  logic [31:0] next_frame_onehot;
+
+  always_comb begin
+    next_plain_onehot = '0;
+    next_frame_onehot = '0;
+    for (int t = 0; t < 32; t++) begin
+      for (int j = 0; j < 6; j++) begin
+        int from_plain;
+        int from_frame;
+        from_plain = (t + 128 - record_length(j)) % 32;
+        from_frame = (t + 128 - record_length(j) - 16) % 32;
+        next_plain_onehot[t] |= ptr_onehot[from_plain] && head_class[6*from_plain + j];
+        next_frame_onehot[t] |= ptr_onehot[from_frame] && head_class[6*from_frame + j];
       end
     end
   end
@@ -248,6 +269,8 @@ module dmr_parser_loop (
       next_last = (frame_saturated == 3'd2);
     end else if (record_index == 7'd2) begin
       next_last = (frame_saturated == 3'd3);
+    end else if (record_index == 7'd3) begin
+      next_last = (frame_saturated == 3'd4);
     end else begin
       next_last = (frame_count == record_index + 7'd1);
     end
@@ -276,13 +299,13 @@ module dmr_parser_loop (
       end else if (header_step) begin
         mode <= MODE_RECORD;
         ptr <= header_mode ? 5'd16 : sel_next_frame;
-        ptr_onehot <= 32'd1 << (header_mode ? 5'd16 : sel_next_frame);
+        ptr_onehot <= header_mode ? 32'd1 << 16 : next_frame_onehot;
         last_q <= (header_count == 3'd1);
         frame_saturated <= header_count;
         record_index <= 7'd1;
       end else begin
         ptr <= sel_next_plain;
-        ptr_onehot <= 32'd1 << sel_next_plain;
+        ptr_onehot <= next_plain_onehot;
         last_q <= next_last;
         record_index <= record_index + 7'd1;
       end

@@ -12,6 +12,9 @@ module dmr_parser_slots
   input  logic [SEQ_W-1:0]      header_seq,
   input  logic                  header_abort,
   output logic                  header_block,
+  input  logic                  hold,
+  input  logic [PAGE_W-1:0]     incoming_page,   // header entering the record register
+  input  logic [SEQ_W-1:0]      incoming_seq,
 
   // RECORD IN THE RECORD REGISTER
   input  logic                  record_pending,
@@ -59,10 +62,59 @@ module dmr_parser_slots
   localparam logic [1:0] KIND_OPEN = 2'd2;
   localparam logic [1:0] KIND_ALLOCATE = 2'd3;
 
+  // The difference a - b modulo 1024 takes a parallel-prefix carry, so that a
+  // compare after it does not become a ripple chain.
+  function automatic logic [SEQ_W-1:0] difference(input logic [SEQ_W-1:0] a, input logic [SEQ_W-1:0] b);
+    logic [SEQ_W-1:0] carry_generate;
+    logic [SEQ_W-1:0] carry_propagate;
+    logic [SEQ_W-1:0] carry_in;
+    carry_generate = a & ~b;
+    carry_propagate = a | ~b;
+    carry_generate[0] = carry_generate[0] | carry_propagate[0];
+    for (int span = 1; span < SEQ_W; span = span * 2) begin
+      for (int i = SEQ_W - 1; i >= span; i--) begin
+        carry_generate[i] = carry_generate[i] | (carry_propagate[i] & carry_generate[i-span]);
+        carry_propagate[i] = carry_propagate[i] & carry_propagate[i-span];
+      end
+    end
+    carry_in = {carry_generate[SEQ_W-2:0], 1'b1};
+    return a ^ ~b ^ carry_in;
+  endfunction
+
   function automatic logic newer(input logic [SEQ_W-1:0] a, input logic [SEQ_W-1:0] b);
     logic [SEQ_W-1:0] distance;
-    distance = a - b;
-    return (distance != '0) && (distance < 10'd512);
+    distance = difference(a, b);
+    return (a != b) && !distance[SEQ_W-1];
+  endfunction
+
+  function automatic logic aged(input logic [SEQ_W-1:0] later, input logic [SEQ_W-1:0] first);
+    logic [SEQ_W-1:0] distance;
+    distance = difference(later, first);
+    return distance >= SEQ_W'(AGE_CLOSE);
+  endfunction
+
+  function automatic logic too_old(input logic [SEQ_W-1:0] latest, input logic [SEQ_W-1:0] seq);
+    logic [SEQ_W-1:0] distance;
+    distance = difference(latest, seq);
+    return (distance > SEQ_W'(REORDER)) && (distance <= 10'd512);
+  endfunction
+
+  function automatic logic [N-1:0] lowest(input logic [N-1:0] slots);
+    logic [N-1:0] below;
+    below = '0;
+    for (int i = 1; i < N; i++) begin
+      below[i] = below[i-1] | slots[i-1];
+    end
+    return slots & ~below;
+  endfunction
+
+  function automatic logic [SLOT_W-1:0] encode(input logic [N-1:0] one_hot);
+    logic [SLOT_W-1:0] index;
+    index = '0;
+    for (int i = 0; i < N; i++) begin
+      index |= SLOT_W'(i) & {SLOT_W{one_hot[i]}};
+    end
+    return index;
   endfunction
 
   // SLOT TABLE
@@ -72,6 +124,7 @@ module dmr_parser_slots
   logic [SEQ_W-1:0]  open_seq [N];
   logic [SEQ_W-1:0]  last_seq [N];
   logic [N-1:0]      eligible;
+  logic [N-1:0]      written;  // written mask is not empty
   logic [N-1:0]      earlier [N];  // earlier[i][j]: slot j closed before slot i
   logic [N-1:0]      same_page [N];  // closed slots of the same page when slot i was allocated
   logic [SEQ_W-1:0]  newest;
@@ -128,82 +181,84 @@ module dmr_parser_slots
     end
   end
 
-  // MATCH STAGE 1: COMPARE AND DECIDE
-  logic [SEQ_W-1:0] distance;
-  logic             stale;
-  logic [SEQ_W-1:0] newest_next;
-  logic [N-1:0]     page_equal;
-  logic [N-1:0]     seq_covered;
-  logic [N-1:0]     closing_view;
-  logic [N-1:0]     closed_view;
-  logic [N-1:0]     open_view;
-  logic [N-1:0]     closed_candidate;
-  logic [N-1:0]     closed_first;
-  logic [N-1:0]     open_candidate;
-  logic [LINES-1:0] pending_line;
-  logic [1:0]       decide_kind;
+  // MATCH STAGE 1: DECIDE
+  // The sequence and page compares come from the match registers below, so
+  // only the slot states, the pending record and the flush are live here.
+  logic [N-1:0]      match_page;
+  logic [N-1:0]      match_covered;
+  logic [N-1:0]      match_age_header;
+  logic [N-1:0]      match_age_newest;
+  logic              match_newer;
+  logic              match_stale;
+  logic              stale;
+  logic              newest_takes;
+  logic [SEQ_W-1:0]  newest_next;
+  logic [LINES-1:0]  pending_line;
+  logic [N-1:0]      closing;
+  logic [N-1:0]      closed_old;
+  logic [N-1:0]      closed_new;
+  logic [N-1:0]      closed_flush;
+  logic [N-1:0]      first_old;
+  logic [N-1:0]      open_pick;
+  logic [N-1:0]      pick;
+  logic [N-1:0]      pick_flush;
+  logic [1:0]        kind;
+  logic [1:0]        kind_flush;
+  logic [1:0]        decide_kind;
   logic [SLOT_W-1:0] decide_slot;
-  logic             decide_newer;
+  logic              decide_newer;
   logic [SLOT_W-1:0] context_slot_q;
   logic [SEQ_W-1:0]  context_seq_q;
   logic              context_drop_q;
 
   always_comb begin
-    distance = newest - header_seq;
-    stale = newest_valid && (distance > SEQ_W'(REORDER)) && (distance <= 10'd512);
-    newest_next = (!newest_valid || newer(header_seq, newest)) ? header_seq : newest;
+    stale = newest_valid && match_stale;
+    newest_takes = !newest_valid || match_newer;
+    newest_next = newest_takes ? header_seq : newest;
     pending_line = LINES'(1) << record_line;
     for (int i = 0; i < N; i++) begin
-      logic [SEQ_W-1:0] age_next;
-      logic             full_next;
-      age_next = newest_next - open_seq[i];
-      full_next = &(mask[i] | ((record_pending && !context_drop_q && (context_slot_q == SLOT_W'(i))) ? pending_line : '0));
-      page_equal[i] = (page[i] == header_page);
-      seq_covered[i] = !newer(header_seq, last_seq[i]);
-      closing_view[i] = is_open[i] && (full_next || (age_next >= SEQ_W'(AGE_CLOSE)) || flush_apply);
+      logic pending;
+      logic full_next;
+      logic age_next;
+      pending = record_pending && !context_drop_q && (context_slot_q == SLOT_W'(i));
+      full_next = &(mask[i] | (pending ? pending_line : '0));
+      age_next = newest_takes ? match_age_header[i] : match_age_newest[i];
+      closing[i] = is_open[i] && (full_next || age_next);
     end
-    closed_view = is_closed | closing_view;
-    open_view = is_open & ~closing_view;
+
     // An eligible slot takes no frame, even one older than its last sequence.
-    closed_candidate = page_equal & seq_covered & closed_view & ~eligible;
-    open_candidate = page_equal & open_view;
+    closed_old = match_page & match_covered & is_closed & ~eligible;
+    closed_new = match_page & match_covered & closing & ~eligible;
+    closed_flush = match_page & match_covered & is_open & ~eligible;
+    open_pick = match_page & is_open & ~closing;
 
     // earliest closed: slots already closed by close order, then those closing now by index
-    closed_first = '0;
     for (int i = 0; i < N; i++) begin
-      closed_first[i] = closed_candidate[i] && is_closed[i] && !(|(closed_candidate & is_closed & earlier[i]));
+      first_old[i] = closed_old[i] && !(|(closed_old & earlier[i]));
     end
-    if (!(|closed_first)) begin
-      for (int i = N - 1; i >= 0; i--) begin
-        if (closed_candidate[i]) begin
-          closed_first = '0;
-          closed_first[i] = 1'b1;
-        end
-      end
-    end
+    pick = (|closed_old) ? first_old : lowest(closed_new);
+    pick_flush = (|closed_old) ? first_old : lowest(closed_flush);
 
-    decide_slot = '0;
-    decide_newer = 1'b0;
+    // A flush closes every OPEN slot, so both outcomes are formed and the
+    // flush, which depends on the record handshake, selects at the end.
     if (stale) begin
-      decide_kind = KIND_DROP;
-    end else if (|closed_candidate) begin
-      decide_kind = KIND_CLOSED;
-      for (int i = 0; i < N; i++) begin
-        if (closed_first[i]) begin
-          decide_slot = SLOT_W'(i);
-        end
-      end
-    end else if (|open_candidate) begin
-      decide_kind = KIND_OPEN;
-      for (int i = 0; i < N; i++) begin
-        if (open_candidate[i]) begin
-          decide_slot = SLOT_W'(i);
-          decide_newer = !seq_covered[i];
-        end
-      end
+      kind = KIND_DROP;
+      kind_flush = KIND_DROP;
     end else begin
-      decide_kind = KIND_ALLOCATE;
+      kind = ((|closed_old) || (|closed_new)) ? KIND_CLOSED : ((|open_pick) ? KIND_OPEN : KIND_ALLOCATE);
+      kind_flush = ((|closed_old) || (|closed_flush)) ? KIND_CLOSED : KIND_ALLOCATE;
     end
+    decide_kind = flush_apply ? kind_flush : kind;
+    if (flush_apply) begin
+      decide_slot = (kind_flush == KIND_CLOSED) ? encode(pick_flush) : '0;
+    end else if (kind == KIND_CLOSED) begin
+      decide_slot = encode(pick);
+    end else if (kind == KIND_OPEN) begin
+      decide_slot = encode(open_pick);
+    end else begin
+      decide_slot = '0;
+    end
+    decide_newer = |(open_pick & ~match_covered);
   end
 
   // MATCH STAGE 2: APPLY
@@ -213,6 +268,7 @@ module dmr_parser_slots
   logic              h2_newer;
   logic              h2_abort;
   logic [N-1:0]      h2_page_equal;
+  logic [N-1:0]      free_first;
   logic [SLOT_W-1:0] free_slot;
   logic              free_any;
   logic [3:0]        free_count;
@@ -220,14 +276,10 @@ module dmr_parser_slots
   logic              allocate;
 
   always_comb begin
-    free_slot = '0;
+    free_first = lowest(is_free);
+    free_slot = encode(free_first);
     free_any = |is_free;
     free_count = 4'd0;
-    for (int i = N - 1; i >= 0; i--) begin
-      if (is_free[i]) begin
-        free_slot = SLOT_W'(i);
-      end
-    end
     for (int i = 0; i < N; i++) begin
       free_count = free_count + {3'd0, is_free[i]};
     end
@@ -236,6 +288,55 @@ module dmr_parser_slots
     allocate = clear_request && clear_grant;
     done = h2_valid && ((h2_kind != KIND_ALLOCATE) || allocate);
   end
+
+  // MATCH REGISTERS
+  // The compares for the header in the record register are made a cycle
+  // ahead. A header is matched only after the previous one has been applied,
+  // so the table then differs from the compared one only in the slot that the
+  // apply writes, and that slot takes compares against the applying header
+  // instead. Newest moves when a header enters, so the compares with newest
+  // are kept for both the held and the entering header.
+  logic [N-1:0] write_open;
+  logic [N-1:0] write_last;
+  logic         match_held;
+  logic         held_newer;
+  logic         held_stale;
+  logic         incoming_newer;
+  logic         incoming_stale;
+
+  always_comb begin
+    for (int i = 0; i < N; i++) begin
+      write_open[i] = allocate && free_first[i];
+      write_last[i] = write_open[i] || (done && (h2_kind == KIND_OPEN) && h2_newer && is_open[i] && (h2_slot == SLOT_W'(i)));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < N; i++) begin
+      match_age_newest[i] <= write_open[i] ? aged(newest, h2_seq) : age_now[i];
+      if (!hold) begin
+        match_page[i] <= write_open[i] ? (h2_page == incoming_page) : (page[i] == incoming_page);
+        match_covered[i] <= write_last[i] ? !newer(incoming_seq, h2_seq) : !newer(incoming_seq, last_seq[i]);
+        match_age_header[i] <= write_open[i] ? aged(incoming_seq, h2_seq) : aged(incoming_seq, open_seq[i]);
+      end else begin
+        if (write_open[i]) begin
+          match_page[i] <= (h2_page == header_page);
+          match_age_header[i] <= aged(header_seq, h2_seq);
+        end
+        if (write_last[i]) begin
+          match_covered[i] <= !newer(header_seq, h2_seq);
+        end
+      end
+    end
+    match_held <= hold;
+    held_newer <= newer(header_seq, newest);
+    held_stale <= too_old(newest, header_seq);
+    incoming_newer <= newer(incoming_seq, newest);
+    incoming_stale <= too_old(newest, incoming_seq);
+  end
+
+  assign match_newer = match_held ? held_newer : incoming_newer;
+  assign match_stale = match_held ? held_stale : incoming_stale;
 
   assign context_ready = !h2_valid || done;
   assign context_slot = h2_valid ? ((h2_kind == KIND_ALLOCATE) ? free_slot : h2_slot) : context_slot_q;
@@ -276,7 +377,8 @@ module dmr_parser_slots
   // The earliest-closed eligible slot goes first, but never ahead of an earlier-closed slot of its own page.
   logic [N-1:0]      ready;
   logic [N-1:0]      head;
-  logic              handover_q;
+  logic [N-1:0]      handover_pick;  // one-hot copy of the slot, for the request terms
+  logic              handover_busy;  // a frame in progress merges into that slot
   logic [SLOT_W-1:0] handover_slot_q;
   logic              handover_ok;
   logic              handover_empty;
@@ -289,12 +391,11 @@ module dmr_parser_slots
     for (int i = 0; i < N; i++) begin
       head[i] = ready[i] && !(|(ready & earlier[i]));
     end
-    handover_ok = handover_q
-               && is_closed[handover_slot_q]
+    handover_ok = (|(handover_pick & is_closed))
                && !(h2_valid && ((h2_kind == KIND_CLOSED) || (h2_kind == KIND_OPEN)))
                && !(header_pending && !header_block)
-               && !(frame_active && (context_slot_q == handover_slot_q));
-    handover_empty = (mask[handover_slot_q] == '0);
+               && !handover_busy;
+    handover_empty = !(|(handover_pick & written));
     handover_free = handover_ok && handover_empty;
     fence_request = handover_ok && !handover_empty;
     fence_slot = handover_slot_q;
@@ -318,6 +419,7 @@ module dmr_parser_slots
         same_page[i] <= '0;
       end
       eligible <= '0;
+      written <= '0;
       newest <= '0;
       newest_valid <= 1'b0;
       h2_valid <= 1'b0;
@@ -328,7 +430,8 @@ module dmr_parser_slots
       context_drop_q <= 1'b1;
       reserve_stage <= 2'd0;
       reserve_exclude <= '0;
-      handover_q <= 1'b0;
+      handover_pick <= '0;
+      handover_busy <= 1'b0;
       handover_slot_q <= '0;
       pg_close_valid <= 1'b0;
       frame_accepted <= 1'b0;
@@ -347,7 +450,7 @@ module dmr_parser_slots
         h2_seq <= header_seq;
         h2_page <= header_page;
         h2_abort <= header_abort;
-        h2_page_equal <= page_equal;
+        h2_page_equal <= match_page;
         newest <= newest_next;
         newest_valid <= 1'b1;
       end else if (done) begin
@@ -367,6 +470,7 @@ module dmr_parser_slots
       // records
       if (record_sent) begin
         mask[context_slot] <= mask[context_slot] | pending_line;
+        written[context_slot] <= 1'b1;
       end
 
       // merge and allocate
@@ -377,6 +481,7 @@ module dmr_parser_slots
         state[free_slot] <= SLOT_OPEN;
         page[free_slot] <= h2_page;
         mask[free_slot] <= '0;
+        written[free_slot] <= 1'b0;
         open_seq[free_slot] <= h2_seq;
         last_seq[free_slot] <= h2_seq;
         eligible[free_slot] <= 1'b0;
@@ -416,10 +521,14 @@ module dmr_parser_slots
       end
 
       // hand-over, strictly in close order
-      handover_q <= 1'b0;
+      handover_pick <= head;
+      if (done) begin
+        handover_busy <= !h2_abort && !frame_end && (|(head & (N'(1) << context_slot)));
+      end else begin
+        handover_busy <= frame_active && !frame_end && (|(head & (N'(1) << context_slot_q)));
+      end
       for (int i = 0; i < N; i++) begin
         if (head[i]) begin
-          handover_q <= 1'b1;
           handover_slot_q <= SLOT_W'(i);
         end
       end

@@ -75,12 +75,18 @@ module dmr_parser_window (
   logic [COUNT_W-1:0] read_count [3];
   logic [2:0]         read_last;
   logic [191:0]       read_class;
-  logic [1:0]         shift;
-  logic [3:0]         total;
+  logic [3:0]         shift;  // one-hot, beats leaving the window
   logic [2:0]         valid_next;
-  logic [3:0]         moved;
+  logic [3:0]         prefetch_next;
+  logic [2:0]         read_next;
 
-  assign shift = hold ? 2'd0 : pop;
+  // The pop and the hold settle late, so every register below is formed for
+  // each shift from registered state and the shift selects at the end.
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      shift[k] = hold ? (k == 0) : (pop == 2'(k));
+    end
+  end
 
   always_comb begin
     for (int j = 0; j < 3; j++) begin
@@ -117,19 +123,42 @@ module dmr_parser_window (
 
   // OCCUPANCY
   always_comb begin
-    total = {1'b0, valid_beats} + prefetch_beats - {2'd0, shift};
-    valid_next = (total > 4'd4) ? 3'd4 : total[2:0];
-    moved = {1'b0, valid_next} - ({1'b0, valid_beats} - {2'd0, shift});
+    valid_next = '0;
+    prefetch_next = '0;
+    read_next = '0;
+    for (int k = 0; k < 4; k++) begin
+      logic [3:0] total;
+      logic [2:0] valid_after;
+      logic [3:0] moved;
+      total = {1'b0, valid_beats} + prefetch_beats - 4'(k);
+      valid_after = (total > 4'd4) ? 3'd4 : total[2:0];
+      moved = {1'b0, valid_after} - ({1'b0, valid_beats} - 4'(k));
+      valid_next |= valid_after & {3{shift[k]}};
+      prefetch_next |= (prefetch_beats - moved + {3'd0, beat_valid}) & {4{shift[k]}};
+      read_next |= (read_pointer + moved[2:0]) & {3{shift[k]}};
+    end
   end
 
   // WINDOW REGISTERS
   always_ff @(posedge clk) begin
     for (int i = 0; i < 4; i++) begin
-      window_beat[i] <= queue_beat[i + int'(shift)];
-      window_count[i] <= queue_count[i + int'(shift)];
-      window_last_q[i] <= queue_last[i + int'(shift)];
+      logic [255:0]       beat;
+      logic [COUNT_W-1:0] count;
+      logic               last;
+      beat = '0;
+      count = '0;
+      last = 1'b0;
+      for (int k = 0; k < 4; k++) begin
+        beat |= queue_beat[i + k] & {256{shift[k]}};
+        count |= queue_count[i + k] & {COUNT_W{shift[k]}};
+        last |= queue_last[i + k] & shift[k];
+      end
+      window_beat[i] <= beat;
+      window_count[i] <= count;
+      window_last_q[i] <= last;
     end
-    head_class_q <= queue_class[shift];
+    head_class_q <= (queue_class[0] & {192{shift[0]}}) | (queue_class[1] & {192{shift[1]}})
+                  | (queue_class[2] & {192{shift[2]}}) | (queue_class[3] & {192{shift[3]}});
   end
 
   // PREFETCH REGISTERS
@@ -149,8 +178,8 @@ module dmr_parser_window (
       write_pointer <= 3'd0;
     end else begin
       valid_beats <= valid_next;
-      prefetch_beats <= prefetch_beats - moved + {3'd0, beat_valid};
-      read_pointer <= read_pointer + moved[2:0];
+      prefetch_beats <= prefetch_next;
+      read_pointer <= read_next;
       if (beat_valid) begin
         write_pointer <= write_pointer + 3'd1;
       end
