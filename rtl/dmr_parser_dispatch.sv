@@ -121,17 +121,17 @@ module dmr_parser_dispatch
   end
 
   assign lane = next_line[1:0];
-  assign clear_grant = clear_request && (&credit_ok);
+  // A command waits while a record in the register would take its lane's
+  // last credit, so the record's check never waits on a late request.
+  assign clear_grant = clear_request && (&credit_ok) && !(record_valid && !credit_spare[lane]);
   assign command = clear_grant || fence_grant;
 
-  // A fence waits while a record in the register would take its lane's last
-  // credit, so the record's check never waits on the late fence request.
   assign fence_grant = fence_request && !clear_request && (&credit_ok) && !(record_valid && !credit_spare[lane]);
 
-  // A record never goes with a clear. The slot table writes the new slot's
-  // empty mask in the allocation cycle, which would lose the record's line.
+  // A frame's first record can go with its slot's clear, which the lane
+  // queues ahead of it.
   always_comb begin
-    record_ok = !record_valid || (context_ready && (context_drop || (!clear_request && credit_ok[lane])));
+    record_ok = !record_valid || (context_ready && (context_drop || credit_ok[lane]));
     header_ok = !header_valid || !header_block;
     advance = record_ok && header_ok;
     record_sent = record_valid && advance && !context_drop;

@@ -480,8 +480,9 @@ module dmr_parser_slots
       if (allocate) begin
         state[free_slot] <= SLOT_OPEN;
         page[free_slot] <= h2_page;
-        mask[free_slot] <= '0;
-        written[free_slot] <= 1'b0;
+        // The frame's first record may go out with the clear.
+        mask[free_slot] <= record_sent ? pending_line : '0;
+        written[free_slot] <= record_sent;
         open_seq[free_slot] <= h2_seq;
         last_seq[free_slot] <= h2_seq;
         eligible[free_slot] <= 1'b0;
