@@ -1,8 +1,9 @@
 # STOCK FLOW
 # The layout program comes from the tool layer as OPENROAD_EXE.
+# The cell list matches the partitions' (flow.mk).
 TOP_FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(CURDIR)/build/$(1) \
-	FLOW_HOME=$(FLOW_HOME) NUM_CORES=4
+	FLOW_HOME=$(FLOW_HOME) NUM_CORES=4 DONT_USE_CELLS="$(FLOW_DONT_USE)"
 
 top_results = $(CURDIR)/build/$(1)/results/asap7/$(1)/base
 
@@ -16,11 +17,19 @@ build/cribyn_dmr/cribyn_dmr.sdc build/cribyn_dmr-b0/cribyn_dmr.sdc: constraints/
 top-floorplan: build/cribyn_dmr/cribyn_dmr.sdc
 	$(call TOP_FLOW_MAKE,cribyn_dmr) floorplan
 
+# The stock flow's timing repair after placement runs here, since the top's
+# long wires are buffered for slew alone before it. Later stages start from
+# the repaired database.
 top-place: build/cribyn_dmr/cribyn_dmr.sdc
 	$(call TOP_FLOW_MAKE,cribyn_dmr) place
+	$(call TOP_FLOW_MAKE,cribyn_dmr) place_repair_timing
+	cp $(call top_results,cribyn_dmr)/3_6_place_repair_timing.odb $(call top_results,cribyn_dmr)/3_place.odb
 
+# Placement ends in the repaired database, which the stock targets would
+# rebuild, so the clock tree and global route run as single steps.
 top-grt: build/cribyn_dmr/cribyn_dmr.sdc
-	$(call TOP_FLOW_MAKE,cribyn_dmr) grt
+	$(call TOP_FLOW_MAKE,cribyn_dmr) do-cts
+	$(call TOP_FLOW_MAKE,cribyn_dmr) do-grt
 
 # Worst setup paths at placement and the record bus by layer after global route.
 top-place-report: build/cribyn_dmr/cribyn_dmr.sdc
@@ -34,6 +43,8 @@ top-b0-floorplan: build/cribyn_dmr-b0/cribyn_dmr.sdc
 
 top-b0-place: build/cribyn_dmr-b0/cribyn_dmr.sdc
 	$(call TOP_FLOW_MAKE,cribyn_dmr-b0) place
+	$(call TOP_FLOW_MAKE,cribyn_dmr-b0) place_repair_timing
+	cp $(call top_results,cribyn_dmr-b0)/3_6_place_repair_timing.odb $(call top_results,cribyn_dmr-b0)/3_place.odb
 
 # DEFS AND PICTURES
 # Layouts go to the pictures and the pin comparison as DEF; the pictures are drawn by the

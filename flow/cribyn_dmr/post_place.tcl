@@ -1,6 +1,5 @@
-# SCAN CHAINS, THEN THE PLACED REGISTERS
+# SCAN CHAINS, THEN THE EGRESS REGISTERS
 # The top's pins are all placed before global placement, so the flops first
 # have places here, after it.
 source [file join [file dirname [info script]] scan_stitch.tcl]
 source [file join [file dirname [info script]] egress_place.tcl]
-source [file join [file dirname [info script]] response_place.tcl]

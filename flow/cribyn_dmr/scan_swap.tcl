@@ -1,15 +1,22 @@
 # SCAN TWINS AT THE TOP
-# Nets on the partitions' pins come from the netlist reader marked
-# dont_touch. The swap rebuilds flops on them, and the resizer must buffer
-# them, since a partition's output drives up to eight response buffers across
-# the trunk, so the marks are lifted for good.
-set lifted 0
+# The floorplan keeps the repair off the far lanes' drain nets, which run over
+# the lanes on M6, and some of those nets end on flops that the swap rebuilds.
+# The marks are lifted for the swap and put back after it.
+set held {}
 foreach net [[ord::get_db_block] getNets] {
   if { [$net isDoNotTouch] } {
+    lappend held [$net getName]
     $net setDoNotTouch 0
-    incr lifted
   }
 }
-utl::info FLW 924 "dont_touch lifted from $lifted nets"
 
 source [file join [file dirname [info script]] .. common scan_swap.tcl]
+
+set block [ord::get_db_block]
+foreach name $held {
+  set net [$block findNet $name]
+  if { $net ne "NULL" } {
+    $net setDoNotTouch 1
+  }
+}
+utl::info FLW 924 "[llength $held] dont_touch nets held across the scan swap"
