@@ -286,6 +286,13 @@ order from the lanes, at most four outstanding reads a lane, and starts the
 next slot in the cycle after the previous slot's last read request. Egress
 carries one line a beat.
 
+Each lane's response passes one register on its way to the response buffers,
+which sit in the egress column up to 300 um from the far lanes. The register
+adds a cycle to the read round trip, which four reads a lane still cover at
+one line a cycle. The egress output register has a skid register beside it, so
+a line leaves the response buffers on a registered condition and ``eg_ready``,
+which arrives 500 ps into the cycle, only steers the two registers.
+
 Clocks, resets and modes
 ------------------------
 
@@ -500,9 +507,13 @@ Scan
 Every flop is a scan flop, swapped after the floorplan and stitched by
 location after global placement, and every clock gate is opened by
 ``scan_mode``. The lanes have 6 chains each, the parser 4 and the top 4 (two
-on ``hclk``), wired straight to the 32 top-level scan pins. With the flop
-counts above a lane chain holds about 1,324 flops and a parser chain about
-2,155, longer than the 1,000 first planned.
+on ``hclk``), wired straight to the 32 top-level scan pins. No chain changes
+clock, so none needs a lockup latch, and no chain ends on a synchronizer's
+first stage. With the flop counts above a lane chain holds about 1,324 flops
+and a parser chain about 2,155. The top's two core-clock chains hold about
+5,930 flops each (the response buffers are most of them) and its two fabric
+chains about 50. Every chain but the fabric ones is longer than the 1,000
+first planned, which lengthens the test but changes nothing in function.
 
 Verification
 ------------
