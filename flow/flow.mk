@@ -6,7 +6,8 @@ FLOW_VIEWER ?= openroad
 BUILD ?= build
 FLOW_LEVELS := dmr_lane dmr_parser
 
-.PHONY: $(foreach step,place reports image check ir views size netlist,$(addprefix $(step)-,$(FLOW_LEVELS))) check-cases-dmr_lane
+.PHONY: $(foreach step,place reports image check ir abstract size netlist final views,$(addprefix $(step)-,$(FLOW_LEVELS))) \
+  check-cases-dmr_lane
 
 flow_work = $(abspath $(BUILD)/$(1)/flow)
 flow_results = $(call flow_work,$(1))/results/asap7/$(1)/base
@@ -16,12 +17,15 @@ flow_results = $(call flow_work,$(1))/results/asap7/$(1)/base
 FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_*
 
 # $(call flow_make,LEVEL) runs the stock flow on a level. The netlist and SDC
-# are made here, so make must not rebuild them through synthesis.
+# are made here, so make must not rebuild them through synthesis. The clock
+# tree and later stages take flow_make_late, whose settings include the
+# level's own.
 flow_make = $(call flow_make_config,$(1),$(abspath flow/$(1)/config.mk))
 flow_make_config = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(2) WORK_HOME=$(call flow_work,$(1)) \
   NUM_CORES=$(FLOW_CORES) DONT_USE_CELLS="$(FLOW_DONT_USE)" \
   -o $(call flow_results,$(1))/1_2_yosys.v -o $(call flow_results,$(1))/1_2_yosys.sdc
+flow_make_late = $(call flow_make_config,$(1),$(abspath flow/$(1)/finish.mk))
 
 define flow_level
 FLOW_NETLIST_$(1) ?= $(BUILD)/$(1)/synth/$(1).v
@@ -29,9 +33,20 @@ FLOW_NETLIST_$(1) ?= $(BUILD)/$(1)/synth/$(1).v
 # INPUTS
 # Make is told to take these two as given, so a new netlist or SDC clears the
 # stages built from the old one. The stock flow does not follow its hooks, so
-# a change in the level's scripts or settings clears them too.
+# a change in the level's scripts or settings clears them too: those of the
+# clock tree and later stages clear only these stages.
+FLOW_LATE_$(1) := flow/$(1)/finish.mk $$(wildcard flow/common/cts_*.tcl flow/common/route_*.tcl \
+  flow/common/final_*.tcl flow/common/stage_report.tcl)
+
 $(call flow_work,$(1))/scripts.sha256: FORCE
-	$$(call stamp,$(1),$$(wildcard flow/$(1)/* flow/common/*))
+	$$(call stamp,$(1),$$(filter-out $$(FLOW_LATE_$(1)) flow/common/views.tcl,$$(wildcard flow/$(1)/* flow/common/*)))
+
+$(call flow_work,$(1))/late_scripts.sha256: FORCE
+	$$(call stamp,$(1),$$(FLOW_LATE_$(1)))
+
+$(call flow_work,$(1))/late_scripts.cleared: $(call flow_work,$(1))/late_scripts.sha256
+	rm -f $(call flow_results,$(1))/4_* $(call flow_results,$(1))/5_* $(call flow_results,$(1))/6_*
+	touch $$@
 
 $(call flow_results,$(1))/1_2_yosys.v: $$(FLOW_NETLIST_$(1)) $(call flow_work,$(1))/scripts.sha256
 	mkdir -p $$(@D)
@@ -82,10 +97,26 @@ ir-$(1): place-$(1)
 # EARLY VIEWS
 # One corner a session: with both loaded, the fast model takes the slow
 # clock-to-output times.
-views-$(1): place-$(1) $(call flow_results,$(1))/3_place_views.sdc
+abstract-$(1): place-$(1) $(call flow_results,$(1))/3_place_views.sdc
 	$$(foreach corner,slow fast,$$(call flow_make,$(1)) run CORNERS=$$(corner) \
 	  ABSTRACT_DIR=$(abspath $(BUILD)/$(1)/abstract) RUN_SCRIPT=$(abspath flow/common/abstract.tcl) \
 	  RUN_LOG_NAME_STEM=abstract_$$(corner) &&) true
+
+# CLOCK TREE, ROUTING AND GDS
+# The DEF and GDS for sign-off are copies of the flow's final ones.
+final-$(1): place-$(1) $(call flow_work,$(1))/late_scripts.cleared
+	$$(call flow_make_late,$(1)) finish
+	mkdir -p $(BUILD)/$(1)/final
+	cp $(call flow_results,$(1))/6_final.def $(BUILD)/$(1)/final/$(1).def
+	cp $(call flow_results,$(1))/6_final.gds $(BUILD)/$(1)/final/$(1).gds
+
+# VIEWS OF THE ROUTED BLOCK
+# The abstract and one timing model a corner, each corner in a session of its
+# own, from the constraints without port drivers
+views-$(1): final-$(1) $(call flow_results,$(1))/3_place_views.sdc
+	$$(foreach corner,slow fast,$$(call flow_make_late,$(1)) run CORNERS=$$(corner) \
+	  VIEWS_DIR=$(abspath $(BUILD)/$(1)/views) RUN_SCRIPT=$(abspath flow/common/views.tcl) \
+	  RUN_LOG_NAME_STEM=views_$$(corner) &&) true
 endef
 
 $(foreach level,$(FLOW_LEVELS),$(eval $(call flow_level,$(level))))

@@ -51,3 +51,21 @@ model = ["tb/models/fakeregfile_64x64.sv"]
 [[macro]]
 name = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.sv"]
+
+# SCAN
+# The layout swaps the flops for scan flops, stitches the chains and opens
+# the clock gates by scan_mode, so both test inputs are held low for the
+# comparison and the rewired scan ports are left out.
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops, chains and the clock gates' test enable are added after synthesis"
+
+# RESET
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset_sync.stage"]
+modes = ["func"]
+reason = "asynchronous assertion, release through the level's two-stage reset synchronizer"
