@@ -26,13 +26,18 @@ source /opt/signoff/sdc.tcl
 set clk_edge [at_mean_arrival clk]
 
 # RECORD BUS AND DRAIN PORT
-# The plan gives 120 ps from flop to pin and from pin to flop. The check takes
-# the 30 ps setup uncertainty off as well, so the outside share is 850 ps.
-set boundary_delay 850
-set boundary_in [get_ports {rec_valid rec_data[*] rec_line[*] rec_slot[*] rec_seq[*] rec_cmd_valid rec_cmd_code rec_cmd_slot[*] dr_req_valid dr_req_slot[*] dr_req_line[*]}]
+# The plan gives 170 ps from flop to pin and from pin to flop. The check takes
+# the 30 ps setup uncertainty off as well, so the outside share is 800 ps.
+set boundary_delay 800
+set record_in [get_ports {rec_valid rec_data[*] rec_line[*] rec_slot[*] rec_seq[*] rec_cmd_valid rec_cmd_code rec_cmd_slot[*]}]
+set drain_in [get_ports {dr_req_valid dr_req_slot[*] dr_req_line[*]}]
 set boundary_out [get_ports {rec_credit dr_rvalid dr_rzero dr_rdata[*] dr_done_valid dr_done_slot[*] csr_record_stale csr_record_write}]
-set_input_delay {*}$clk_edge -max $boundary_delay $boundary_in
-set_input_delay {*}$clk_edge -min 0 $boundary_in
+set_input_delay {*}$clk_edge -max $boundary_delay [concat $record_in $drain_in]
+set_input_delay {*}$clk_edge -min 0 $drain_in
+# The parser's record-bus flops change their outputs at least 70 ps after its
+# mean clock arrival at the fast corner; less 30 ps of skew between the
+# levels, the record bus arrives no earlier than 40 ps.
+set_input_delay {*}$clk_edge -min 40 $record_in
 set_output_delay {*}$clk_edge -max $boundary_delay $boundary_out
 set_output_delay {*}$clk_edge -min 0 $boundary_out
 

@@ -36,8 +36,8 @@ set_output_delay {*}$clk_edge -max $ingress_delay [get_ports in_ready]
 set_output_delay {*}$clk_edge -min 0 [get_ports in_ready]
 
 # RECORD BUS, PAGE EVENTS AND COUNTERS
-# 120 ps from flop to pin and pin to flop, less the 30 ps setup uncertainty.
-set boundary_delay 850
+# 170 ps from flop to pin and pin to flop, less the 30 ps setup uncertainty.
+set boundary_delay 800
 set boundary_in [get_ports {rec_credit[*] pg_free_valid pg_free_slot[*] csr_flush csr_idle_limit[*]}]
 set boundary_out [get_ports {rec_valid[*] rec_data[*] rec_line[*] rec_slot[*] rec_seq[*] rec_cmd_valid rec_cmd_code rec_cmd_slot[*] pg_close_valid pg_close_slot[*] pg_close_page[*] pg_close_mask[*] csr_frame csr_frame_stale csr_frame_malformed}]
 set_input_delay {*}$clk_edge -max $boundary_delay $boundary_in

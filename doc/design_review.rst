@@ -80,9 +80,10 @@ Bench runs are named by their plusarg (``+test=NAME``).
      - Boundary budgets of 150 + 600 + 150 ps left out uncertainty, derate,
        setup and skew, and ``in_ready`` had no budget.
      - Moderate
-     - Budgets re-derived as 120 / 550 / 120 ps with 210 ps kept for
-       uncertainty, derate, skew and margin. Egress flops sit within 20 um of
-       their pins and ``in_ready`` comes from a flop.
+     - Budgets re-derived as 170 / 450 / 170 ps with 210 ps kept for
+       uncertainty, derate, skew and margin (first 120 / 550 / 120; the routed
+       lane needed more inside). Egress flops sit beside their pins and
+       ``in_ready`` comes from a flop.
      - Partition constraints; flat timing across the levels
    * - DR-9
      - A 12 um trunk channel has about 437 M4 and M6 tracks for 548 record-bus

@@ -476,14 +476,14 @@ at the registers.
      - Budget at SS (ps)
      - Port delay in the partition's constraints (ps)
    * - partition flop to pin
-     - 120
-     - 850 (1000 - 120 - 30)
+     - 170
+     - 800 (1000 - 170 - 30)
    * - top-level record bus, parser pin to the farthest lane pin
-     - 550
+     - 450
      -
    * - partition pin to flop, setup included
-     - 120
-     - 850
+     - 170
+     - 800
    * - uncertainty, derate, skew between levels, margin
      - 210
      -
@@ -497,6 +497,15 @@ at the registers.
        external)
      - 200
      -
+
+The partitions' shares grew from 120 to 170 ps and the top's from 550 to
+450 ps once the routed lane showed that an input register could not meet
+setup and hold at once in 120 ps: the 5% derates on the clock insertion delay
+come off both checks. The record bus measured 280.8 ps at the top (run T3).
+Its earliest arrival at a lane pin is 40 ps after the mean clock arrival,
+since the parser's record-bus flops change their outputs at least 70 ps after
+its own at the fast corner and the levels may be 30 ps apart. Every other
+input may change at the clock edge.
 
 The clock-domain crossing is bounded by ``set_max_delay
 -ignore_clock_latency`` of one ``clk`` period with ``set_false_path -hold``.

@@ -15,28 +15,30 @@ name = "shift"
 sdc = ["constraints/dmr_lane.shift.sdc"]
 
 # PORT BUDGETS
-# Derived in the specification, section Boundary timing.
+# Derived in the specification, section Boundary timing. The record bus
+# arrives no earlier than 40 ps, and a later entry can only tighten the first,
+# so the first allows that minimum.
 [[timing.port]]
 name = "*"
-input_ns = [0.0, 0.5]
+input_ns = [0.04, 0.5]
 output_ns = [0.0, 0.5]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4
 
 [[timing.port]]
 name = "rec_*"
-input_ns = [0.0, 0.85]
-output_ns = [0.0, 0.85]
+input_ns = [0.04, 0.80]
+output_ns = [0.0, 0.80]
 
 [[timing.port]]
 name = "dr_*"
-input_ns = [0.0, 0.85]
-output_ns = [0.0, 0.85]
+input_ns = [0.0, 0.80]
+output_ns = [0.0, 0.80]
 
 [[timing.port]]
 name = "csr_*"
-input_ns = [0.0, 0.85]
-output_ns = [0.0, 0.85]
+input_ns = [0.0, 0.80]
+output_ns = [0.0, 0.80]
 
 [[macro]]
 name = "fakeram_256x64"

@@ -30,18 +30,18 @@ output_ns = [0.0, 0.52]
 
 [[timing.port]]
 name = "rec_*"
-input_ns = [0.0, 0.85]
-output_ns = [0.0, 0.85]
+input_ns = [0.0, 0.80]
+output_ns = [0.0, 0.80]
 
 [[timing.port]]
 name = "pg_*"
-input_ns = [0.0, 0.85]
-output_ns = [0.0, 0.85]
+input_ns = [0.0, 0.80]
+output_ns = [0.0, 0.80]
 
 [[timing.port]]
 name = "csr_*"
-input_ns = [0.0, 0.85]
-output_ns = [0.0, 0.85]
+input_ns = [0.0, 0.80]
+output_ns = [0.0, 0.80]
 
 [[macro]]
 name = "fakeregfile_64x64"

@@ -11,7 +11,7 @@ report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -forma
 report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 1 >> $report
 
 # RECORD BUS
-# Parser pin to lane pin, against its budget of 550 ps at the slow corner.
+# Parser pin to lane pin, against its budget of 450 ps at the slow corner.
 set record_pins [get_pins -of_objects [get_cells -filter "ref_name == dmr_lane"] -filter "direction == input && name =~ rec_*"]
 report_checks -path_delay max -through [get_pins -of_objects [get_cells -filter "ref_name == dmr_parser"] -filter "name =~ rec_*"] \
   -to $record_pins -group_path_count 3 -fields {slew cap fanout} -digits 1 >> $report
