@@ -100,6 +100,8 @@ report_stage 4_cts_tree
 # TIMING REPAIR
 # Both corners are loaded, so setup and hold are repaired at once
 repair_timing_helper
+source [file join [file dirname [info script]] port_buffers.tcl]
+restore_port_buffers BUFx2_ASAP7_75t_R
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
