@@ -65,6 +65,7 @@
    "+test=eviction",
    "+test=flush",
    "+test=malformed",
+   "+test=alignment",
    "+test=registers",
    "+test=resets",
    "+test=drain"

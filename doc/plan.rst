@@ -515,30 +515,53 @@ above. Its runs:
        reported against the link's bound of 985
    * - ``latency``
      - one record into an idle design; prints ``FIGURE
-       ingress_to_write_cycles`` from the latency stamps and fails over 15
+       ingress_to_write_cycles`` from the latency stamps and fails over 15;
+       ``INGRESS_STAMP`` must move by the cycles between two transfers
    * - ``masks``
      - backpressure on both sides, sparse masks, and masks that send every
-       line to one lane (rate printed)
+       line to one lane, for each lane; the one-lane rate, from the first
+       beat to the last page-buffer write, fails above 4 cycles a line for
+       long records and 2 for short ones, plus the latency bound; six new
+       pages on one lane back to back bring every record of the backlog to
+       egress
    * - ``ordering``
      - reorder within R, replay, late frames beyond R, same-page rewrite after
        close, sequence wrap past 1,024 against one page, a late frame after
        eligibility, the frequently written page
    * - ``eviction``
-     - one page per frame, the reserve rule with the oldest last sequence
+     - one page per frame, the reserve rule with the oldest last sequence,
+       also with six open pages one or two sequences apart in a new order
+       every round
    * - ``flush``
      - flush during traffic and in the middle of a frame, idle tail
    * - ``malformed``
      - unknown codes, truncated frames, zero masks outside the last beat,
        padding after the last frame
+   * - ``alignment``
+     - a record of each code ending at each byte of a beat, while the parser
+       runs behind ingress: the next frame's header right after it, a zero
+       mask wholly before the ``in_last`` beat, the ``in_last`` beat ending
+       inside the record or exactly at its end, and a one-line frame before
+       the padding
    * - ``registers``
      - every register, reset values, read-only writes, unmapped addresses and
-       sizes, counter clear against an increment
+       sizes, counter clear against an increment, counter reads while lines
+       leave (between the counts at the address phase and at the response),
+       and crossing accesses back to back or a few cycles apart
    * - ``resets``
      - each reset alone in mid-traffic, both at their minimum length from a
-       random start, a reset in each cycle of a crossing access, accesses in
-       the first cycle after each reset
+       random start and from mid-traffic with a crossing read in flight, a
+       core reset in each cycle of a crossing read and write, a fabric reset
+       in each cycle of either, a beat offered through every core reset, and
+       accesses in the first cycle after each reset
    * - ``drain``
-     - drain rate with many pages closed (full, zero and partly filled pages)
+     - drain rate with many pages closed (full, zero and partly filled
+       pages), where full pages must leave at one line a cycle with
+       ``eg_ready`` high, and fixed ``eg_ready`` patterns
+
+The workload's phase at exactly 32 bytes per line is printed and not
+checked. It reaches about 970 lines per 1,000 cycles against the link's 985,
+because the CLEAR and FENCE of every new page take record-bus cycles.
 
 The message model's counterexamples are not bench cases yet: the frame for
 an eligible slot across the wrap needs a slot held eligible while newest moves
@@ -546,3 +569,20 @@ about 506 sequences on, which the ``ordering`` run does not build; the hang at
 R = NUM_SLOTS - 2 cannot arise at R = 3 with 8 slots; and a frame sent after
 the idle timeout that follows a newer one breaks a link-layer assumption, so
 the bench never sends it.
+
+Some logic cannot be told apart at the ports under the rules above, so no
+run can check it:
+
+- The hand-over guard for an earlier-closed slot of the same page acts only
+  when one header moves newest from within R of that slot's last sequence to
+  512 or more past it. Otherwise the earlier slot is eligible no later than
+  the newer one and leaves first by the close order. Such a jump leaves a
+  stored sequence half the range behind newest, which the link-layer
+  assumptions exclude.
+- The core side of the register crossing loads its read data once per
+  access. Loading it again while the request is held returns a value the
+  register had during the access, which the interface allows, because the
+  point within the access at which a counter is read is not specified.
+- A record that ends inside the beat holding its code byte can never run
+  past the ``in_last`` beat, so the boundary loop's over-length terms for
+  those codes and positions have no case.

@@ -110,10 +110,15 @@ module dmr_tb;
   bit     reset_checks_on = 0;
   bit     check_on = 0;
 
+  // A run stops at its fortieth error: past that the model no longer follows the design.
   function automatic void fail(string text);
     errors++;
     if (errors <= 40)
       $display("ERROR at %0.3f ns (cycle %0d): %s", $realtime, cycle, text);
+    if (errors == 40) begin
+      $display("BENCH FAIL: %0d errors in %s, run stopped", errors, test_name);
+      $finish;
+    end
   endfunction
 
   function automatic void note(string text);
@@ -151,8 +156,11 @@ module dmr_tb;
   longint last_in_cycle = 0;
 
   // EGRESS STATE
-  int     eg_mode = 0;                           // 0 ready, 1 random, 2 stalled
+  int     eg_mode = 0;                           // 0 ready, 1 random, 2 stalled, 3 pattern
   int     eg_percent = 100;
+  logic [15:0] eg_pattern = 16'h0001;            // eg_ready in successive cycles, bit 0 first
+  int     eg_pattern_length = 1;
+  int     eg_phase = 0;
   int     eg_cur = -1;
   int     eg_next_line = 0;
   bit     eg_junk = 0;
@@ -241,6 +249,10 @@ module dmr_tb;
     case (eg_mode)
       0: eg_ready = 1'b1;
       1: eg_ready = ($urandom_range(99) < eg_percent);
+      3: begin
+        eg_ready = eg_pattern[eg_phase % eg_pattern_length];
+        eg_phase++;
+      end
       default: eg_ready = 1'b0;
     endcase
   end
@@ -561,14 +573,27 @@ module dmr_tb;
     eg_pages = 0;
   endfunction
 
-  function automatic void core_reset_start();
+  // A reset edge on a clk edge leaves the edge's transfer and the checker's sample to the order of events, so
+  // rst_n moves at least a twentieth of a period away from any clk edge.
+  task automatic clear_of_clk_edge();
+    real half;
+    real phase;
+    half = period_ns / 2.0;
+    phase = $realtime - half * $floor($realtime / half);
+    if (phase < 0.05 * period_ns || phase > half - 0.05 * period_ns)
+      #(0.1 * period_ns);
+  endtask
+
+  task automatic core_reset_start();
+    clear_of_clk_edge();
     rst_n = 1'b0;
     on_core_reset();
-  endfunction
+  endtask
 
   task automatic core_reset_pulse(real low_ns);
     core_reset_start();
     #(low_ns);
+    clear_of_clk_edge();
     rst_n = 1'b1;
   endtask
 
@@ -858,7 +883,8 @@ module dmr_tb;
   // The page-buffer write is inside the design, so its edge comes from the
   // latency stamps (INGRESS_STAMP, WRITE_STAMP). The stamps count the same
   // clock, and the ingress edge is edge 1 of the latency.
-  task automatic latency_case(logic [7:0] code, int line, output longint edges);
+  task automatic latency_case(logic [7:0] code, int line, output longint edges, output longint stamp,
+                              output longint at_cycle);
     logic [47:0] page;
     logic [31:0] ingress_stamp;
     logic [31:0] write_stamp;
@@ -891,6 +917,8 @@ module dmr_tb;
                      eg_first_cycle - watch_cycle, code));
     end
     reg_read(A_WRITE_STAMP, write_stamp);
+    stamp = ingress_stamp;
+    at_cycle = watch_cycle;
     settle("latency");
     edges = longint'(write_stamp - ingress_stamp) + 1;
     if (write_stamp <= ingress_stamp || edges > 1000) begin
@@ -902,12 +930,18 @@ module dmr_tb;
   task automatic run_latency();
     longint edges;
     longint edges_raw;
+    longint stamp [2];
+    longint at_cycle [2];
     start_design();
     eg_mode = 0;
     set_idle_limit(1);
     clk_wait(40);
-    latency_case(CODE_REPEAT, 5, edges);
-    latency_case(CODE_RAW, 6, edges_raw);
+    latency_case(CODE_REPEAT, 5, edges, stamp[0], at_cycle[0]);
+    latency_case(CODE_RAW, 6, edges_raw, stamp[1], at_cycle[1]);
+    // The stamps count core cycles, so they lie as far apart as the two last ingress transfers.
+    if (stamp[1] - stamp[0] != at_cycle[1] - at_cycle[0])
+      fail($sformatf("latency: INGRESS_STAMP moved by %0d between transfers %0d cycles apart", stamp[1] - stamp[0],
+                     at_cycle[1] - at_cycle[0]));
     note($sformatf("latency: %0d edges from ingress to the page-buffer write for a repeat record, %0d for a raw one",
                    edges, edges_raw));
     if (edges >= 0 && edges_raw >= 0) begin
@@ -993,13 +1027,17 @@ module dmr_tb;
       src.burst_end($urandom_range(1));
   endtask
 
-  task automatic one_lane_rate(int mix, string tag);
+  task automatic one_lane_rate(int mix, int lane, string tag);
     logic [47:0] page;
     logic [63:0] lane_mask;
     longint first_beat;
     longint beats_start;
+    logic [31:0] ingress_stamp;
+    logic [31:0] write_stamp;
+    longint cycles;
+    int bound;
     lane_mask = '0;
-    for (int b = 0; b < 64; b += 4)
+    for (int b = lane; b < 64; b += 4)
       lane_mask[b] = 1'b1;
     page = src.new_page();
     settle({"one-lane ", tag});
@@ -1012,8 +1050,24 @@ module dmr_tb;
     end
     src.burst_end(0);
     wait_sent();
-    note($sformatf("one-lane mask, %s records: %0.2f cycles per line over %0d lines (bound %0d)", tag,
-                   real'(last_in_cycle - first_beat) / 192.0, 192, (mix == MIX_LONG) ? 4 : 2));
+    // The last page-buffer write is placed on the bench's clock through the ingress stamp of the last beat.
+    settle({"one-lane ", tag});
+    reg_read(A_INGRESS_STAMP, ingress_stamp);
+    reg_read(A_WRITE_STAMP, write_stamp);
+    cycles = last_in_cycle + longint'(write_stamp - ingress_stamp) - first_beat + 1;
+    bound = (mix == MIX_LONG) ? 4 : 2;
+    note($sformatf("one-lane mask, %s records: %0.2f cycles per line from the first beat to the last write over %0d lines (bound %0d)",
+                   tag, real'(cycles) / 192.0, 192, bound));
+    if (write_stamp < ingress_stamp || cycles > 192 * bound + 15)
+      fail($sformatf("one-lane mask, %s records: 192 lines took %0d cycles, over the bound of %0d a line and 15 edges",
+                     tag, cycles, bound));
+
+    // Six new pages on the same lane, back to back, so that every record of the backlog reaches egress.
+    for (int k = 0; k < 6; k++) begin
+      send(src.new_page(), src.gen_seq, lane_mask, mix);
+      src.gen_seq++;
+    end
+    settle({"one-lane pages ", tag});
   endtask
 
   task automatic run_masks();
@@ -1053,8 +1107,10 @@ module dmr_tb;
     // one lane takes every line
     gap_percent = 0;
     eg_mode = 0;
-    one_lane_rate(MIX_LONG, "long");
-    one_lane_rate(MIX_SHORT, "short");
+    for (int lane = 0; lane < 4; lane++) begin
+      one_lane_rate(MIX_LONG, lane, $sformatf("lane %0d, long", lane));
+      one_lane_rate(MIX_SHORT, (lane + 2) % 4, $sformatf("lane %0d, short", (lane + 2) % 4));
+    end
     end_traffic("masks");
   endtask
 
@@ -1257,6 +1313,7 @@ module dmr_tb;
   // ============================================================================================
   task automatic run_eviction();
     logic [47:0] w [7];
+    logic [47:0] set_page [6];
     logic [9:0] a;
     longint first_beat;
     longint lines;
@@ -1284,6 +1341,38 @@ module dmr_tb;
     send(w[4], a + 22, src.random_subset(~64'h1, 8), MIX_DATA);
     send(w[5], a + 24, src.random_subset(~64'h1, 8), MIX_DATA);
     src.gen_seq = a + 26;
+    src.burst_end(0);
+    wait_sent();
+    clk_wait(50);
+
+    // six open pages a sequence or two apart, updated in a new order every round; the page sent first in a
+    // round is the oldest, and a new page closes it
+    for (int k = 0; k < 6; k++) begin
+      set_page[k] = src.new_page();
+      send(set_page[k], src.gen_seq, src.random_subset(~64'h1, 4), MIX_SHORT);
+      src.gen_seq++;
+    end
+    for (int round = 0; round < 24; round++) begin
+      int order [6];
+      for (int k = 0; k < 6; k++)
+        order[k] = k;
+      for (int k = 0; k < 5; k++) begin
+        int t;
+        int u;
+        u = $urandom_range(5, k);
+        t = order[k];
+        order[k] = order[u];
+        order[u] = t;
+      end
+      for (int k = 0; k < 6; k++) begin
+        wait_queue_room();
+        send(set_page[order[k]], src.gen_seq, src.random_subset(~64'h1, $urandom_range(6, 2)), MIX_SHORT);
+        src.gen_seq += ($urandom_range(3) == 0) ? 10'd2 : 10'd1;
+      end
+      set_page[order[0]] = src.new_page();
+      send(set_page[order[0]], src.gen_seq, src.random_subset(~64'h1, 4), MIX_SHORT);
+      src.gen_seq++;
+    end
     src.burst_end(0);
     wait_sent();
     clk_wait(50);
@@ -1547,6 +1636,131 @@ module dmr_tb;
   endtask
 
   // ============================================================================================
+  // ALIGNMENT: RECORD ENDS AND HEADERS AT EVERY BYTE OF A BEAT
+  // ============================================================================================
+  task automatic emit_run(logic [47:0] page, logic [9:0] seq, logic [7:0] codes [$], int first_line);
+    logic [63:0] m;
+    m = src.fill_run(codes, first_line);
+    emit_frame(page, seq, m);
+  endtask
+
+  // Each case opens its burst with sixteen zero lines for a new page, so the parser runs behind ingress and
+  // already holds the following beats, the in_last one included, when it reaches the frame under test.
+  task automatic backlog_frame(output logic [47:0] page);
+    logic [7:0] codes [$];
+    src.burst_end(0);
+    wait_queue_room(8);
+    page = src.new_page();
+    for (int k = 0; k < 16; k++)
+      codes.push_back(CODE_ZERO);
+    emit_run(page, src.gen_seq, codes, 48);
+    src.gen_seq++;
+  endtask
+
+  // Zero lines from line 0, then one record of the given code with its code byte at this offset of a beat.
+  function automatic void aligned_codes(ref logic [7:0] codes [$], input logic [7:0] code, input int offset);
+    int zeros;
+    codes.delete();
+    zeros = ((offset - src.beat_offset() - HEADER_BYTES) % 32 + 64) % 32;
+    for (int k = 0; k < zeros; k++)
+      codes.push_back(CODE_ZERO);
+    codes.push_back(code);
+  endfunction
+
+  // The next frame of the page follows at once: zero lines up to a repeat record whose byte moves with the
+  // offset, then one record of every code.
+  task automatic align_follow(logic [7:0] code, int offset);
+    logic [47:0] page;
+    logic [7:0] codes [$];
+    int start;
+    int zeros;
+    backlog_frame(page);
+    aligned_codes(codes, code, offset);
+    emit_run(page, src.gen_seq, codes, 0);
+    src.gen_seq++;
+    start = (src.beat_offset() + HEADER_BYTES) % 32;
+    zeros = ((offset + 9) % 32 - start + 32) % 32;
+    codes.delete();
+    for (int k = 0; k < zeros; k++)
+      codes.push_back(CODE_ZERO);
+    codes = {codes, CODE_REPEAT, CODE_REPEAT, CODE_DELTA1, CODE_ZERO, CODE_DELTA2, CODE_RAW, CODE_ZERO, CODE_DELTA4,
+             CODE_ZERO};
+    emit_run(page, src.gen_seq, codes, 64 - codes.size());
+    src.gen_seq++;
+    src.burst_end(0);
+  endtask
+
+  // A header with a zero mask right after the record, wholly in a beat before the in_last one: malformed.
+  task automatic align_zero_mask(logic [7:0] code, int offset);
+    logic [47:0] page;
+    logic [7:0] codes [$];
+    int start;
+    int beats_after;
+    backlog_frame(page);
+    aligned_codes(codes, code, offset);
+    emit_run(page, src.gen_seq, codes, 0);
+    src.gen_seq++;
+    start = src.beat_offset();
+    beats_after = ((start <= 32 - HEADER_BYTES) ? 1 : 2) + offset % 2;
+    src.emit_zero_mask_header(32 * beats_after - start - HEADER_BYTES + 1 + $urandom_range(15));
+  endtask
+
+  // The in_last beat ends inside the record: the frame is malformed and the zero lines before it stay.
+  task automatic align_truncated(logic [7:0] code, int offset);
+    logic [47:0] page;
+    logic [7:0] codes [$];
+    logic [63:0] m;
+    int position;
+    int first;
+    backlog_frame(page);
+    aligned_codes(codes, code, offset);
+    m = src.fill_run(codes, 0);
+    wait_decided(page, src.gen_seq, m);
+    position = src.burst_bytes.size() + HEADER_BYTES + codes.size() - 1;
+    first = ((src.burst_bytes.size() + HEADER_BYTES + 31) / 32) * 32;
+    src.emit_truncated(page, src.gen_seq, m, ((position / 32 + 1) * 32 - first) / 32);
+    src.gen_seq++;
+  endtask
+
+  // The record ends the in_last beat exactly, or a one-line frame follows it and padding ends the beat.
+  task automatic align_burst_end(logic [7:0] code, int offset, bit short_frame);
+    logic [47:0] page;
+    logic [7:0] codes [$];
+    backlog_frame(page);
+    aligned_codes(codes, code, offset);
+    emit_run(page, src.gen_seq, codes, 0);
+    src.gen_seq++;
+    if (short_frame) begin
+      codes.delete();
+      codes.push_back(CODE_ZERO);
+      emit_run(page, src.gen_seq, codes, 40);
+      src.gen_seq++;
+    end
+    src.burst_end(1);
+  endtask
+
+  task automatic run_alignment();
+    logic [7:0] code;
+    start_design();
+    eg_mode = 0;
+    for (int c = 0; c < 6; c++) begin
+      code = src.code_of(c);
+      for (int offset = 0; offset < 32; offset++) begin
+        align_follow(code, offset);
+        align_zero_mask(code, offset);
+        if (offset + record_length(code) > 32)
+          align_truncated(code, offset);
+        if ((offset + record_length(code)) % 32 == 0)
+          align_burst_end(code, offset, 0);
+        align_burst_end(code, offset, 1);
+      end
+      settle($sformatf("alignment, code %0h", code));
+      check_counters($sformatf("alignment, code %0h", code));
+    end
+    end_traffic("alignment");
+  endtask
+
+  // ============================================================================================
   // REGISTERS
   // ============================================================================================
   logic [31:0] scratch_values [6] = '{32'hFFFF_FFFF, 32'hA5A5_A5A5, 32'h5A5A_5A5A, 32'h0000_0001, 32'h8000_0000,
@@ -1682,6 +1896,47 @@ module dmr_tb;
     check_counters("clear during egress");
     set_idle_limit(IDLE_RESET_VALUE);
 
+    // counter reads while lines leave: each lies between the counts at the address phase and at the response
+    for (int k = 0; k < 4; k++) begin
+      send(src.new_page(), src.gen_seq, '1, MIX_DATA);
+      src.gen_seq++;
+    end
+    src.burst_end(0);
+    eg_mode = 1;
+    eg_percent = 60;
+    begin
+      int count;
+      count = 0;
+      while (eg_valid !== 1'b1 && count < 4000) begin
+        @(posedge clk);
+        count++;
+      end
+    end
+    for (int k = 0; k < 24; k++) begin
+      longint low;
+      longint high;
+      low = eg_beats;
+      reg_read(A_LINES_OUT, value);
+      high = eg_beats;
+      if (value + 1 < low || value > high)
+        fail($sformatf("LINES_OUT read %0d while lines leave, expected %0d to %0d", value, low - 1, high));
+      hclk_wait(k % 5);
+    end
+    eg_mode = 0;
+    end_traffic("counter reads during egress");
+
+    // accesses back to back and a few hclk cycles apart, across the return of the crossing handshake
+    for (int gap = 0; gap < 8; gap++) begin
+      reg_write(A_IDLE_LIMIT, 32'(1000 + gap));
+      hclk_wait(gap);
+      reg_expect(A_IDLE_LIMIT, 32'(1000 + gap), '1, $sformatf("IDLE_LIMIT read %0d hclk cycles after a write", gap));
+      reg_expect(A_SCRATCH, 32'hC0DE_0042, '1, "SCRATCH between crossing accesses");
+      hclk_wait(gap);
+      reg_expect(A_FRAMES, model.cnt_frames, '1, $sformatf("FRAMES %0d hclk cycles after a fabric access", gap));
+    end
+    idle_value = 1007;
+    set_idle_limit(IDLE_RESET_VALUE);
+
     // IDLE_LIMIT 0 keeps an open page in place; a limit of 300 holds it for 300 idle cycles
     set_idle_limit(0);
     p = src.new_page();
@@ -1719,6 +1974,7 @@ module dmr_tb;
     expect_error(1, A_CONTROL, 3'd2, "CONTROL write in core reset");
     reg_expect(A_ID, ID_VALUE, '1, "ID during core reset");
     reg_expect(A_SCRATCH, 32'hC0DE_0042, '1, "SCRATCH during core reset");
+    clear_of_clk_edge();
     rst_n = 1'b1;
     wait_status_clear();
     reg_expect(A_IDLE_LIMIT, IDLE_RESET_VALUE, '1, "IDLE_LIMIT after core reset");
@@ -1776,6 +2032,48 @@ module dmr_tb;
     join
   endtask
 
+  // Both resets fall together and each rises after its shortest length. A beat is offered through the core
+  // reset, and accesses start as soon as hresetn rises.
+  task automatic both_resets_shortest(string tag);
+    logic [31:0] rdata;
+    bit error;
+    bit done;
+    int waits;
+    longint beats_before;
+    clear_of_clk_edge();
+    hresetn = 1'b0;
+    ahb_abort = 1;
+    ahb_hsel = 1'b0;
+    ahb_htrans = 2'b00;
+    core_reset_start();
+    send(src.new_page(), src.gen_seq, src.random_subset('1, 20), MIX_ANY);
+    src.gen_seq++;
+    src.burst_end(0);
+    fork
+      begin
+        #(fabric_reset_ns());
+        hresetn = 1'b1;
+        ahb_abort = 0;
+        // The slave is still held by its reset synchronizer, so this access gets ERROR; the next one completes.
+        ahb_xfer(0, A_ID, 3'd2, '0, rdata, error, done, waits, 1);
+        if (!done || !error)
+          fail($sformatf("%s: first access after fabric reset: done %0b error %0b, ERROR expected", tag, done, error));
+        ahb_xfer(0, A_ID, 3'd2, '0, rdata, error, done, waits, 1);
+        if (!done || error || rdata !== ID_VALUE)
+          fail($sformatf("%s: second access after fabric reset: done %0b error %0b data %08h", tag, done, error, rdata));
+      end
+      begin
+        #(core_reset_ns());
+        clear_of_clk_edge();
+        beats_before = beats_in;
+        rst_n = 1'b1;
+        clk_wait(5);
+        if (beats_in == beats_before)
+          fail($sformatf("%s: the beat offered through the core reset was not taken by the fourth edge after it", tag));
+      end
+    join
+  endtask
+
   task automatic run_resets();
     logic [31:0] value;
     logic [31:0] saved;
@@ -1785,6 +2083,7 @@ module dmr_tb;
     int waits;
     int span;
     logic [9:0] old_newest;
+    longint beats_before;
 
     // both resets at their shortest from the start state, released apart, then a beat and an access at once
     #(period_ns * 0.13);
@@ -1841,7 +2140,24 @@ module dmr_tb;
     src.gen_seq++;
     src.burst_end(0);
     #(core_reset_ns());
+    clear_of_clk_edge();
+    beats_before = beats_in;
     rst_n = 1'b1;
+    fork
+      begin
+        clk_wait(5);
+        if (beats_in == beats_before)
+          fail("core reset mid-traffic: the beat offered through the reset was not taken by the fourth edge after it");
+      end
+      begin
+        // A core register read at once gets ERROR while the fabric still sees the reset, else the reset value.
+        ahb_xfer(0, A_IDLE_LIMIT, 3'd2, '0, rdata, error, done, waits, 1);
+        if (!done)
+          fail("core reset mid-traffic: a read at the release did not complete");
+        else if (!error && rdata !== IDLE_RESET_VALUE)
+          fail($sformatf("core reset mid-traffic: IDLE_LIMIT %08h at the release", rdata));
+      end
+    join
     wait_status_clear();
     traffic_run = 1;
     fork
@@ -1851,6 +2167,29 @@ module dmr_tb;
     stop_traffic();
     end_traffic("core reset mid-traffic");
 
+    // both resets together at their shortest, in mid-traffic with a crossing read in flight
+    traffic_run = 1;
+    fork
+      traffic_loop();
+    join_none
+    clk_wait(300 + $urandom_range(200));
+    stop_traffic();
+    fork
+      ahb_xfer(0, A_FRAMES, 3'd2, '0, rdata, error, done, waits);
+      begin
+        hclk_wait($urandom_range(5, 1));
+        #(hclk_half_ns * 0.43);
+        both_resets_shortest("both resets mid-traffic");
+      end
+    join
+    traffic_run = 1;
+    fork
+      traffic_loop();
+    join_none
+    clk_wait(200);
+    stop_traffic();
+    end_traffic("both resets mid-traffic");
+
     // core reset long enough for the fabric to see it: core registers ERROR, fabric registers answer
     core_reset_start();
     hclk_wait(8);
@@ -1859,6 +2198,7 @@ module dmr_tb;
     expect_error(1, A_IDLE_LIMIT, 3'd2, "IDLE_LIMIT write in core reset");
     reg_expect(A_ID, ID_VALUE, '1, "ID during core reset");
     #(period_ns * 0.4);
+    clear_of_clk_edge();
     rst_n = 1'b1;
     wait_status_clear();
     reg_expect(A_IDLE_LIMIT, IDLE_RESET_VALUE, '1, "IDLE_LIMIT after core reset");
@@ -1919,6 +2259,27 @@ module dmr_tb;
         fail($sformatf("access right after fabric reset at cycle %0d: done %0b error %0b", k, done, error));
       else if (rdata !== saved && rdata !== 32'(200 + k))
         fail($sformatf("IDLE_LIMIT %0d after fabric reset at cycle %0d", rdata, k));
+    end
+
+    // fabric reset starting in each cycle of a crossing read, then an access at once
+    reg_write(A_IDLE_LIMIT, 32'd90);
+    for (int k = 0; k <= span; k++) begin
+      fork
+        ahb_xfer(0, A_FRAMES, 3'd2, '0, rdata, error, done, waits);
+        begin
+          hclk_wait(k);
+          #(hclk_half_ns * 0.37);
+          fabric_reset_pulse(fabric_reset_ns());
+        end
+      join
+      ahb_xfer(0, A_IDLE_LIMIT, 3'd2, '0, rdata, error, done, waits, 1);
+      if (!done || !error)
+        fail($sformatf("read right after fabric reset at cycle %0d of a read: done %0b error %0b, ERROR expected", k,
+                       done, error));
+      ahb_xfer(0, A_IDLE_LIMIT, 3'd2, '0, rdata, error, done, waits, 1);
+      if (!done || error || rdata !== 32'd90)
+        fail($sformatf("read after fabric reset at cycle %0d of a read: done %0b error %0b IDLE_LIMIT %0d", k, done,
+                       error, rdata));
     end
 
     // a crossing read with a core reset in each cycle
@@ -1982,7 +2343,45 @@ module dmr_tb;
     note($sformatf("drain-only, %s: %0d beats in %0d cycles, %0d beats per 1000 cycles", tag,
                    eg_beats_total - beats_start, eg_last_cycle - first + 1,
                    (1000 * (eg_beats_total - beats_start)) / (eg_last_cycle - first + 1)));
+    // Every page is handed over before egress opens, and with eg_ready high full pages leave at one line
+    // every cycle.
+    if (full && eg_beats_total - beats_start != eg_last_cycle - first + 1)
+      fail($sformatf("drain-only, %s: %0d lines in %0d cycles with eg_ready high, one line a cycle expected", tag,
+                     eg_beats_total - beats_start, eg_last_cycle - first + 1));
     settle({"drain ", tag});
+  endtask
+
+  // Closed pages leave under a fixed eg_ready pattern; the checker holds every egress output while eg_ready
+  // is low.
+  task automatic pattern_batch(logic [15:0] pattern, int length);
+    int count;
+    eg_mode = 2;
+    set_idle_limit(0);
+    count = 0;
+    while (idle_hold && count < 2000) begin
+      @(posedge clk);
+      count++;
+    end
+    for (int k = 0; k < 3; k++) begin
+      send(src.new_page(), src.gen_seq, src.random_subset('1, 40), MIX_ANY);
+      src.gen_seq++;
+    end
+    src.burst_end(0);
+    wait_sent();
+    clk_wait(60);
+    set_idle_limit(4);
+    clk_wait(100);
+    eg_pattern = pattern;
+    eg_pattern_length = length;
+    eg_phase = 0;
+    eg_mode = 3;
+    count = 0;
+    while (model.pending() > 0 && count < SETTLE_TIMEOUT) begin
+      @(posedge clk);
+      count++;
+    end
+    eg_mode = 0;
+    settle($sformatf("eg_ready pattern %0h", pattern));
   endtask
 
   task automatic run_drain();
@@ -1990,6 +2389,11 @@ module dmr_tb;
     drain_batch(7, MIX_DATA, 1, "data lines");
     drain_batch(7, MIX_ZERO, 1, "zero lines");
     drain_batch(6, MIX_ANY, 0, "partly filled pages");
+    pattern_batch(16'b10, 2);
+    pattern_batch(16'b110, 3);
+    pattern_batch(16'b1000, 4);
+    pattern_batch(16'b0111, 4);
+    pattern_batch(16'b1111_0000_0001_1101, 16);
     set_idle_limit(IDLE_RESET_VALUE);
     end_traffic("drain");
   endtask
@@ -1998,7 +2402,7 @@ module dmr_tb;
   initial begin
     real limit_ns;
     #1;
-    limit_ns = 250000.0 * period_ns;
+    limit_ns = 150000.0 * period_ns;
     #(limit_ns);
     fail("watchdog: run did not finish");
     $display("BENCH FAIL: watchdog in %s", test_name);
@@ -2025,6 +2429,7 @@ module dmr_tb;
       "eviction":  run_eviction();
       "flush":     run_flush();
       "malformed": run_malformed();
+      "alignment": run_alignment();
       "registers": run_registers();
       "resets":    run_resets();
       "drain":     run_drain();

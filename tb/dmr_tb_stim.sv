@@ -190,7 +190,25 @@ package dmr_tb_stim;
       return m;
     endfunction
 
+    // Records of the given codes on consecutive lines from first_line.
+    function logic [63:0] fill_run(logic [7:0] codes [$], int first_line);
+      logic [63:0] m;
+      m = '0;
+      frm_n = codes.size();
+      for (int k = 0; k < codes.size(); k++) begin
+        frm[k] = make_record(codes[k]);
+        frm_line[k] = first_line + k;
+        m[first_line + k] = 1'b1;
+      end
+      return m;
+    endfunction
+
     // BURSTS
+    // Byte offset in its beat of the next byte queued.
+    function int beat_offset();
+      return burst_bytes.size() % 32;
+    endfunction
+
     // A beat is queued once the byte after it exists, so the last beat of a burst can still take in_last.
     function void push_beat(bit last);
       logic [255:0] data;
