@@ -78,6 +78,12 @@ model:
 ci:
 	checks/ci.sh
 
+# FULL SIGN-OFF
+# Every level rebuilt and signed off, with the own checks; outside CI.
+.PHONY: signoff
+signoff:
+	checks/signoff.sh
+
 gpl-dmr_lane: netlist-dmr_lane
 
 equiv-place-dmr_lane: netlist-dmr_lane

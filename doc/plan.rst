@@ -355,11 +355,12 @@ inactive.
 Sizes
 -----
 
-The first synthesis set the sizes below (runs S2 and P4, see the runs
-table). Every register enable is an ICG clock gate, which took the lane from
-28,966 cells to 18,157. We keep NUM_SLOTS at 8: the slot table and the
-sequence tables are a small part of either partition, and 6 slots would not
-bring a level near its first estimate.
+The first synthesis set the sizes, and the timing fixes since then moved
+them to those below (run S3, see the runs table). Every register enable is
+an ICG clock gate, which took the lane from 28,966 cells to about 18,000. We
+keep NUM_SLOTS at 8: the slot table and the sequence tables are a small part
+of either partition, and 6 slots would not bring a level near its first
+estimate.
 
 .. list-table::
    :header-rows: 1
@@ -371,24 +372,27 @@ bring a level near its first estimate.
      - Reason for the difference
    * - ``dmr_lane``
      - 23,000
-     - 17,653
-     - 7,943
+     - 18,343
+     - 8,089
      - clock gates replace the queue's enable multiplexers
    * - ``dmr_parser``
      - 20,000
-     - 36,951
-     - 8,622
+     - 39,741
+     - 8,786
      - the prefetch and window (12 beats of 256 bits with their per-byte
        classes and mask counts) and the match logic of the slot table
    * - ``cribyn_dmr`` (own cells)
      - 10,000
-     - 19,552
-     - 10,635
+     - 26,862
+     - 13,136
      - four credits a lane need four 512-bit response buffers a lane
-       (8,192 flops)
+       (8,192 flops); the response input stage (1,032 flops) and the egress
+       skid register (632 flops) keep the long top-level paths within a
+       cycle
 
-The block holds about 4 x 17,653 + 36,951 + 19,552 = 127,100 cells after
-synthesis, and about 136,000 placed with taps and repair buffers.
+The block holds about 4 x 18,343 + 39,741 + 26,862 = 139,975 cells after
+synthesis; the routed partitions hold 23,236 (lane) and 45,429 (parser)
+cells with taps, the clock trees and repair buffers.
 
 Floorplan
 ---------
@@ -429,19 +433,24 @@ The top is an L around the link-layer block's notch at the bottom left. From
 the partition sizes and the channels:
 
 - width: AHB column 12 um, three lanes of 115 um with 8 um between them, an
-  egress column of 29 um (its 3,000 um2 of response, drain and egress cells at
-  about 70%), and margins, 409.9 um in all;
+  egress column of 45 um (its 4,637 um2 of response, drain and egress cells,
+  flops counted at their scan twins' size, at 42%), and margins, 425.9 um in
+  all;
 - height: two rows of partitions of 115 um and the 12 um trunk channel,
   250.3 um in all;
-- the notch is what the lower leg leaves, about 55 x 119 um, and the B0 strip
-  is 10% of the width, 41.0 um.
+- the notch is what the lower leg leaves, about 53 x 119 um, and the B0 strip
+  is 10% of the width, 42.6 um.
 
-The sign-off die area is the bounding box, 409.914 x 250.290 um =
-102,597 um2. In B0 the notch's inner edge moves right by 40.99 um, the
-ingress pins move with it in order, and the B0 channel to the parser is
-10 um. The trunk has about 770 horizontal tracks (596 after the router's
-derating) on M4 and M6, and the 30 um M6 band along the upper lanes adds the
-rest of the 991 tracks that the router counts for the 548 record-bus wires.
+The egress pins take the middle 100 um of the right edge, beside the trunk,
+and each egress output register sits at its pin.
+
+The sign-off die area is the bounding box, 425.898 x 250.290 um =
+106,598 um2 (run T8); the A0 outline is not frozen yet. In B0 the notch's
+inner edge moves right by 42.61 um, the ingress pins move with it in order,
+and the B0 channel to the parser is 10 um. The trunk has about 770 horizontal
+tracks (596 after the router's derating) on M4 and M6, and the 30 um M6 band
+along the upper lanes adds the rest of the 991 tracks that the router counts
+for the 552 record-bus wires.
 
 Layers and power grid
 ~~~~~~~~~~~~~~~~~~~~~

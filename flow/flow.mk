@@ -6,7 +6,7 @@ FLOW_VIEWER ?= openroad
 BUILD ?= build
 FLOW_LEVELS := dmr_lane dmr_parser
 
-.PHONY: $(foreach step,place reports image check ir abstract size netlist final views,$(addprefix $(step)-,$(FLOW_LEVELS))) \
+.PHONY: $(foreach step,place reports image check ir abstract size netlist final views handoff,$(addprefix $(step)-,$(FLOW_LEVELS))) \
   check-cases-dmr_lane
 
 flow_work = $(abspath $(BUILD)/$(1)/flow)
@@ -117,6 +117,17 @@ views-$(1): final-$(1) $(call flow_results,$(1))/3_place_views.sdc
 	$$(foreach corner,slow fast,$$(call flow_make_late,$(1)) run CORNERS=$$(corner) \
 	  VIEWS_DIR=$(abspath $(BUILD)/$(1)/views) RUN_SCRIPT=$(abspath flow/common/views.tcl) \
 	  RUN_LOG_NAME_STEM=views_$$(corner) &&) true
+
+# HAND-OFF VIEWS
+# What the top and the chip need of a routed level, in one folder: GDS, LEF,
+# Liberty per corner, netlist, SPEF and the functional SDC.
+handoff-$(1): views-$(1)
+	mkdir -p $(BUILD)/handoff/$(1)
+	cp $(BUILD)/$(1)/final/$(1).gds $(BUILD)/$(1)/views/$(1).lef $(BUILD)/$(1)/views/$(1)_slow.lib \
+	  $(BUILD)/$(1)/views/$(1)_fast.lib $(BUILD)/handoff/$(1)/
+	cp $(call flow_results,$(1))/6_final.v $(BUILD)/handoff/$(1)/$(1).v
+	cp $(call flow_results,$(1))/6_final.spef $(BUILD)/handoff/$(1)/$(1).spef
+	cp constraints/$(1).func.sdc constraints/$(1).sdc constraints/common.sdc $(BUILD)/handoff/$(1)/
 endef
 
 $(foreach level,$(FLOW_LEVELS),$(eval $(call flow_level,$(level))))

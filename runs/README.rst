@@ -133,10 +133,139 @@ and fix.
      - not run
      - 409.9 x 250.3 um, 26,545 top cells
      - top_route
+   * - T5
+     - cribyn_dmr A0
+     - detailed placement, top scan, egress registers at their pins
+     - -262.7
+     - -18,568
+     -
+     - not run
+     - not run
+     -
+     - top_route
+   * - T6
+     - cribyn_dmr A0
+     - T5 and timing repair after placement
+     - +34.7
+     - 0
+     - 0.0
+     - failed, 3,814 nets against 2,272 tracks
+     - not run
+     - 425.9 x 250.3 um, 43,628 top cells
+     - top_route
+   * - T7
+     - cribyn_dmr B0
+     - as T6
+     - 0.0
+     - 0
+     - 0.0
+     - not run
+     - not run
+     - 42,776 top cells
+     - top_route
+   * - T8
+     - cribyn_dmr A0
+     - far drains unbuffered on M6, abstracts of P6 and P7
+     - +77.4
+     - 0
+     -
+     - failed, 3,065 nets against 2,283 tracks
+     - not run
+     - 425.9 x 250.3 um
+     - top_route
+   * - T9
+     - cribyn_dmr B0
+     - as T8
+     - +61.9
+     - 0
+     - +19.1 (ideal clocks)
+     - not run
+     - not run
+     - 425.9 x 250.3 um
+     - top_route
+   * - S3
+     - all
+     - synthesis, commit 329b6f6
+     - estimate only
+     -
+     -
+     -
+     -
+     - lane 18,343, parser 39,741, top 26,862 cells
+     - synthesis
+   * - P6
+     - dmr_lane
+     - detailed placement, commit 329b6f6
+     - -0.1
+     - -0.1
+     - -2.6
+     - not run
+     - not run
+     - 20,525 placed cells, 56%
+     - partitions
+   * - P7
+     - dmr_parser
+     - detailed placement, commit 329b6f6
+     - -27.8
+     - -601
+     - -6.7
+     - not run
+     - not run
+     - 43,378 placed cells, 49%
+     - partitions
+   * - F1
+     - dmr_lane
+     - routed, stock clock tree
+     - -46.7
+     -
+     - -29.7
+     - none short of tracks
+     - 0
+     -
+     - routing
+   * - F2
+     - dmr_lane
+     - routed, SLVT tree, RAMs off the register tree
+     - -17.8 (sign-off)
+     -
+     - -17.5 (sign-off)
+     - none short of tracks
+     - 0
+     - 23,651 cells, 58%
+     - routing
+   * - F3
+     - dmr_parser
+     - routed, as F2
+     - -37.8 (sign-off)
+     -
+     - -1.7 (sign-off)
+     - none short of tracks
+     - 0
+     - 44,960 cells, 49%
+     - routing
+   * - F4
+     - dmr_lane
+     - routed, commit 11142a7, 170 ps port shares
+     - +6.5 (sign-off)
+     -
+     - +7.1 (sign-off)
+     - none short of tracks
+     - 0
+     - 23,236 cells, 58%
+     - routing
+   * - F5
+     - dmr_parser
+     - routed, as F4
+     - +1.8
+     - 0
+     - +7.7
+     - none short of tracks
+     - 0
+     - 45,429 cells, 51%
+     - routing
 
-The testbench runs on the RTL as of commit e7e1876 pass all ten runs at every
-level; the sign-off bench figures are 968 lines per 1,000 cycles and 14 edges
-from ingress to the page-buffer write. The throughput loss is the record
-bus: each frame that opens a page also sends a CLEAR and, at hand-over, a
-FENCE, so 64-line frames to new pages reach about 64 records in 66 cycles. CI from a clean clone of commit 0c0abb5 took about 16 minutes, mutants 8 of
-them.
+The bench's eleven runs pass on the RTL of commit a2ace9d at every level;
+the sign-off bench figures are 984 lines per 1,000 cycles and 14 edges from
+ingress to the page-buffer write. ``signoff.csv`` beside this file is written
+by ``signoff run --record`` and holds the figures that the sign-off check
+``record`` compares against; it is not edited by hand.

@@ -50,3 +50,49 @@ Not checked: clock tree, hold repair, routing, DRC and LVS. Static IR drop
 was estimated by the flow at the slow corner with a default activity (lane
 0.30% / 0.54%, parser 1.27% / 1.44% on VDD / VSS, before the parser was
 reshaped); sign-off has not measured it.
+
+Runs P6 and P7: the RTL fixes
+-----------------------------
+
+P6 and P7 place the netlists of commit 329b6f6 on the same outlines. The
+parser's match stage now compares the next header with every slot a cycle
+ahead and patches the one slot that the applying header writes, so the
+decision starts at registers. Extract, window and loop lost their
+priority chains, and the dispatch searches its line mask in groups of eight.
+Commands travel beside the records, which changes the record bus by four
+wires and the lane's queue to two entries a cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Before
+     - After
+   * - dmr_lane WNS / TNS (ps)
+     - -34.3 / -163 (P3)
+     - -0.1 / -0.1 (P6)
+   * - dmr_lane hold (ps)
+     - -0.45
+     - -2.60
+   * - dmr_lane placed cells, utilization
+     - 19,912, 55.1%
+     - 20,525, 56%
+   * - dmr_parser WNS / TNS (ps)
+     - -134.3 / -26,254 (P5)
+     - -27.8 / -601 (P7)
+   * - dmr_parser hold (ps)
+     - -9.7
+     - -6.7
+   * - dmr_parser placed cells, utilization
+     - 41,062, 48%
+     - 43,378, 49%
+
+Every remaining miss in the parser is a flop-to-pin path on the record bus or
+the page events, against the 120 ps output budget::
+
+    rec_data[364] (output)   120.00  147.79  -27.79 (VIOLATED)
+    rec_data[384] (output)   120.00  144.29  -24.29 (VIOLATED)
+    rec_cmd_slot[1] (output) 120.00  139.64  -19.64 (VIOLATED)
+
+The lane's last miss is in the drain expander. Not checked at this stage:
+clock tree, hold repair, routing, DRC and LVS.

@@ -53,3 +53,40 @@ table and the sequence tables are a small part of either level, so 6 slots
 would not bring them near plan. The SLVT share is 0.8% (top) to 4.5%
 (parser), against the limit of 35%. The planned sizes in the specification
 are corrected from these counts.
+
+Run S3: after the timing fixes
+------------------------------
+
+S3 synthesizes commit 329b6f6. The parser's match and the top's drain,
+egress and counter changes add registers, and the top gains a skid register
+(632 flops) beside its egress outputs and an input register (258 flops) for
+each lane's drain response.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - S2 cells
+     - S3 cells
+     - S3 registers
+     - Size limit
+   * - dmr_lane
+     - 18,157
+     - 18,343
+     - 8,089
+     - 69,000
+   * - dmr_parser
+     - 37,815
+     - 39,741
+     - 8,786
+     - 60,000
+   * - cribyn_dmr (own cells)
+     - 19,552
+     - 26,862
+     - 13,136
+     - 30,000
+
+The synthesis estimate buffers no net, so its worst slack swings with one
+high-fanout net (the lane's -913.6 ps is an INVx1 driving 129 loads) and is
+not used to judge the RTL. The placed figures are in the partition and top
+records.

@@ -78,3 +78,79 @@ Open: zero overflow (DR-9's test) is not reached; the congestion picture is
 the placer's RUDY estimate, not the router's own map; the notch came out at
 about 55 x 119 um instead of 118 x 108, since it is what the real partition
 sizes leave; clock tree, routing and sign-off have not run at the top.
+
+Runs T5 to T9: scan, the RTL fixes and a repaired placement
+-----------------------------------------------------------
+
+T5 to T9 place the top of commits 89f924f to 329b6f6: the drain, egress,
+response and counter changes, scan at the top (chains 28 and 29 on ``clk``
+with about 5,930 flops each, 30 and 31 on ``hclk`` with about 50), the scan
+ports timed in shift only, and the egress registers placed at their pins in
+the middle 100 um of the right edge. T5 to T7 used the placement-stage
+abstracts of P3 and P5, T8 and T9 those of P6 and P7.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - WNS / TNS (ps)
+     - Global route
+   * - T5
+     - A0, the far drains buffered, the response input stage in the trunk
+     - -262.7 / -18,568
+     - not run
+   * - T6
+     - T5 and the stock timing repair after placement
+     - +34.7 / 0
+     - failed: 3,814 nets against 2,272 tracks beside the parser
+   * - T7
+     - B0 as T6
+     - 0.0 / 0
+     - not run
+   * - T8
+     - A0, the far drains kept unbuffered on M6 again, new abstracts
+     - +77.4 / 0
+     - failed: 3,065 nets against 2,283 tracks beside the parser
+   * - T9
+     - B0 as T8
+     - +61.9 / 0
+     - not run
+
+Before the repair, the long top-level wires are buffered for slew alone, and
+paths such as the response input stage to its buffers read up to -600 ps;
+the repair, 9 s of the stock flow, takes every endpoint to positive slack,
+with the egress data registers worst (+77.4 ps in T8). The record bus reads
+451.9 ps of slack from parser pin to lane pin.
+
+Global route no longer completes. The estimated congestion map
+(``pictures/cribyn_dmr_a0_congestion.png``) shows the trunk saturated over
+its whole length and a hot spot where it meets the egress column. Counting
+the placed cells by region in the first variant below gave 2,031 response-buffer
+cells, 489 egress cells and 376 drain cells in the trunk, and 1,093 drain
+cells in the B0 strip, which B0 cedes. The column holds about 12,000 cells
+since the top gained its scan flops (a quarter larger than plain flops), the
+skid register (632 flops) and the response input stage (1,032 flops), and the
+placer spills them into the trunk rather than use the column's full height.
+
+Three variants were tried and not adopted, each judged at global route:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Variant
+     - Global route
+   * - egress pins over the full height, response input stage beside its
+       buffers
+     - failed: 2,697 nets against 2,290 tracks
+   * - and an egress column sized at 35% (54 um), placement density 0.65
+     - failed: 3,478 against 2,084
+   * - and the drain controller held to the egress column by a region
+     - failed: 3,484 against 1,903; placement WNS -51.1 ps
+
+The next step is to give the response buffers room where their wires arrive:
+a column sized for the scan-swapped cells at the placer's own density, with
+the response buffers held to it by region and spread over its height, or
+fewer response flops (a zero line needs none, and two of the four entries of
+a far lane could live in the trunk). The top has no clock tree balanced to
+the routed partitions, no detailed route and no GDS yet.

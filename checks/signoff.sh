@@ -1,0 +1,54 @@
+#!/bin/bash
+# Rebuilds every level from the committed sources, runs the full sign-off at
+# every level and the project's own checks, and prints one line a step.
+# Outside CI: about an hour. A failing step does not stop the later ones.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+log_dir=build/signoff-all
+mkdir -p "$log_dir"
+passed=0
+failed=0
+
+step() {
+  local name=$1
+  shift
+  local log="$log_dir/$name.log"
+  local start=$SECONDS
+  if "$@" >"$log" 2>&1; then
+    echo "PASS  $name ($((SECONDS - start)) s) $(grep -h '^SIGNOFF' "$log" | cut -c1-70)"
+    passed=$((passed + 1))
+  else
+    echo "FAIL  $name ($((SECONDS - start)) s); last lines of $log:"
+    tail -n 8 "$log" | sed 's/^/      /'
+    failed=$((failed + 1))
+  fi
+}
+
+final_netlist() {
+  echo "build/$1/flow/results/asap7/$1/base/6_final.v"
+}
+
+# BUILD
+step synth make synth
+for level in dmr_lane dmr_parser; do
+  step "final-$level" make "handoff-$level"
+done
+step top-place make top-place
+step top-grt make top-grt
+
+# SIGN-OFF, ONE WHOLE RUN AT A TIME
+for level in dmr_lane dmr_parser cribyn_dmr; do
+  step "signoff-$level" signoff run "signoff/$level.toml" --out "build/signoff/full-$level"
+done
+
+# OWN CHECKS
+step scan-dmr_lane python3 checks/scan_shift.py dmr_lane "$(final_netlist dmr_lane)"
+step scan-dmr_parser python3 checks/scan_shift.py dmr_parser "$(final_netlist dmr_parser)"
+step four-state checks/four_state.sh all
+step vt-share python3 checks/vt_share.py "dmr_lane=$(final_netlist dmr_lane)" "dmr_parser=$(final_netlist dmr_parser)" \
+  cribyn_dmr=build/cribyn_dmr/synth/cribyn_dmr.v
+step floorplan-dmr_lane make check-floorplan-dmr_lane
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]

@@ -1,0 +1,16 @@
+name,figure,value
+dmr_lane,bench_ingress_to_write_cycles,14
+dmr_lane,bench_lines_per_kcycle,984
+dmr_lane,cell_area_um2,4683.55
+dmr_lane,core_area_um2,12976.2
+dmr_lane,die_area_um2,13223.4
+dmr_lane,excepted_endpoints,8
+dmr_lane,exceptions,4
+dmr_lane,hold_slack_ns,0.007062
+dmr_lane,max_delays_ns,1
+dmr_lane,period_ns,1
+dmr_lane,power_mw,38.4952
+dmr_lane,setup_slack_ns,0.006525
+dmr_lane,synth_cells,18495
+dmr_lane,timed_endpoints,35900
+dmr_lane,wire_length_um,237863
