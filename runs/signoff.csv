@@ -14,3 +14,18 @@ dmr_lane,setup_slack_ns,0.006525
 dmr_lane,synth_cells,18495
 dmr_lane,timed_endpoints,35900
 dmr_lane,wire_length_um,237863
+dmr_parser,bench_ingress_to_write_cycles,14
+dmr_parser,bench_lines_per_kcycle,984
+dmr_parser,cell_area_um2,7202.43
+dmr_parser,core_area_um2,16231
+dmr_parser,die_area_um2,16509.1
+dmr_parser,excepted_endpoints,8
+dmr_parser,exceptions,4
+dmr_parser,hold_slack_ns,0.005662
+dmr_parser,max_delays_ns,1
+dmr_parser,period_ns,1
+dmr_parser,power_mw,54.3568
+dmr_parser,setup_slack_ns,0.006172
+dmr_parser,synth_cells,39272
+dmr_parser,timed_endpoints,38782
+dmr_parser,wire_length_um,408158
