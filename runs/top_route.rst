@@ -133,7 +133,7 @@ since the top gained its scan flops (a quarter larger than plain flops), the
 skid register (632 flops) and the response input stage (1,032 flops), and the
 placer spills them into the trunk rather than use the column's full height.
 
-Three variants were tried and not adopted, each judged at global route:
+Five variants were tried and not adopted, each judged at global route:
 
 .. list-table::
    :header-rows: 1
@@ -147,6 +147,15 @@ Three variants were tried and not adopted, each judged at global route:
      - failed: 3,478 against 2,084
    * - and the drain controller held to the egress column by a region
      - failed: 3,484 against 1,903; placement WNS -51.1 ps
+   * - T8 without the top's scan flops and chains
+     - failed: 2,648 against 2,294
+   * - T8 with the platform's wire estimate and no repair after placement
+     - failed: 3,080 against 2,233
+
+Neither the top's scan flops nor the wire estimate nor the repair after
+placement is the cause (the last two variants). The cut that
+fails is the parser's half of the lower leg with the trunk above it, where the
+parser's abstract closes M2 to M6 and only the trunk's tracks remain.
 
 The next step is to give the response buffers room where their wires arrive:
 a column sized for the scan-swapped cells at the placer's own density, with
