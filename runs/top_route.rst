@@ -133,7 +133,7 @@ since the top gained its scan flops (a quarter larger than plain flops), the
 skid register (632 flops) and the response input stage (1,032 flops), and the
 placer spills them into the trunk rather than use the column's full height.
 
-Five variants were tried and not adopted, each judged at global route:
+Six variants were tried and not adopted, each judged at global route:
 
 .. list-table::
    :header-rows: 1
@@ -151,15 +151,20 @@ Five variants were tried and not adopted, each judged at global route:
      - failed: 2,648 against 2,294
    * - T8 with the platform's wire estimate and no repair after placement
      - failed: 3,080 against 2,233
+   * - T8 without the response input stage (an RTL copy, not committed)
+     - failed: 2,381 against 1,864
 
-Neither the top's scan flops nor the wire estimate nor the repair after
-placement is the cause (the last two variants). The cut that
-fails is the parser's half of the lower leg with the trunk above it, where the
-parser's abstract closes M2 to M6 and only the trunk's tracks remain.
+Neither the top's scan flops, the wire estimate, the repair after placement
+nor the response input stage is the cause (the last three variants). The cut
+that fails is the parser's half of the lower leg with the trunk above it,
+where the parser's abstract closes M2 to M6 and only the trunk's tracks
+remain. The failed route's guides put 1,018 nets across the parser's
+midline there, 779 of them driven by the placer's and resizer's repair
+buffers; which buses those belong to was not traced. T3 routed the
+same floorplan with about 27,500 top cells; the top now places about 43,000,
+so the next step is to compare T3's and T8's buffering of the record bus and
+the partitions' pin positions, and to hold the record-bus repeaters to the
+trunk's M6 by layer assignment as the drains of L2 and L3 are.
 
-The next step is to give the response buffers room where their wires arrive:
-a column sized for the scan-swapped cells at the placer's own density, with
-the response buffers held to it by region and spread over its height, or
-fewer response flops (a zero line needs none, and two of the four entries of
-a far lane could live in the trunk). The top has no clock tree balanced to
-the routed partitions, no detailed route and no GDS yet.
+The top has no clock tree balanced to the routed partitions, no detailed
+route and no GDS yet.
