@@ -69,7 +69,8 @@
    "+test=alignment",
    "+test=registers",
    "+test=resets",
-   "+test=drain"
+   "+test=drain",
+   "+test=slots"
   ],
   "timescale": "1ns/1ps"
  },

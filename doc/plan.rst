@@ -586,6 +586,14 @@ above. Its runs:
      - drain rate with many pages closed (full, zero and partly filled
        pages), where full pages must leave at one line a cycle with
        ``eg_ready`` high, and fixed ``eg_ready`` patterns
+   * - ``slots``
+     - the slot rules at each slot index from 0 to 5: a one-line frame that
+       opens the slot with an older frame of its page right behind it, late
+       frames that merge into the earliest-closed of two slots of a page
+       (also with the earlier one at the higher index), a newer frame for an
+       open page right after a stale header 506 to 511 behind newest, and a
+       jump of newest that makes a page's second slot eligible before its
+       first
 
 The workload's phase at exactly 32 bytes per line is printed and not
 checked. It reaches about 970 lines per 1,000 cycles against the link's 985,
@@ -598,19 +606,25 @@ R = NUM_SLOTS - 2 cannot arise at R = 3 with 8 slots; and a frame sent after
 the idle timeout that follows a newer one breaks a link-layer assumption, so
 the bench never sends it.
 
+The hand-over guard for an earlier-closed slot of the same page acts only
+when one header moves newest from within R of that slot's last sequence to
+512 or more past it. Otherwise the earlier slot is eligible no later than the
+newer one and leaves first by the close order. Such a jump breaks the link
+layer's span of less than 512 sequences, but the slot rules still fix the
+order, so the ``slots`` run sends one.
+
 Some logic cannot be told apart at the ports under the rules above, so no
 run can check it:
 
-- The hand-over guard for an earlier-closed slot of the same page acts only
-  when one header moves newest from within R of that slot's last sequence to
-  512 or more past it. Otherwise the earlier slot is eligible no later than
-  the newer one and leaves first by the close order. Such a jump leaves a
-  stored sequence half the range behind newest, which the link-layer
-  assumptions exclude.
 - The core side of the register crossing loads its read data once per
   access. Loading it again while the request is held returns a value the
   register had during the access, which the interface allows, because the
   point within the access at which a counter is read is not specified.
 - A record that ends inside the beat holding its code byte can never run
   past the ``in_last`` beat, so the boundary loop's over-length terms for
-  those codes and positions have no case.
+  those codes and positions have no case. Their compare of the record's end
+  against the end of the ``in_last`` beat is false for every beat.
+- The counters' registered clear is zero from the second reset cycle on,
+  and a clear in the first reset cycle meets counters that their own reset
+  holds at zero with increments that are reset too, so whether the clear
+  register is reset cannot be seen.

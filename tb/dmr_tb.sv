@@ -2398,6 +2398,145 @@ module dmr_tb;
     end_traffic("drain");
   endtask
 
+  // ============================================================================================
+  // SLOTS: MATCH AND HAND-OVER AT EVERY SLOT INDEX
+  // ============================================================================================
+  // After a quiet point every slot is free and slots are taken lowest first, so count new pages open
+  // slots 0 to count - 1 and the next page takes slot count.
+  task automatic open_fillers(int count);
+    for (int k = 0; k < count; k++) begin
+      send(src.new_page(), src.gen_seq, src.random_subset('1, 3), MIX_DATA);
+      src.gen_seq++;
+    end
+  endtask
+
+  // Moves the next sequence forward so that a later frame carries the given one, without stepping back.
+  task automatic skip_to(logic [9:0] target);
+    logic [9:0] step;
+    step = target - model.newest;
+    if (model.newest_valid && (step == 10'd0 || step > 10'd500))
+      stim_fail($sformatf("sequence %03h is not ahead of newest %03h", target, model.newest));
+    else
+      src.gen_seq = target;
+  endtask
+
+  task automatic flush_quiet();
+    src.burst_end(0);
+    wait_sent();
+    clk_wait(30);
+    reg_write(A_CONTROL, 32'h1);
+    clk_wait(40);
+    model.flush();
+  endtask
+
+  // A one-line frame opens slot k, and a frame of the page one sequence older follows at once while the
+  // parser runs behind ingress. The second frame fills the page, so the slot closes with the first frame's
+  // sequence as its last. Late frames then merge into the earliest-closed slot that covers them.
+  task automatic late_merge_case(int k, logic [9:0] s);
+    logic [47:0] p;
+    settle($sformatf("late merge, slot %0d", k));
+    skip_to(s - 10'(k) - 10'd1);
+    open_fillers(k);
+    send_lines(src.new_page(), model.newest - 10'd20, 0, 23, MIX_ZERO);
+    p = src.new_page();
+    send_lines(p, s, 0, 0, MIX_DATA);
+    send_lines(p, s - 10'd1, 1, 63, MIX_ZERO);
+    send(p, s, src.random_subset('1, 6), MIX_DATA);
+    send(p, s + 10'd1, '1, MIX_SHORT);
+    send(p, s, src.random_subset('1, 6), MIX_DATA);
+    send(p, s + 10'd1, src.random_subset('1, 6), MIX_DATA);
+    send(p, s - 10'd1, src.random_subset('1, 6), MIX_DATA);
+    src.gen_seq = s + 10'd2;
+  endtask
+
+  // The same with the earlier-closed slot above the later one: a page in slot 0 drains while the page's
+  // first slot, slot 1, waits inside the reorder window, and the page's second slot then takes slot 0.
+  task automatic late_merge_reverse_case();
+    logic [47:0] p;
+    logic [9:0] s;
+    int count;
+    settle("late merge, earlier slot above");
+    set_idle_limit(0);
+    p = src.new_page();
+    s = src.gen_seq;
+    send(src.new_page(), s, src.random_subset('1, 4), MIX_DATA);
+    send(p, s + 10'd1, '1, MIX_SHORT);
+    flush_quiet();
+    send(src.new_page(), s + 10'd4, src.random_subset('1, 4), MIX_DATA);
+    src.burst_end(0);
+    wait_sent();
+    count = 0;
+    while (model.pending() > 0 && count < 2000) begin
+      @(posedge clk);
+      count++;
+    end
+    if (count >= 2000)
+      fail("late merge, earlier slot above: the page in slot 0 did not drain");
+    clk_wait(FREE_MARGIN + 40);
+    send(p, s + 10'd3, '1, MIX_ZERO);
+    send(p, s + 10'd1, src.random_subset('1, 6), MIX_DATA);
+    send(p, s + 10'd2, src.random_subset('1, 6), MIX_DATA);
+    src.burst_end(0);
+    wait_sent();
+    set_idle_limit(IDLE_RESET_VALUE);
+    src.gen_seq = s + 10'd5;
+  endtask
+
+  // The page in slot k is open and one sequence behind newest. A stale header 506 to 511 behind newest
+  // comes right before a newer frame of the page, which must still merge into the open slot.
+  task automatic stale_then_merge_case(int k);
+    logic [47:0] p;
+    logic [9:0] s;
+    settle($sformatf("stale then merge, slot %0d", k));
+    open_fillers(k);
+    p = src.new_page();
+    s = src.gen_seq;
+    send(p, s, src.random_subset('1, 10), MIX_DATA);
+    send(src.new_page(), s + 10'd2, src.random_subset('1, 4), MIX_DATA);
+    send(src.new_page(), s + 10'd2 - 10'(AGE_CLOSE + k % 6), src.random_subset('1, 3), MIX_DATA);
+    send(p, s + 10'd1, src.random_subset('1, 10), MIX_DATA);
+    src.gen_seq = s + 10'd3;
+  endtask
+
+  // Two closed slots of one page, the first in slot 0 and the second in slot b, with the pages between
+  // opened by late frames so that no closed slot becomes eligible early. One header then moves newest 511
+  // past the second slot's last sequence and 512 past the first one's, so only the second becomes
+  // eligible. It must wait for the first, which leaves after the idle timeout. The jump breaks the link
+  // layer's span of less than 512 sequences, but the slot rules still fix the order.
+  task automatic same_page_jump_case(int b);
+    logic [47:0] p;
+    logic [9:0] s;
+    settle($sformatf("same page across a jump, slot %0d", b));
+    set_idle_limit(0);
+    p = src.new_page();
+    s = src.gen_seq;
+    send(p, s, src.random_subset('1, 8), MIX_DATA);
+    flush_quiet();
+    for (int f = 1; f < b; f++)
+      send(src.new_page(), s - 10'(f), src.random_subset('1, 3), MIX_DATA);
+    send(p, s + 10'd1, '1, MIX_ZERO);
+    send(src.new_page(), s + 10'd512, src.random_subset('1, 4), MIX_DATA);
+    src.burst_end(0);
+    wait_sent();
+    clk_wait(400);
+    set_idle_limit(IDLE_RESET_VALUE);
+    src.gen_seq = s + 10'd513;
+  endtask
+
+  task automatic run_slots();
+    start_design();
+    eg_mode = 0;
+    good_frames(2);
+    for (int k = 0; k < 6; k++)
+      late_merge_case(k, 10'((256 * (k + 1)) % 1024));
+    late_merge_reverse_case();
+    for (int k = 0; k < 6; k++)
+      stale_then_merge_case(k);
+    for (int b = 1; b < 5; b++)
+      same_page_jump_case(b);
+    end_traffic("slots");
+  endtask
+
   // WATCHDOG
   initial begin
     real limit_ns;
@@ -2433,6 +2572,7 @@ module dmr_tb;
       "registers": run_registers();
       "resets":    run_resets();
       "drain":     run_drain();
+      "slots":     run_slots();
       default: fail({"unknown test ", test_name});
     endcase
     finish_run();
