@@ -94,5 +94,12 @@ the page events, against the 120 ps output budget::
     rec_data[384] (output)   120.00  144.29  -24.29 (VIOLATED)
     rec_cmd_slot[1] (output) 120.00  139.64  -19.64 (VIOLATED)
 
+The parser's match and loop were rewritten for P7 without changing what its
+ports show. Beyond the bench, the new RTL of commit 28684a6 was run through
+equivalence against the synthesized netlist of the RTL before it (commit
+2ee3e77), both from a reset held four cycles. The run ended without an
+answer after 1,158 s: it found no run in which the two differ and no proof
+that they never do, so it is not counted as a check.
+
 The lane's last miss is in the drain expander. Not checked at this stage:
 clock tree, hold repair, routing, DRC and LVS.
