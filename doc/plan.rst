@@ -558,9 +558,10 @@ above. Its runs:
      - backpressure on both sides, sparse masks, and masks that send every
        line to one lane, for each lane; the one-lane rate, from the first
        beat to the last page-buffer write, fails above 4 cycles a line for
-       long records and 2 for short ones, plus the latency bound; six new
-       pages on one lane back to back bring every record of the backlog to
-       egress
+       long records and 2 for short ones, plus the latency bound; sixteen
+       new pages on one lane back to back, twice the slots, so that pages are
+       handed over while the lane's queue is full, bring every record of the
+       backlog to egress
    * - ``ordering``
      - reorder within R, replay, late frames beyond R, same-page rewrite after
        close, sequence wrap past 1,024 against one page, a late frame after
@@ -579,7 +580,8 @@ above. Its runs:
        runs behind ingress: the next frame's header right after it, a zero
        mask wholly before the ``in_last`` beat, the ``in_last`` beat ending
        inside the record or exactly at its end, and a one-line frame before
-       the padding
+       the padding; the first case again with gaps before every ingress beat,
+       so that a record often ends in a beat the parser has not yet taken
    * - ``registers``
      - every register, reset values, read-only writes, unmapped addresses and
        sizes, counter clear against an increment, counter reads while lines
@@ -594,7 +596,8 @@ above. Its runs:
    * - ``drain``
      - drain rate with many pages closed (full, zero and partly filled
        pages), where full pages must leave at one line a cycle with
-       ``eg_ready`` high, and fixed ``eg_ready`` patterns
+       ``eg_ready`` high, pages whose lines all go to one lane, which keep
+       that lane's drain requests queued, and fixed ``eg_ready`` patterns
    * - ``slots``
      - the slot rules at each slot index from 0 to 5: a one-line frame that
        opens the slot with an older frame of its page right behind it, late
@@ -602,7 +605,13 @@ above. Its runs:
        (also with the earlier one at the higher index), a newer frame for an
        open page right after a stale header 506 to 511 behind newest, and a
        jump of newest that makes a page's second slot eligible before its
-       first
+       first. At each slot index from 0 to 7 it also sends a page whose
+       lines 16 to 31 and 48 to 63 and whose other lines take sequences two
+       apart (each group in turn the newer), after which a frame between the
+       two for the newer group must be dropped in every lane, and a one-line
+       frame that completes and closes an open page at a newer sequence,
+       with a frame at that sequence right behind it that must merge into the
+       closed slot
 
 The workload's phase at exactly 32 bytes per line is printed and not
 checked. It reaches about 970 lines per 1,000 cycles against the link's 985,
@@ -633,6 +642,21 @@ run can check it:
   past the ``in_last`` beat, so the boundary loop's over-length terms for
   those codes and positions have no case. Their compare of the record's end
   against the end of the ``in_last`` beat is false for every beat.
+- The page-buffer port enable only gates the macros. An extra read lands in
+  a row that the drain never captures, and a write in reset goes to a line
+  whose written bit is clear, so the line is written again before any read.
+- A lane writes a record's decision flags into its queue entry. A write in a
+  cycle without a decision goes to the entry that the sequence table takes
+  next, which its own decision overwrites before the entry reaches the head.
+- The lane's drain holds at most two rows. Two rows of later lines can be
+  waiting behind a zero line at the head only if the lane holds five
+  requests, but the top keeps at most four outstanding per lane and takes a
+  credit back only when the response arrives. So whether a held second row
+  survives a zero response cannot be seen.
+- A short record that is written as two rows costs one port cycle. The
+  second row is half 1 of the line, which the drain never reads for a short
+  record, and the one-lane rate of short records (about 1.1 cycles a line)
+  stays well inside its bound of 2.
 - The counters' registered clear is zero from the second reset cycle on,
   and a clear in the first reset cycle meets counters that their own reset
   holds at zero with increments that are reset too, so whether the clear

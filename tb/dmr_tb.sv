@@ -1062,8 +1062,9 @@ module dmr_tb;
       fail($sformatf("one-lane mask, %s records: 192 lines took %0d cycles, over the bound of %0d a line and 15 edges",
                      tag, cycles, bound));
 
-    // Six new pages on the same lane, back to back, so that every record of the backlog reaches egress.
-    for (int k = 0; k < 6; k++) begin
+    // New pages on the same lane, back to back, so that every record of the backlog reaches egress. There
+    // are more pages than slots, so slots are closed and handed over while the lane's queue is still full.
+    for (int k = 0; k < 2 * NUM_SLOTS; k++) begin
       send(src.new_page(), src.gen_seq, lane_mask, mix);
       src.gen_seq++;
     end
@@ -1757,6 +1758,18 @@ module dmr_tb;
       settle($sformatf("alignment, code %0h", code));
       check_counters($sformatf("alignment, code %0h", code));
     end
+
+    // Gaps before every beat, so that the parser catches up and a record often ends in a beat not yet taken.
+    gap_percent = 100;
+    gap_max = 5;
+    for (int c = 0; c < 6; c++) begin
+      code = src.code_of(c);
+      for (int offset = 0; offset < 32; offset++)
+        align_follow(code, offset);
+      settle($sformatf("alignment with gaps, code %0h", code));
+    end
+    gap_percent = 0;
+    gap_max = 1;
     end_traffic("alignment");
   endtask
 
@@ -2308,10 +2321,20 @@ module dmr_tb;
   // ============================================================================================
   // DRAIN
   // ============================================================================================
-  task automatic drain_batch(int pages, int mix, bit full, string tag);
+  function automatic logic [63:0] lane_lines(int lane);
+    logic [63:0] lines;
+    lines = '0;
+    for (int b = lane; b < 64; b += 4)
+      lines[b] = 1'b1;
+    return lines;
+  endfunction
+
+  // With lane at 0 to 3 every page sends its lines to that lane alone, so the lane's drain queue stays full.
+  task automatic drain_batch(int pages, int mix, bit full, string tag, int lane = -1);
     longint beats_start;
     longint first;
     int count;
+    logic [63:0] mask;
     eg_mode = 2;
     set_idle_limit(0);
     // An idle timeout may have been declared while the limit was being
@@ -2323,7 +2346,10 @@ module dmr_tb;
       count++;
     end
     for (int k = 0; k < pages; k++) begin
-      send(src.new_page(), src.gen_seq, full ? '1 : src.random_subset('1, 12), mix);
+      mask = full ? '1 : src.random_subset('1, 12);
+      if (lane >= 0)
+        mask &= lane_lines(lane);
+      send(src.new_page(), src.gen_seq, mask, mix);
       src.gen_seq++;
     end
     src.burst_end(0);
@@ -2345,7 +2371,7 @@ module dmr_tb;
                    (1000 * (eg_beats_total - beats_start)) / (eg_last_cycle - first + 1)));
     // Every page is handed over before egress opens, and with eg_ready high full pages leave at one line
     // every cycle.
-    if (full && eg_beats_total - beats_start != eg_last_cycle - first + 1)
+    if (full && lane < 0 && eg_beats_total - beats_start != eg_last_cycle - first + 1)
       fail($sformatf("drain-only, %s: %0d lines in %0d cycles with eg_ready high, one line a cycle expected", tag,
                      eg_beats_total - beats_start, eg_last_cycle - first + 1));
     settle({"drain ", tag});
@@ -2389,6 +2415,8 @@ module dmr_tb;
     drain_batch(7, MIX_DATA, 1, "data lines");
     drain_batch(7, MIX_ZERO, 1, "zero lines");
     drain_batch(6, MIX_ANY, 0, "partly filled pages");
+    drain_batch(6, MIX_ANY, 1, "one lane, lane 0", 0);
+    drain_batch(6, MIX_ANY, 1, "one lane, lane 3", 3);
     pattern_batch(16'b10, 2);
     pattern_batch(16'b110, 3);
     pattern_batch(16'b1000, 4);
@@ -2523,6 +2551,42 @@ module dmr_tb;
     src.gen_seq = s + 10'd513;
   endtask
 
+  // Lines 16 to 31 and 48 to 63 of a page sit in the upper half of each lane's table rows for the slot. One
+  // half of slot k takes sequence s + 2 and the other s, which fills the page and closes it. A frame at s + 1
+  // for the first half must then be dropped in every lane, so each row has to hold its own line's sequence.
+  task automatic split_sequence_case(int k, bit upper);
+    logic [47:0] p;
+    logic [9:0] s;
+    logic [63:0] first_half;
+    first_half = upper ? 64'hFFFF_0000_FFFF_0000 : 64'h0000_FFFF_0000_FFFF;
+    settle($sformatf("split sequences, slot %0d, %s half first", k, upper ? "upper" : "lower"));
+    open_fillers(k);
+    p = src.new_page();
+    s = src.gen_seq;
+    send(p, s + 10'd2, first_half, MIX_DATA);
+    send(p, s, ~first_half, MIX_DATA);
+    send(p, s + 10'd1, first_half, MIX_DATA);
+    send(p, s + 10'd1, ~first_half, MIX_DATA);
+    src.gen_seq = s + 10'd3;
+  endtask
+
+  // Slot k holds every line of a page but one at sequence s. A one-line frame at s + 1 completes the page,
+  // which closes with s + 1 as its last sequence, and a one-line frame at s + 1 right behind it must merge
+  // into the closed slot rather than open a second one.
+  task automatic equal_after_close_case(int k);
+    logic [47:0] p;
+    logic [9:0] s;
+    settle($sformatf("equal sequence after close, slot %0d", k));
+    open_fillers(k);
+    p = src.new_page();
+    s = src.gen_seq;
+    send_lines(p, s, 0, 62, MIX_ZERO);
+    send_lines(p, s + 10'd1, 63, 63, MIX_ZERO);
+    send_lines(p, s + 10'd1, k, k, MIX_DATA);
+    send_lines(p, s, 8 + k, 8 + k, MIX_DATA);
+    src.gen_seq = s + 10'd2;
+  endtask
+
   task automatic run_slots();
     start_design();
     eg_mode = 0;
@@ -2534,6 +2598,11 @@ module dmr_tb;
       stale_then_merge_case(k);
     for (int b = 1; b < 5; b++)
       same_page_jump_case(b);
+    for (int k = 0; k < NUM_SLOTS; k++) begin
+      split_sequence_case(k, 0);
+      split_sequence_case(k, 1);
+      equal_after_close_case(k);
+    end
     end_traffic("slots");
   endtask
 
