@@ -40,6 +40,7 @@
    "rtl/dmr_lane.sv",
    "rtl/dmr_top_ahb.sv",
    "rtl/dmr_top_csr.sv",
+   "rtl/dmr_top_count.sv",
    "rtl/dmr_top_counters.sv",
    "rtl/dmr_top_drain.sv",
    "rtl/dmr_top_response.sv",
@@ -61,9 +62,11 @@
    "+test=eviction",
    "+test=flush",
    "+test=malformed",
+   "+test=alignment",
    "+test=registers",
    "+test=resets",
-   "+test=drain"
+   "+test=drain",
+   "+test=slots"
   ],
   "timescale": "1ns/1ps"
  },
