@@ -264,7 +264,8 @@ and fix.
      - 45,429 cells, 51%
      - routing
 
-The bench's twelve runs pass on the RTL of commit 9207ff9 at every level;
+The bench's twelve runs pass in sign-off's bench group at every level on
+commit 9995cc0 (CI from a clean clone, about 14 minutes);
 the sign-off bench figures are 984 lines per 1,000 cycles and 14 edges from
 ingress to the page-buffer write. ``signoff.csv`` beside this file is written
 by ``signoff run --record`` and holds the figures that the sign-off check

@@ -66,15 +66,20 @@ earliest arrival (Boundary timing), and F4 and F5 meet in sign-off.
 Sign-off
 --------
 
-``signoff run signoff/dmr_lane.toml --record`` on F4 (build/signoff/lane-full)::
+``signoff run signoff/dmr_lane.toml --record`` on F4 (build/signoff/lane-full)
+and the same for the parser on F5 (build/signoff/parser-full)::
 
-    setup_slack_ns=0.006525 hold_slack_ns=0.007062
+    dmr_lane    setup_slack_ns=0.006525 hold_slack_ns=0.007062
     SIGNOFF FAIL dmr_lane (not signed off): 26 passed; failed: mutants
+    dmr_parser  setup_slack_ns=0.006172 hold_slack_ns=0.005662
+    SIGNOFF FAIL dmr_parser (not signed off): 26 passed; failed: mutants
 
-The lane's mutant check ran the bench as it stood before the tests of commit
-ce5e938 (24 of 30 caught). The flow reads the lane's ``dr_rzero`` output 20 ps
-worse than sign-off, because the router derates the output reference pin's
-clock early at setup and sign-off late; on inputs the two agree within 1 ps.
+Structure, crossings, equivalence, electrical, clocks, routing, DRC, LVS,
+power and IR pass at both levels. The mutant checks draw 30 mutants in each
+partition's own modules; their results stand in ``signoff/pending``. The
+flow reads the lane's ``dr_rzero`` output 20 ps worse than sign-off, because
+the router derates the output reference pin's clock early at setup and
+sign-off late; on inputs the two agree within 1 ps.
 
 Other figures of F4 and F5:
 
