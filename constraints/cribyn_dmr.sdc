@@ -44,14 +44,18 @@ set_output_delay {*}$hclk_edge -min 0 $ahb_out
 # SCAN
 # Chains 30 and 31 hold hclk registers, the others clk registers. scan_en
 # reaches both domains, so it carries a delay on each clock.
-set scan_clk_in [get_ports {scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15] scan_in[16] scan_in[17] scan_in[18] scan_in[19] scan_in[20] scan_in[21] scan_in[22] scan_in[23] scan_in[24] scan_in[25] scan_in[26] scan_in[27] scan_in[28] scan_in[29]}]
+set scan_clk_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15] scan_in[16] scan_in[17] scan_in[18] scan_in[19] scan_in[20] scan_in[21] scan_in[22] scan_in[23] scan_in[24] scan_in[25] scan_in[26] scan_in[27] scan_in[28] scan_in[29]}]
 set scan_clk_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[15] scan_out[16] scan_out[17] scan_out[18] scan_out[19] scan_out[20] scan_out[21] scan_out[22] scan_out[23] scan_out[24] scan_out[25] scan_out[26] scan_out[27] scan_out[28] scan_out[29]}]
 set scan_hclk_in [get_ports {scan_in[30] scan_in[31]}]
 set scan_hclk_out [get_ports {scan_out[30] scan_out[31]}]
 set_input_delay {*}$clk_edge -max 100 $scan_clk_in
 set_input_delay {*}$clk_edge -min 0 $scan_clk_in
-set_input_delay {*}$hclk_edge -max 100 -add_delay [get_ports scan_en]
-set_input_delay {*}$hclk_edge -min 0 -add_delay [get_ports scan_en]
+# Each delay on scan_en names its clock with -add_delay, so that a second
+# reading of this file, behind the clock tree, keeps both.
+foreach edge [list $clk_edge $hclk_edge] {
+  set_input_delay {*}$edge -max 100 -add_delay [get_ports scan_en]
+  set_input_delay {*}$edge -min 0 -add_delay [get_ports scan_en]
+}
 set_input_delay {*}$hclk_edge -max 100 $scan_hclk_in
 set_input_delay {*}$hclk_edge -min 0 $scan_hclk_in
 set_output_delay {*}$clk_edge -max 100 $scan_clk_out
