@@ -13,10 +13,10 @@ export SDC_FILE ?= $(WORK_HOME)/cribyn_dmr.sdc
 
 # HARDENED PARTITIONS
 PARTITION_VIEWS ?= $(CRIBYN_BUILD)
-export ADDITIONAL_LEFS = $(PARTITION_VIEWS)/dmr_lane/abstract/dmr_lane.lef \
-                         $(PARTITION_VIEWS)/dmr_parser/abstract/dmr_parser.lef
-export ADDITIONAL_LIBS = $(PARTITION_VIEWS)/dmr_lane/abstract/dmr_lane_slow.lib \
-                         $(PARTITION_VIEWS)/dmr_parser/abstract/dmr_parser_slow.lib
+export ADDITIONAL_LEFS = $(PARTITION_VIEWS)/dmr_lane/views/dmr_lane.lef \
+                         $(PARTITION_VIEWS)/dmr_parser/views/dmr_parser.lef
+export ADDITIONAL_LIBS = $(PARTITION_VIEWS)/dmr_lane/views/dmr_lane_slow.lib \
+                         $(PARTITION_VIEWS)/dmr_parser/views/dmr_parser_slow.lib
 
 # WIRE ESTIMATE
 export LAYER_PARASITICS_FILE = $(CRIBYN_FLOW)/wire_rc.tcl
@@ -42,7 +42,10 @@ export POST_PDN_TCL = $(CRIBYN_FLOW)/pdn_band.tcl
 export PLACE_DENSITY = 0.75
 export GPL_ROUTABILITY_DRIVEN = 1
 export GPL_TIMING_DRIVEN = 1
-export PRE_GLOBAL_PLACE_TCL = $(CRIBYN_FLOW)/bus.tcl
+# The placer's own early buffering is not kept: it placed some 9,000 buffers
+# while the cells were still heaped, most of them in the trunk (T8).
+export GPL_KEEP_OVERFLOW = 0
+export PRE_GLOBAL_PLACE_TCL = $(CRIBYN_FLOW)/place_prepare.tcl
 export POST_GLOBAL_PLACE_TCL = $(CRIBYN_FLOW)/post_place.tcl
 
 # CLOCK TREE

@@ -29,7 +29,11 @@ set parser_h [plan_um [$parser_master getHeight]]
 # CHANNELS AND COLUMNS
 set ahb_column 12.0
 set lane_channel 8.0
-set trunk 12.0
+# The trunk is twice the planned 12 um. It holds the record bus, the clock
+# trunk and the top's own logic, about 27,000 cells where the plan counted
+# 5,000; at 12 um (T8) global routing needed 3,065 tracks beside the parser
+# against 2,283, and at 24 um (T10) it routes.
+set trunk 24.0
 set band 30.0
 set outer_margin 2.0
 set top_margin 4.0
