@@ -7,6 +7,11 @@ TOP_FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 top_results = $(CURDIR)/build/$(1)/results/asap7/$(1)/base
 
+# The clock tree and later stages read finish.mk, which adds their settings.
+TOP_FINISH_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/finish.mk WORK_HOME=$(CURDIR)/build/$(1) \
+	FLOW_HOME=$(FLOW_HOME) NUM_CORES=4 DONT_USE_CELLS="$(FLOW_DONT_USE)"
+
 build/cribyn_dmr/cribyn_dmr.sdc build/cribyn_dmr-b0/cribyn_dmr.sdc: constraints/cribyn_dmr.func.sdc
 	mkdir -p $(dir $@)
 	printf 'source %s\n' $(CURDIR)/$< > $@
@@ -28,8 +33,21 @@ top-place: build/cribyn_dmr/cribyn_dmr.sdc
 # Placement ends in the repaired database, which the stock targets would
 # rebuild, so the clock tree and global route run as single steps.
 top-grt: build/cribyn_dmr/cribyn_dmr.sdc
-	$(call TOP_FLOW_MAKE,cribyn_dmr) do-cts
-	$(call TOP_FLOW_MAKE,cribyn_dmr) do-grt
+	$(call TOP_FINISH_MAKE,cribyn_dmr) do-cts
+	$(call TOP_FINISH_MAKE,cribyn_dmr) do-grt
+
+# Detailed routing, then fill, the final report and the merged GDS. The DEF
+# and GDS for sign-off are copies of the flow's final ones.
+.PHONY: top-route top-final
+top-route: build/cribyn_dmr/cribyn_dmr.sdc
+	$(call TOP_FINISH_MAKE,cribyn_dmr) NUM_CORES=8 do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+top-final: build/cribyn_dmr/cribyn_dmr.sdc
+	$(call TOP_FINISH_MAKE,cribyn_dmr) do-finish
+	$(call TOP_FINISH_MAKE,cribyn_dmr) gds
+	mkdir -p build/cribyn_dmr/final
+	cp $(call top_results,cribyn_dmr)/6_final.def build/cribyn_dmr/final/cribyn_dmr.def
+	cp $(call top_results,cribyn_dmr)/6_final.gds build/cribyn_dmr/final/cribyn_dmr.gds
 
 # Worst setup paths at placement and the record bus by layer after global route.
 top-place-report: build/cribyn_dmr/cribyn_dmr.sdc
