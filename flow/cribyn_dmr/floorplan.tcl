@@ -34,7 +34,9 @@ foreach index {2 3} {
 # NOTCH
 # The die is the bounding box of the L, so the notch is closed to cells and to every metal.
 # The supply rails of the trunk's first row lie on the notch's top edge, so the rail layers
-# are closed 0.1 um short of it, or the grid would cut those rails off.
+# are closed 0.1 um short of it, or the grid would cut those rails off. The ingress pins abut
+# its inner edge, so the metal stops 0.2 um short of that edge, where they keep their
+# end-of-line spacing (T10: a short and a spacing fault at each of the 259 pins).
 set notch [list 0 0 $::plan(notch_w) $::plan(notch_h)]
 create_blockage -region $notch
 foreach layer [$tech getLayers] {
@@ -43,7 +45,9 @@ foreach layer [$tech getLayers] {
     if { [$layer getName] in {M1 M2} } {
       set top [expr { $top - 0.1 }]
     }
-    odb::dbObstruction_create $block $layer {*}[lmap value [list 0 0 $::plan(notch_w) $top] { ord::microns_to_dbu $value }]
+    odb::dbObstruction_create $block $layer {*}[lmap value [list 0 0 [expr { $::plan(notch_w) - 0.2 }] $top] {
+      ord::microns_to_dbu $value
+    }]
   }
 }
 

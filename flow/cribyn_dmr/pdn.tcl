@@ -18,6 +18,15 @@ foreach rect [plan_bands] {
 
 # TOP GRID
 # Rails in the cell regions, M7 straps over the whole die, supply pins on M7.
+# EGRESS PINS
+# No M7 strap stands within 4 um of the egress pins: the strap's stack to the
+# rails puts an M4 pad on every row, between the pins' M4 wires (T10: 176
+# end-of-line faults there). pdn_band.tcl removes the obstruction.
+set m7 [[[ord::get_db] getTech] findLayer M7]
+set ::plan(egress_keepout) [list [expr { $::plan(die_w) - 4.0 }] [expr { $::plan(egress_low) - 1.0 }] \
+  $::plan(die_w) [expr { $::plan(egress_high) + 1.0 }]]
+odb::dbObstruction_create $block $m7 {*}[lmap value $::plan(egress_keepout) { ord::microns_to_dbu $value }]
+
 define_pdn_grid -name top -voltage_domains CORE -pins M7
 add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins

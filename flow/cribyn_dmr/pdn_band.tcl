@@ -11,3 +11,12 @@ foreach obstruction [$block getObstructions] {
     odb::dbObstruction_destroy $obstruction
   }
 }
+
+# EGRESS PINS
+set keepout [lmap value $::plan(egress_keepout) { ord::microns_to_dbu $value }]
+foreach obstruction [$block getObstructions] {
+  set box [$obstruction getBBox]
+  if { [[$box getTechLayer] getName] eq "M7" && [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] eq $keepout } {
+    odb::dbObstruction_destroy $obstruction
+  }
+}

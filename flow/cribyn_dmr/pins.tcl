@@ -57,10 +57,7 @@ foreach name [port_names in_*] {
 # Centred on the die's height over 100 um, beside the trunk channel, where the
 # response buffers that feed the output flops lie. Each pin has about 3.3 M4
 # tracks.
-set egress_span 100.0
-set egress_low [expr { max($::plan(outer_margin), ($::plan(die_h) - $egress_span) / 2) }]
-set egress_high [expr { min($::plan(die_h) - $::plan(outer_margin), ($::plan(die_h) + $egress_span) / 2) }]
-place_edge [port_names eg_*] M4 right $::plan(die_w) $egress_low $egress_high $m4_pitch $m4_offset
+place_edge [port_names eg_*] M4 right $::plan(die_w) $::plan(egress_low) $::plan(egress_high) $m4_pitch $m4_offset
 
 # FABRIC AND SCAN ON THE UPPER BAND'S OUTER EDGE
 set fabric [concat [port_names hclk] [port_names hresetn] [port_names ahb_*] [port_names scan_*]]

@@ -105,9 +105,15 @@ if { $::plan(b0) } {
 }
 set notch_w [expr { round($notch_w * 1000.0) / 1000.0 }]
 
+# EGRESS PINS
+# Centred on the die's height over 100 um of the right edge, beside the trunk
+set egress_span 100.0
+set egress_low [expr { max($outer_margin, ($die_h - $egress_span) / 2) }]
+set egress_high [expr { min($die_h - $outer_margin, ($die_h + $egress_span) / 2) }]
+
 foreach name {lane_w lane_h parser_w parser_h ahb_column egress_column lane_channel trunk band
   outer_margin top_margin b0_channel leg_h die_w die_h band_y egress_x parser_y parser_x b0_shift
-  notch_w notch_h} {
+  notch_w notch_h egress_low egress_high} {
   set ::plan($name) [set $name]
 }
 foreach index {0 1 2 3} {
