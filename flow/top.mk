@@ -42,9 +42,11 @@ top-grt: build/cribyn_dmr/cribyn_dmr.sdc
 top-route: build/cribyn_dmr/cribyn_dmr.sdc
 	$(call TOP_FINISH_MAKE,cribyn_dmr) NUM_CORES=8 do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
+# The stock gds target would rebuild the chain from synthesis, so the merge
+# runs as a single step too.
 top-final: build/cribyn_dmr/cribyn_dmr.sdc
 	$(call TOP_FINISH_MAKE,cribyn_dmr) do-finish
-	$(call TOP_FINISH_MAKE,cribyn_dmr) gds
+	$(call TOP_FINISH_MAKE,cribyn_dmr) do-gds
 	mkdir -p build/cribyn_dmr/final
 	cp $(call top_results,cribyn_dmr)/6_final.def build/cribyn_dmr/final/cribyn_dmr.def
 	cp $(call top_results,cribyn_dmr)/6_final.gds build/cribyn_dmr/final/cribyn_dmr.gds

@@ -25,13 +25,19 @@ driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4
 
 # HARDENED PARTITIONS AND MEMORIES
-# The partitions get their LEF, GDS and Liberty here once they are routed;
-# until then the early run takes their RTL ports and no arcs.
+# The routed partitions' LEF, GDS and one Liberty view a corner, each view
+# written in a session of its own
 [[macro]]
 name = "dmr_lane"
+lef = "build/dmr_lane/views/dmr_lane.lef"
+gds = "build/dmr_lane/final/dmr_lane.gds"
+lib = { slow = "build/dmr_lane/views/dmr_lane_slow.lib", fast = "build/dmr_lane/views/dmr_lane_fast.lib" }
 
 [[macro]]
 name = "dmr_parser"
+lef = "build/dmr_parser/views/dmr_parser.lef"
+gds = "build/dmr_parser/final/dmr_parser.gds"
+lib = { slow = "build/dmr_parser/views/dmr_parser_slow.lib", fast = "build/dmr_parser/views/dmr_parser_fast.lib" }
 
 [[macro]]
 name = "fakeram_256x64"
