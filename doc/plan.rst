@@ -398,8 +398,13 @@ Floorplan
 ---------
 
 Utilization counts cells, taps and macros over the core. Each partition's
-core is its placed cell area plus its macros over the target utilization,
-with a core margin of 0.54 um (two rows).
+core is sized from its synthesized cells (flops at their scan twins' size),
+taps and macros, with a core margin of 0.54 um (two rows). The clock tree,
+hold buffers and repairs then add about 6% to that area in the lane and 7%
+in the parser, so the lane is sized at 51% and the parser at 43%. After
+route they stand at 54.0% and 45.9% (runs F8 and F9). The lane's core is 438
+rows tall, which puts its top edge on the 48 nm grid that the page RAMs are
+placed on.
 
 .. list-table::
    :header-rows: 1
@@ -411,13 +416,13 @@ with a core margin of 0.54 um (two rows).
      - Macros
    * - ``dmr_lane``
      - 54%
-     - 114.966 x 115.020
-     - 55.1%
+     - 119.556 x 119.340
+     - 51.9%
      - 4 x ``fakeram_256x64`` along the top edge, in facing pairs
    * - ``dmr_parser``
      - 46%
-     - 143.532 x 115.020
-     - 47.5%
+     - 152.280 x 119.340
+     - 44.2%
      - 4 x ``fakeregfile_64x64`` along the bottom edge, in facing pairs
 
 The parser has the lane's height, so the lower leg lines up with the trunk

@@ -16,11 +16,19 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # FLOORPLAN
-# Cells at their scan twins' area, taps and the four page RAMs fill 54% of
-# the core. The outline comes from core_size.tcl on the synthesized netlist.
-export DIE_AREA = 0 0 114.966 115.020
-export CORE_AREA = 0.540 0.540 114.426 114.480
-export CORE_TARGET_UTIL = 0.54
+# The clock tree, hold buffers and repairs add about 6% to the cells, taps and
+# RAMs that the outline is sized for (52.8% routed in an outline sized at
+# 50%), so the outline is sized at 51% to route at the 54% target.
+export CORE_TARGET_UTIL = 0.51
+# 438 rows, those of the square core. The macro placer snaps the page RAMs
+# up to a 48 nm grid, so the core's top edge must lie on that grid, or the
+# RAMs stand out of the core by up to 47 nm. Every eighth row count does.
+export CORE_HEIGHT = 118.260
+# From core_size.tcl at 51% and that height: 18,495 cells at their scan
+# twins' area (4,246.7 um2), 3,066 taps and the four page RAMs (2,809.0 um2),
+# with a margin of two rows
+export DIE_AREA = 0 0 119.556 119.340
+export CORE_AREA = 0.540 0.540 119.016 118.800
 export CORE_ASPECT_RATIO = 1.0
 export CORE_EDGE_MARGIN = 0.540
 export POST_FLOORPLAN_TCL = $(COMMON_DIR)/scan_swap.tcl

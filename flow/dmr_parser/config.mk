@@ -16,15 +16,19 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # FLOORPLAN
-# Cells at their scan twins' area, taps and the four beat RAMs fill 46% of
-# the core. The core is as tall as the lane's, so that the parser fits the
-# top's lower leg beside L0, and core_size.tcl gives the width from the
-# synthesized netlist.
-export DIE_AREA = 0 0 143.532 115.020
-export CORE_AREA = 0.540 0.540 142.992 114.480
-export CORE_TARGET_UTIL = 0.46
+# The clock tree, hold buffers and repairs add about 7% to the cells, taps and
+# RAMs that the outline is sized for (44.5% routed in an outline sized at
+# 41.5%), so the outline is sized at 43% to route at the 46% target.
+export CORE_TARGET_UTIL = 0.43
+# The lane's core height, so that the parser and L0 line up in the top's
+# lower leg
+export CORE_HEIGHT = 118.260
+# From core_size.tcl at 43% and that height: 39,272 cells at their scan
+# twins' area (6,637.5 um2), 3,942 taps and the four beat RAMs (936.3 um2),
+# with a margin of two rows
+export DIE_AREA = 0 0 152.280 119.340
+export CORE_AREA = 0.540 0.540 151.740 118.800
 export CORE_ASPECT_RATIO = 0.800
-export CORE_HEIGHT = 113.940
 export CORE_EDGE_MARGIN = 0.540
 export POST_FLOORPLAN_TCL = $(COMMON_DIR)/scan_swap.tcl
 export SCAN_EXCLUDE = *reset_sync*
