@@ -112,9 +112,11 @@ final-$(1): place-$(1) $(call flow_work,$(1))/late_scripts.cleared
 
 # VIEWS OF THE ROUTED BLOCK
 # The abstract and one timing model a corner, each corner in a session of its
-# own, from the constraints without port drivers
+# own, from the constraints without port drivers. The typical view serves the
+# top's power figure; the level's settings name no typical libraries.
 views-$(1): final-$(1) $(call flow_results,$(1))/3_place_views.sdc
-	$$(foreach corner,slow fast,$$(call flow_make_late,$(1)) run CORNERS=$$(corner) \
+	$$(foreach corner,slow fast typical,$$(call flow_make_late,$(1)) run CORNERS=$$(corner) \
+	  'TYPICAL_LIB_FILES=$$$$(TC_NLDM_LIB_FILES) $$$$(ADDITIONAL_LIBS)' \
 	  VIEWS_DIR=$(abspath $(BUILD)/$(1)/views) RUN_SCRIPT=$(abspath flow/common/views.tcl) \
 	  RUN_LOG_NAME_STEM=views_$$(corner) &&) true
 
@@ -124,7 +126,7 @@ views-$(1): final-$(1) $(call flow_results,$(1))/3_place_views.sdc
 handoff-$(1): views-$(1)
 	mkdir -p $(BUILD)/handoff/$(1)
 	cp $(BUILD)/$(1)/final/$(1).gds $(BUILD)/$(1)/views/$(1).lef $(BUILD)/$(1)/views/$(1)_slow.lib \
-	  $(BUILD)/$(1)/views/$(1)_fast.lib $(BUILD)/handoff/$(1)/
+	  $(BUILD)/$(1)/views/$(1)_fast.lib $(BUILD)/$(1)/views/$(1)_typical.lib $(BUILD)/handoff/$(1)/
 	cp $(call flow_results,$(1))/6_final.v $(BUILD)/handoff/$(1)/$(1).v
 	cp $(call flow_results,$(1))/6_final.spef $(BUILD)/handoff/$(1)/$(1).spef
 	cp constraints/$(1).func.sdc constraints/$(1).sdc constraints/common.sdc $(BUILD)/handoff/$(1)/

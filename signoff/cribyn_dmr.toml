@@ -31,13 +31,13 @@ load_ff = 4
 name = "dmr_lane"
 lef = "build/dmr_lane/views/dmr_lane.lef"
 gds = "build/dmr_lane/final/dmr_lane.gds"
-lib = { slow = "build/dmr_lane/views/dmr_lane_slow.lib", fast = "build/dmr_lane/views/dmr_lane_fast.lib" }
+lib = { slow = "build/dmr_lane/views/dmr_lane_slow.lib", fast = "build/dmr_lane/views/dmr_lane_fast.lib", typical = "build/dmr_lane/views/dmr_lane_typical.lib" }
 
 [[macro]]
 name = "dmr_parser"
 lef = "build/dmr_parser/views/dmr_parser.lef"
 gds = "build/dmr_parser/final/dmr_parser.gds"
-lib = { slow = "build/dmr_parser/views/dmr_parser_slow.lib", fast = "build/dmr_parser/views/dmr_parser_fast.lib" }
+lib = { slow = "build/dmr_parser/views/dmr_parser_slow.lib", fast = "build/dmr_parser/views/dmr_parser_fast.lib", typical = "build/dmr_parser/views/dmr_parser_typical.lib" }
 
 [[macro]]
 name = "fakeram_256x64"
