@@ -10,6 +10,9 @@ FLOW_HOME ?= /opt/orfs/flow
 # OpenROAD's commands and variables.
 export OPENROAD_EXE ?= $(shell command -v $(LAYPNR))
 export LIB_DIR ?= $(FLOW_HOME)/platforms/asap7/lib/NLDM
+# The top's ECO stage sources this hook, which holds the router's own repair
+# on extracted wires.
+export ROUTED_REPAIR_HOOK := $(abspath tools/hooks/routed_repair.tcl)
 
 # SYNTHESIS
 export SYNTH_THREADS ?= 4
