@@ -38,9 +38,16 @@ top-grt: build/cribyn_dmr/cribyn_dmr.sdc
 
 # Detailed routing, then fill, the final report and the merged GDS. The DEF
 # and GDS for sign-off are copies of the flow's final ones.
-.PHONY: top-route top-final
+.PHONY: top-route top-eco top-final
 top-route: build/cribyn_dmr/cribyn_dmr.sdc
 	$(call TOP_FINISH_MAKE,cribyn_dmr) NUM_CORES=8 do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# The ECO on the routed database starts from the filled route each time and
+# leaves its result where the final stages read the route.
+top-eco: build/cribyn_dmr/cribyn_dmr.sdc
+	$(call TOP_FINISH_MAKE,cribyn_dmr) NUM_CORES=8 run RUN_SCRIPT=$(CURDIR)/flow/cribyn_dmr/eco.tcl \
+	  RUN_LOG_NAME_STEM=5_4_eco
+	cp $(call top_results,cribyn_dmr)/5_4_eco.odb $(call top_results,cribyn_dmr)/5_route.odb
 
 # The stock gds target would rebuild the chain from synthesis, so the merge
 # runs as a single step too.

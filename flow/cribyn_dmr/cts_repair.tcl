@@ -10,6 +10,14 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_stage 4_cts_tree
 
+# TEST MODE
+# Case analysis holds scan_mode, so repair leaves its net alone, and it
+# reaches every clock gate's test enable (T11: 0.85 ns of slew at 170 of
+# them). The case is lifted for one repair of slew and load.
+unset_case_analysis [get_ports scan_mode]
+repair_design
+set_case_analysis 0 [get_ports scan_mode]
+
 # TIMING REPAIR
 # Both corners are loaded, so setup and hold are repaired at once
 repair_timing_helper

@@ -30,6 +30,12 @@ export SKIP_BUFFER_REMOVAL = 1
 # GLOBAL ROUTE
 export POST_GLOBAL_ROUTE_TCL = $(CRIBYN_ROOT)/flow/common/route_report.tcl
 
+# ECO ON THE ROUTED TOP
+# eco.tcl mends the last setup and hold misses on extracted wires, aiming a
+# few ps past sign-off's bar (ps).
+export ECO_SETUP_MARGIN = 5
+export ECO_HOLD_MARGIN = 5
+
 # FINISHING
 # The partitions' routed GDS are merged in; their page and beat RAMs have no
 # layout of their own.

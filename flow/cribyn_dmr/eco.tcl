@@ -1,0 +1,22 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+source [file join [file dirname [info script]] .. common stage_report.tcl]
+
+# ROUTED DESIGN
+# The constraints written behind the clock tree, whose port delays count
+# from the tree's mean arrival
+load_design 5_3_fillcell.odb 5_route.sdc
+set_propagated_clock [all_clocks]
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+report_stage 5_eco_before
+remove_fillers
+
+# REPAIR
+# The last setup and hold misses are mended on the routed layout, by the
+# router's repair on extracted wires (hook of the tool layer).
+source $::env(ROUTED_REPAIR_HOOK)
+
+# SUPPLIES AND FILL
+filler_placement $::env(FILL_CELLS)
+global_connect
+report_stage 5_eco_after
+write_db $::env(RESULTS_DIR)/5_4_eco.odb
