@@ -2587,6 +2587,51 @@ module dmr_tb;
     src.gen_seq = s + 10'd2;
   endtask
 
+  // Moves newest on in steps of 400, each a one-line frame of a new page that leaves before the next one is
+  // sent, until the target is at most 500 ahead.
+  task automatic walk_to(logic [9:0] target);
+    logic [9:0] step;
+    step = target - model.newest;
+    while (model.newest_valid && (step == 10'd0 || step > 10'd500)) begin
+      send(src.new_page(), model.newest + 10'd400, 64'd1, MIX_DATA);
+      settle("walk");
+      step = target - model.newest;
+    end
+    skip_to(target);
+  endtask
+
+  // A frame of one or two lines opens slot k at sequence s, and a frame of the page d newer follows at once.
+  // Below 506 the second frame merges into the open slot. From 506 on the slot closes by age first, and the
+  // frame opens a second slot. With two lines the second header enters the parser while the first frame's
+  // slot is being opened, and with one line it waits behind that frame's record. The pages in the lower
+  // slots are closed by a flush, and egress is stalled until both frames are queued. The first of those
+  // pages holds more lines than the response buffers, so no slot comes back even when some of them became
+  // eligible early. The flush waits until the parser has certainly taken the last of them.
+  task automatic far_merge_case(int k, logic [9:0] s, logic [9:0] d, int lines);
+    logic [47:0] p;
+    settle($sformatf("far merge, slot %0d, %03h then %03h", k, s, s + d));
+    walk_to(s - 10'(k) - 10'd4);
+    set_idle_limit(0);
+    eg_mode = 2;
+    for (int f = 0; f < k; f++) begin
+      send(src.new_page(), src.gen_seq, src.random_subset('1, (f == 0) ? 24 : 3), MIX_SHORT);
+      src.gen_seq++;
+    end
+    src.burst_end(0);
+    wait_sent();
+    clk_wait(150);
+    flush_quiet();
+    send_lines(src.new_page(), model.newest - 10'd20, 0, 23, MIX_ZERO);
+    p = src.new_page();
+    send_lines(p, s, 0, lines - 1, MIX_DATA);
+    send(p, s + d, src.random_subset(~64'd3, 6), MIX_DATA);
+    src.burst_end(0);
+    eg_mode = 0;
+    wait_sent();
+    set_idle_limit(IDLE_RESET_VALUE);
+    src.gen_seq = s + d + 10'd1;
+  endtask
+
   task automatic run_slots();
     start_design();
     eg_mode = 0;
@@ -2602,6 +2647,12 @@ module dmr_tb;
       split_sequence_case(k, 0);
       split_sequence_case(k, 1);
       equal_after_close_case(k);
+    end
+    for (int k = 0; k < NUM_SLOTS; k++) begin
+      far_merge_case(k, 10'd520, 10'd506, 2);
+      far_merge_case(k, 10'd648, 10'd378, 2);
+      far_merge_case(k, 10'd8, 10'd506, 2);
+      far_merge_case(k, 10'd520, 10'd506, 1);
     end
     end_traffic("slots");
   endtask
