@@ -11,6 +11,8 @@ set targets {
     layers {in_* {M4 M6} rec_* M5}
   }
 }
+# The same tolerance holds for the placed and the routed layout: the flow's
+# clock tree and repairs must stay inside it.
 set util_tolerance 0.03
 set tap_reach 30.0
 set flush_tolerance 0.1
@@ -38,7 +40,7 @@ foreach lef $::env(ADDITIONAL_LEFS) {
   read_lef $lef
 }
 if {![file exists $::env(CHECK_DEF)]} {
-  puts "FAIL no placed design at $::env(CHECK_DEF)"
+  puts "FAIL no layout at $::env(CHECK_DEF)"
   exit 1
 }
 read_def $::env(CHECK_DEF)
@@ -67,9 +69,15 @@ set area 0.0
 set macros {}
 set taps {}
 set cells {}
+set fillers 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set box [$inst getBBox]
+  # Fill and decap cells of the routed layout are not utilization
+  if {[regexp {^(FILLER|DECAP)} [$master getName]]} {
+    incr fillers
+    continue
+  }
   set area [expr {$area + [um [$box getDX]] * [um [$box getDY]]}]
   if {[$master isBlock]} {
     lappend macros $inst
@@ -84,9 +92,9 @@ foreach inst [$block getInsts] {
 }
 set util [expr {$area / (($core_x1 - $core_x0) * ($core_y1 - $core_y0))}]
 if {abs($util - [dict get $target util]) > $util_tolerance} {
-  fail [format "utilization %.1f%%, target %.0f%%" [expr {100 * $util}] [expr {100 * [dict get $target util]}]]
+  fail [format "utilization %.1f%%, target %.0f%% within %.0f points" [expr {100 * $util}] [expr {100 * [dict get $target util]}] [expr {100 * $util_tolerance}]]
 } else {
-  pass [format "utilization %.1f%% (%d cells, %d taps, %d macros)" [expr {100 * $util}] [llength $cells] [llength $taps] [llength $macros]]
+  pass [format "utilization %.1f%% (%d cells, %d taps, %d macros; %d fill cells left out)" [expr {100 * $util}] [llength $cells] [llength $taps] [llength $macros] $fillers]
 }
 
 # MACROS

@@ -46,9 +46,14 @@ done
 step scan-dmr_lane python3 checks/scan_shift.py dmr_lane "$(final_netlist dmr_lane)"
 step scan-dmr_parser python3 checks/scan_shift.py dmr_parser "$(final_netlist dmr_parser)"
 step four-state checks/four_state.sh all
-step vt-share python3 checks/vt_share.py "dmr_lane=$(final_netlist dmr_lane)" "dmr_parser=$(final_netlist dmr_parser)" \
-  cribyn_dmr=build/cribyn_dmr/synth/cribyn_dmr.v
+step vt-share make vt-share
 step floorplan-dmr_lane make check-floorplan-dmr_lane
+for level in dmr_lane dmr_parser; do
+  step "routed-floorplan-$level" make "check-routed-$level"
+done
+step top-floorplan make check-top-floorplan
+# Needs the routed top's netlist and SPEF; until then it fails here
+step flat-timing make flat-timing
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
