@@ -14,6 +14,7 @@ CLOCKS_cribyn_dmr := clk hclk
 include tools/tools.mk
 include flow/flow.mk
 include flow/top.mk
+include checks/checks.mk
 
 all: synth
 
