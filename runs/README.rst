@@ -4,9 +4,9 @@ Runs
 One row for each run that decided something. Slack is setup at the slow
 corner (SS, 0.63 V, 100 C) at 1.0 GHz, from estimated wires with ideal clocks
 at placement, with scan flops, clock gates, the 5% derate and the 30 ps
-uncertainty in. Hold is before hold repair. Overflow is global-route
-overflow over the router's derated capacity. No run has reached detailed
-routing, so no DRC count exists yet. Figures that rest on the SRAMs'
+uncertainty in, unless a row says otherwise. Hold is before hold repair.
+Overflow is global-route overflow over the router's derated capacity. DRC is
+the detailed router's count, or sign-off's where the row says so. Figures that rest on the SRAMs'
 typical-only models are estimates. The records beside this file give cause
 and fix.
 
@@ -263,9 +263,70 @@ and fix.
      - 0
      - 45,429 cells, 51%
      - routing
+   * - F8
+     - dmr_lane
+     - routed, sized to route at 54%
+     - +4.5 (sign-off)
+     - 0
+     - +2.8 (sign-off)
+     - none short of tracks
+     - 0
+     - 23,558 cells, 53.98%
+     - routing
+   * - F9
+     - dmr_parser
+     - routed, sized to route at 46%
+     - +2.8 (sign-off)
+     - 0
+     - +6.6 (sign-off)
+     - none short of tracks
+     - 0
+     - 46,137 cells, 45.95%
+     - routing
+   * - T10
+     - cribyn_dmr A0
+     - global route, 24 um trunk held to 40%, routed views of F4 and F5, new clock tree
+     - +71.0 (placement)
+     - 0
+     -
+     - 6,414, no edge short
+     - 694 (M4, at the ingress and egress pins)
+     -
+     - top_route
+   * - T11
+     - cribyn_dmr A0
+     - routed, T10 with M4 kept clear at the pins
+     - -38.5 (sign-off)
+     -
+     - -5.6 (sign-off)
+     - 4,255, 10 edges short
+     - 0
+     - 111,130 um2 die
+     - top_route
+   * - T12
+     - cribyn_dmr A0
+     - routed, T11 on F8 and F9
+     - +82.1 (placement)
+     - 0
+     -
+     - 8,350, no edge short
+     - 0
+     -
+     - top_route
+   * - T13
+     - cribyn_dmr A0
+     - routed and ECO, T12 with scan_mode buffered
+     - +15.5 (flow, extracted, after ECO)
+     - 0
+     - +5.4 (flow, after ECO)
+     - 6,227, 1 edge short
+     - 0
+     - 46,671 top cells
+     - top_route
 
-The bench's twelve runs pass in sign-off's bench group at every level on
-commit 9995cc0 (CI from a clean clone, about 14 minutes);
+F6 and F7, the first sizing pass, are in the routing record. The bench's
+twelve runs pass in sign-off's bench group at every level on commit 9995cc0
+(CI from a clean clone, about 14 minutes);
 the sign-off bench figures are 984 lines per 1,000 cycles and 14 edges from
 ingress to the page-buffer write. ``signoff.csv`` beside this file is written
 by ``signoff run --record`` and holds the figures that the sign-off check

@@ -166,5 +166,101 @@ so the next step is to compare T3's and T8's buffering of the record bus and
 the partitions' pin positions, and to hold the record-bus repeaters to the
 trunk's M6 by layer assignment as the drains of L2 and L3 are.
 
-The top has no clock tree balanced to the routed partitions, no detailed
-route and no GDS yet.
+Runs T10 to T12: a wider trunk, the clock tree and detailed route
+------------------------------------------------------------------
+
+Counting the placed cells by region in T8 showed where the top's logic went:
+about 12,600 cells in the 14 um trunk (2,300 um2, 46% of its rows), 9,300 of
+them buffers that the timing-driven placer had inserted and kept while the
+cells were still heaped (``rebuffer`` cells, +15% of area in its log), and
+most of the rest response-buffer flops pulled toward the far lanes' drain
+pins. The short wires of that logic filled the trunk's M2 and M4 beside the
+record bus. The variants below were judged at global route; all but the
+last two used the placement-stage abstracts and the stock clock tree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Variant
+     - Global route
+   * - 12 um trunk, the placer's early buffers not kept
+     - failed: 3,175 nets against 2,229 tracks
+   * - the egress logic fenced into the egress column (an inclusive region),
+       with and without the early buffers
+     - failed: 9,903 to 24,612 nets at the trunk's right end; the fenced
+       logic's neighbours stayed in the trunk
+   * - 20 um trunk
+     - passed: 22,069 tracks over the derated capacity, 1 gcell edge short
+   * - 24 um trunk
+     - passed: 11,529 over, 140 edges short
+   * - 24 um trunk, the early buffers not kept
+     - passed: 12,314 over
+   * - and a placement density of 0.5
+     - failed: 24,825 over; longer wires
+   * - 30 um trunk, the early buffers not kept
+     - passed: 23,463 over
+   * - 24 um trunk on the routed partitions' views
+     - failed: 15,412 over, 7 edges short at the parser's corner
+   * - and global placement held to 30% in the trunk
+     - passed: 10,612 over, 78 edges short
+   * - and global placement held to 40% in the trunk (T10)
+     - passed: 6,414 over, no edge short
+
+The adopted floorplan has a 24 um trunk, and global placement keeps the
+trunk's rows to 40% density by a partial blockage that is removed before
+legalization (the taps under it would fail the legalizer's checks). The
+egress column then holds the response buffers: in T10 the trunk held 22,000
+cells over half its rows without the limit, and the column stood a quarter
+full. The trunk is twice the 12 um that the plan gives; the plan counted
+5,000 top cells, and the top has about 27,000 after synthesis.
+
+The stock clock tree at the top had 1.3 to 1.5 ns of latency and 3.2 ns of
+slew at its registers. With the partitions' settings (SLVT buffers and
+gates, the M5 wire estimate, a 25 ps skew bound) and the partitions' clock
+pins left on the tree, it has 187 to 392 ps in T10: the tree builder reads
+each partition's insertion delay from its routed view (about 150 to 200 ps
+at the slow corner) and clocks the pin that much earlier. Timing is then
+repaired at both corners (T10: 4,182 hold buffers).
+
+Detailed routing of T10 left 694 faults, all on M4: a short and an
+end-of-line fault at each of the 259 ingress pins, which abutted the notch's
+metal obstruction, and end-of-line faults between the egress wires and the
+M4 pads of the last M7 strap's stack, 2 um inside the right edge. With the
+notch's metal 0.2 um short of its inner edge and no M7 strap within 4 um of
+the egress pins, T11 routes with no fault. T12 is T11 on the partitions
+resized to their utilization targets (runs F8 and F9).
+
+``pictures/cribyn_dmr_a0_route.png`` is T11 after detailed routing: the
+top's cells sit in the trunk, the egress column and a cluster left of the
+parser (ingress buffers and part of the response logic).
+
+The first sign-off of the routed top ran on T11 (partitions of F4 and F5),
+without bench, coverage, mutants, drc and lvs::
+
+    signoff run signoff/cribyn_dmr.toml --only lock,design,size,equiv,rtl,structure,crossings,frozen,placement,macros,grid,routing,antenna,power,ir,corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions,levels,gatesim -j 4 --out build/signoff/top-t11
+    fail setup/func/SS: -0.03849 ns (at least 0), u_egress.skid_valid$_SDFF_PP0_/QN to u_egress.eg_page[6]$_DFF_P_/D; 12 of 29075 endpoints miss
+    fail hold/func/FF: -0.005636 ns (at least 0), g_response[0].u_response.rdata[15]$_SDFF_PP0_/QN to g_response[0].u_response.g_entry[3].line_low[15]$_DFF_P_/SI; 43 of 29100 endpoints miss
+    fail slew/func/SS: 170 pins over; worst u_egress.g_gate[3].u_skid_gate.u_icg/SE 0.853 ns (at most 0.32)
+    fail slew/func/TT: 69.253 ps (at most 60), g_response[0].u_response.g_entry[3].line_low[35]$_DFF_P_/CLK; 2 of 13136 pins over
+    fail drop/VDD: 1.7367 % (at most 1.5), 12.2 mV at u_parser (177.75, 57.357)
+    SIGNOFF FAIL cribyn_dmr (not signed off): 14 passed; failed: equiv, rtl, structure, crossings, ir, slack, clocks, electrical, levels
+
+Placement, size, design, grid, parasitics, corners, macros, routing,
+gatesim, power, sdc, constrained and exceptions passed. The fixes that
+followed, each committed: scan insertion, the unread ``ahb_htrans[0]`` and
+the top's crossings listed for sign-off; one repair of slew and load on
+``scan_mode`` behind the tree; and an ECO stage on the routed top
+(``make top-eco``), the router's repair on extracted wires. T13 is T12 with
+these: global route 6,227 tracks over the derated capacity with one gcell
+edge short, no detailed-route fault, and the flow's slack on extracted
+wires from -13.2 ps of hold before the ECO to +15.5 ps setup and +5.4 ps
+hold after it.
+
+Open: T13 has not been through sign-off, its GDS was not merged, and DRC
+and LVS have not run at the top. The IR drop over the parser (1.74% in T11
+against 1.5%) and the clock-pin slew at two response flops (69 ps at TT
+against 60) have no fix yet; denser M7 straps over the parser and a tighter
+leaf slew for the tree are the next changes. The B0 outline was not placed
+on the new trunk. Zero global-route overflow (DR-9's test) is not reached:
+T13 has 6,227 tracks over the derated capacity, none over the raw tracks
+but one gcell edge.
