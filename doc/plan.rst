@@ -437,25 +437,56 @@ pins on the right.
 The top is an L around the link-layer block's notch at the bottom left. From
 the partition sizes and the channels:
 
-- width: AHB column 12 um, three lanes of 115 um with 8 um between them, an
-  egress column of 45 um (its 4,637 um2 of response, drain and egress cells,
-  flops counted at their scan twins' size, at 42%), and margins, 425.9 um in
-  all;
-- height: two rows of partitions of 115 um and the 12 um trunk channel,
-  250.3 um in all;
-- the notch is what the lower leg leaves, about 53 x 119 um, and the B0 strip
-  is 10% of the width, 42.6 um.
+- width: AHB column 12 um, three lanes of 119.556 um with 8 um between them,
+  and an egress column of 41 um (its 4,637 um2 of response, drain and egress
+  cells, flops counted at their scan twins' size, at 42% over the die's
+  height), 435.672 um in all on the site grid;
+- height: the lower leg of 119.340 um partitions with 2 um above and below
+  it, the 24 um trunk channel, the upper lanes and a 4 um top margin,
+  270.810 um in all (1,003 rows);
+- the B0 strip is a tenth of the width, 43.578 um on the site grid, and the
+  notch is what the lower leg leaves once the strip and the 10 um B0 channel
+  are set aside, 52.982 x 123.340 um.
+
+The trunk is twice the 12 um first planned. It holds the record bus, the
+clock trunk and the top's own logic, which came to about 27,000 cells after
+synthesis where the plan counted 5,000. At 12 um global routing needed 3,065
+tracks beside the parser against 2,283 (run T8), and at 24 um the top routes
+(runs T10 to T13). Global placement holds the trunk's rows to 40% density.
 
 The egress pins take the middle 100 um of the right edge, beside the trunk,
 and each egress output register sits at its pin.
 
-The sign-off die area is the bounding box, 425.898 x 250.290 um =
-106,598 um2 (run T8); the A0 outline is not frozen yet. In B0 the notch's
-inner edge moves right by 42.61 um, the ingress pins move with it in order,
-and the B0 channel to the parser is 10 um. The trunk has about 770 horizontal
-tracks (596 after the router's derating) on M4 and M6, and the 30 um M6 band
-along the upper lanes adds the rest of the 991 tracks that the router counts
-for the 552 record-bus wires.
+The sign-off die area (``die_area_um2``) is the bounding box of the A0
+outline, 435.672 x 270.810 um = 117,984 um2 with the partitions of runs F8
+and F9. The A0 outline is not frozen yet. B0 keeps the box and moves only
+the notch's inner edge:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Outline
+     - Notch (um)
+     - Left of the parser
+     - Ingress pins
+     - Other pins and partitions
+   * - A0
+     - 52.982 x 123.340
+     - the B0 strip, with rows for the top's cells, and the 10 um B0
+       channel
+     - on the notch's inner edge at x = 52.982 um
+     -
+   * - B0
+     - 96.560 x 123.340
+     - the 10 um B0 channel
+     - moved right by 43.578 um, in the same order
+     - at their A0 places and orientations
+
+The strip is 5,375 um2, 4.8% of the area of A0's L. Run B3 places both
+outlines on these figures. The trunk has 1,541 horizontal tracks on M2, M4
+and M6 (1,192 after the router's derating), and the 30 um M6 band along the
+upper lanes adds the rest of the 1,589 tracks that the router counts for the
+552 record-bus wires and the 270 drain wires of L3.
 
 Layers and power grid
 ~~~~~~~~~~~~~~~~~~~~~

@@ -323,6 +323,16 @@ and fix.
      - 0
      - 46,671 top cells
      - top_route
+   * - B3
+     - cribyn_dmr B0
+     - placement, 24 um trunk, routed views of F8 and F9
+     - +129.5
+     - 0
+     -
+     - 1,169 after the clock tree, no edge short
+     - not run
+     - 435.7 x 270.8 um, 35,516 top cells
+     - top_route
 
 F6 and F7, the first sizing pass, are in the routing record. The bench's
 twelve runs pass in sign-off's bench group at every level on commit 9995cc0

@@ -264,3 +264,91 @@ leaf slew for the tree are the next changes. The B0 outline was not placed
 on the new trunk. Zero global-route overflow (DR-9's test) is not reached:
 T13 has 6,227 tracks over the derated capacity, none over the raw tracks
 but one gcell edge.
+
+Run B3: B0 on the 24 um trunk and the resized partitions
+--------------------------------------------------------
+
+B3 is the first B0 placement since the trunk grew to 24 um and the
+partitions were resized. It places B0 of commit a9a2886 on the routed views
+of F8 and F9, which make reads from the folder given as ``PARTITION_VIEWS``
+on its command line, and A0 was placed beside it from the same netlist and
+views for the comparisons. Neither ``plan.tcl`` nor the B0 settings changed.
+Both outlines have a die of 435.672 x 270.810 um, and the notch's inner edge
+lies at x = 52.982 um in A0 and at x = 96.560 um in B0, 10 um short of the
+parser.
+
+B0 fits. The pin comparison (``make top-pins``) and the floorplan check
+report::
+
+    PASS edge moved right by a tenth of the width: 43.578 um for 43.567 um
+    PASS ingress order kept
+    PASS other pins keep their A0 place, layer and shape: 789 pins
+    PASS partitions keep master, place and orientation
+    15 passed, 0 failed
+    PASS B0 plain channel at the left of u_parser at most 12 um: 10.00 um
+    PASS no cells of B0 in the strip: 0
+    top floorplan: PASS (33 passed, 0 failed)
+
+Every other plain channel, in both outlines, is 7.93 to 8.04 um between
+partitions and at most 4.21 um to the die's edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - T9 (B0)
+     - B3 (B0)
+     - A0 beside B3
+   * - Partitions
+     - placement abstracts of P6 and P7
+     - routed views of F8 and F9
+     - as B3
+   * - Trunk, die (um)
+     - 12 um, 425.898 x 250.290
+     - 24 um, 435.672 x 270.810
+     - as B3
+   * - Top cells with taps and end caps
+     -
+     - 35,516
+     - 42,016
+   * - Global placement: cells over the free rows, final overflow
+     -
+     - 39.4%, 0.099
+     - 29.6%, 0.099
+   * - Worst setup slack before and after the repair (ps)
+     - +61.9 after
+     - -168.6, +129.5
+     - -271.8, +63.6
+   * - Record bus slack, parser pin to lane pin (ps)
+     -
+     - +529.7
+     - +480.5
+   * - Global route after the clock tree, tracks over the derated capacity
+     - not run
+     - 1,169, no edge short
+     - 7,849, no edge short
+
+Without the strip's rows, B0's top logic sits closer together, and the
+repair after placement met every endpoint by sizing cells alone, where A0's
+repair inserted 4,819 buffers. B0's worst endpoint after the repair is
+``u_drain.remaining[55]``. ``pictures/cribyn_dmr_b0_place.png`` is B3 after
+placement (from ``make top-pictures``, reduced to 700 pixels and 256
+colours): the strip is part of the notch at the bottom left, and the trunk
+above the notch holds few cells.
+
+To see whether B0 routes, we ran the clock tree and global route on B3 with
+A0's settings, as the stock flow's ``do-cts`` and ``do-grt`` steps on
+``flow/cribyn_dmr-b0/finish.mk``, since ``top.mk`` has no B0 target for
+them. Global route ends with every gcell edge below its raw tracks, and
+its tightest gcell (111%) lies in the B0 channel at the parser's top left
+corner. At global route the worst setup slack is -102.9 ps and the worst
+hold slack -21.7 ps, before the ECO stage that took A0 to positive slack in
+T13.
+
+Open: B0 was not routed in detail, took no ECO, and has no GDS and no
+sign-off, so its die area has not been read by sign-off either. Zero
+global-route overflow is not reached in B0. ``make check-top-floorplan``
+cannot run in a build without hand-off folders, since the check reads the
+partitions' LEFs there, so it was run by hand with ``--lef`` on the views'
+LEFs, which are identical to the hand-off ones. The strip is 4.8% of the
+area of A0's L.
