@@ -60,3 +60,20 @@ VT_TOP_NETLIST ?= $(TOP_RESULTS_A0)/6_final.v
 vt-share:
 	python3 checks/vt_share.py dmr_lane=$(BUILD)/handoff/dmr_lane/dmr_lane.v \
 	  dmr_parser=$(BUILD)/handoff/dmr_parser/dmr_parser.v cribyn_dmr=$(VT_TOP_NETLIST)
+
+# TOP IR DROP
+# The top's grid from its M7 supply pins to each partition's pin shapes, with
+# the partition's current spread along them, plus the partition's own drop
+# from its sign-off report. It stands in for the sign-off IR check at the
+# top, which loads a hardened block at one line through its centre.
+.PHONY: check-top-ir check-top-ir-cases
+TOP_IR_DEF ?= $(BUILD)/cribyn_dmr/final/cribyn_dmr.def
+TOP_IR_REPORTS ?= $(BUILD)/signoff
+check-top-ir:
+	python3 checks/top_ir.py --def $(TOP_IR_DEF) \
+	  --lane-lef $(BUILD)/dmr_lane/views/dmr_lane.lef --parser-lef $(BUILD)/dmr_parser/views/dmr_parser.lef \
+	  --lane-report $(TOP_IR_REPORTS)/dmr_lane/report.json --parser-report $(TOP_IR_REPORTS)/dmr_parser/report.json \
+	  --tech-lef $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef --rc $(FLOW_HOME)/platforms/asap7/setRC.tcl
+
+check-top-ir-cases:
+	python3 tests/cases/top_ir/run_cases.py
