@@ -13,6 +13,8 @@ export LIB_DIR ?= $(FLOW_HOME)/platforms/asap7/lib/NLDM
 # The top's ECO stage sources this hook, which holds the router's own repair
 # on extracted wires.
 export ROUTED_REPAIR_HOOK := $(abspath tools/hooks/routed_repair.tcl)
+# Settings of the router's repair that the top's repair stages source first.
+export REPAIR_SETTINGS_HOOK := $(abspath tools/hooks/repair_settings.tcl)
 
 # SYNTHESIS
 export SYNTH_THREADS ?= 4
