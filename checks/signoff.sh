@@ -36,15 +36,22 @@ for level in dmr_lane dmr_parser; do
 done
 step top-place make top-place
 step top-grt make top-grt
+step top-route make top-route
+step top-eco make top-eco
+step top-final make top-final
 
 # SIGN-OFF, ONE WHOLE RUN AT A TIME
+# Each run keeps its default folder, build/signoff/LEVEL, where the top's
+# run reads the partitions' verdicts and power.
 for level in dmr_lane dmr_parser cribyn_dmr; do
-  step "signoff-$level" signoff run "signoff/$level.toml" --out "build/signoff/full-$level"
+  step "signoff-$level" signoff run "signoff/$level.toml"
 done
 
 # OWN CHECKS
 step scan-dmr_lane python3 checks/scan_shift.py dmr_lane "$(final_netlist dmr_lane)"
 step scan-dmr_parser python3 checks/scan_shift.py dmr_parser "$(final_netlist dmr_parser)"
+step scan-cribyn_dmr python3 checks/scan_shift.py cribyn_dmr build/cribyn_dmr/results/asap7/cribyn_dmr/base/6_final.v \
+  "$(final_netlist dmr_lane)" "$(final_netlist dmr_parser)"
 step four-state checks/four_state.sh all
 step vt-share make vt-share
 step floorplan-dmr_lane make check-floorplan-dmr_lane
@@ -52,7 +59,6 @@ for level in dmr_lane dmr_parser; do
   step "routed-floorplan-$level" make "check-routed-$level"
 done
 step top-floorplan make check-top-floorplan
-# Needs the routed top's netlist and SPEF; until then it fails here
 step flat-timing make flat-timing
 
 echo "$passed passed, $failed failed"

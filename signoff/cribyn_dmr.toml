@@ -1,5 +1,7 @@
 include = "signoff/cribyn_dmr.limits.toml"
 design = "design.json"
+# The top's DRC and the partitions' merged GDS take several times a block's run.
+patience = 3
 
 [files]
 synth = "build/cribyn_dmr/synth/cribyn_dmr.v"
@@ -26,18 +28,21 @@ load_ff = 4
 
 # HARDENED PARTITIONS AND MEMORIES
 # The routed partitions' LEF, GDS and one Liberty view a corner, each view
-# written in a session of its own
+# written in a session of its own. Each copy's power comes from the
+# partition's own whole run.
 [[macro]]
 name = "dmr_lane"
 lef = "build/dmr_lane/views/dmr_lane.lef"
 gds = "build/dmr_lane/final/dmr_lane.gds"
 lib = { slow = "build/dmr_lane/views/dmr_lane_slow.lib", fast = "build/dmr_lane/views/dmr_lane_fast.lib", typical = "build/dmr_lane/views/dmr_lane_typical.lib" }
+report = "build/signoff/dmr_lane/report.json"
 
 [[macro]]
 name = "dmr_parser"
 lef = "build/dmr_parser/views/dmr_parser.lef"
 gds = "build/dmr_parser/final/dmr_parser.gds"
 lib = { slow = "build/dmr_parser/views/dmr_parser_slow.lib", fast = "build/dmr_parser/views/dmr_parser_fast.lib", typical = "build/dmr_parser/views/dmr_parser_typical.lib" }
+report = "build/signoff/dmr_parser/report.json"
 
 [[macro]]
 name = "fakeram_256x64"

@@ -1,5 +1,7 @@
 include = "signoff/dmr_parser.limits.toml"
 design = "designs/dmr_parser.json"
+# Reading the RTL twice took past its time-out beside other runs.
+patience = 2
 
 [files]
 synth = "build/dmr_parser/synth/dmr_parser.v"
