@@ -3,6 +3,12 @@
 # M7 at about 19 or less.
 set_wire_rc -clock -layer M5
 
+# CLOCK PIN SLEW
+# Sign-off allows 60 ps at the typical corner on every clock pin; T11 had two
+# register pins at 69 ps. The tree builder aims at this slew on register
+# pins (ps).
+set_max_transition 60 -clock_path [all_clocks]
+
 # CLOCK GATES
 # On the tree's threshold voltage, as in the partitions
 set block [ord::get_db_block]

@@ -19,7 +19,9 @@ repair_design
 set_case_analysis 0 [get_ports scan_mode]
 
 # TIMING REPAIR
-# Both corners are loaded, so setup and hold are repaired at once
+# Both corners are loaded, so setup and hold are repaired at once. The tool
+# layer's hook sets the repair's prices.
+source $::env(REPAIR_SETTINGS_HOOK)
 repair_timing_helper
 source [file join [file dirname [info script]] .. common port_buffers.tcl]
 restore_port_buffers BUFx2_ASAP7_75t_R

@@ -7,6 +7,11 @@ source [file join [file dirname [info script]] .. common stage_report.tcl]
 load_design 5_3_fillcell.odb 5_route.sdc
 set_propagated_clock [all_clocks]
 extract_parasitics -ext_model_file $::env(RCX_RULES)
+
+# The extracted wires reach the timer only once read back; T13 and T14
+# reported slack from wires without resistance here (+136 ps against -26).
+write_spef $::env(RESULTS_DIR)/5_eco_before.spef
+read_spef $::env(RESULTS_DIR)/5_eco_before.spef
 report_stage 5_eco_before
 remove_fillers
 

@@ -10,9 +10,10 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # RECORD-BUS BANDS
-# M6 is held over each lane's band while the grid is built, so the lane straps stop short of it.
-# pdn_band.tcl removes these obstructions again after the grid.
-foreach rect [plan_bands] {
+# M6 is held over each lane's band while the grid is built, so the lane straps stop short of it,
+# but for one VDD and one VSS strap through the band's middle. pdn_band.tcl removes these
+# obstructions again after the grid.
+foreach rect [plan_band_holds] {
   odb::dbObstruction_create $block $m6 {*}[lmap value $rect { ord::microns_to_dbu $value }]
 }
 

@@ -3,7 +3,7 @@ source [file join [file dirname [info script]] plan.tcl]
 # RECORD-BUS BANDS
 # Take away the M6 obstructions that kept the lane straps out of the bands.
 set block [ord::get_db_block]
-set bands [lmap rect [plan_bands] { lmap value $rect { ord::microns_to_dbu $value } }]
+set bands [lmap rect [plan_band_holds] { lmap value $rect { ord::microns_to_dbu $value } }]
 foreach obstruction [$block getObstructions] {
   set box [$obstruction getBBox]
   set rect [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
