@@ -3,8 +3,7 @@ source [file join [file dirname [info script]] plan.tcl]
 # EGRESS FLOPS AT THEIR PINS
 # The egress outputs have 470 ps after the clock, so each output flop and the
 # inverter and port buffer behind it go beside their pin. The placer alone
-# keeps them with the response buffers that feed them, up to 120 um away; the
-# flop's own input path has the whole cycle for that distance.
+# keeps them with the response buffers that feed them, up to 120 um away.
 set block [ord::get_db_block]
 set die_x [[$block getDieArea] xMax]
 set column_x [ord::microns_to_dbu [expr { $::plan(die_w) - 4.0 }]]
@@ -42,6 +41,7 @@ proc egress_driver_chain { net } {
 
 set moved 0
 set missed {}
+set ::egress_placed {}
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
   if { ![string match eg_* $name] || [$bterm getIoType] ne "OUTPUT" } {
@@ -59,6 +59,7 @@ foreach bterm [$block getBTerms] {
     set x [expr { $x - [[$inst getMaster] getWidth] }]
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
+    lappend ::egress_placed $inst
     incr moved
   }
 }

@@ -19,18 +19,6 @@ foreach inst [concat $::plan(lanes) $::plan(parser)] {
   $inst setPlacementStatus FIRM
 }
 
-# DRAINS OF L2 AND L3
-# They run over the lanes to their right on M6, where no row can hold a
-# repeater. Repair would pull them down into the trunk for one, so it leaves
-# these nets alone. At about 260 um of M6 the wire adds some 90 ps.
-foreach index {2 3} {
-  foreach iterm [[lindex $::plan(lanes) $index] getITerms] {
-    if { [string match dr_* [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL" } {
-      [$iterm getNet] setDoNotTouch 1
-    }
-  }
-}
-
 # NOTCH
 # The die is the bounding box of the L, so the notch is closed to cells and to every metal.
 # The supply rails of the trunk's first row lie on the notch's top edge, so the rail layers
@@ -59,11 +47,18 @@ foreach layer [$tech getLayers] {
 # the placement check then fails. The top's own logic keeps to the columns by its pins.
 
 # ROWS
-# Cells go only in the trunk channel, the AHB and egress columns and (in A0) the B0 strip.
-# Every other gap is a plain channel, so the rows there are removed.
+# Cells go only in the trunk channel, the AHB and egress columns, the channels between the
+# upper lanes and (in A0) the B0 strip. Every other gap is a plain channel, so the rows there
+# are removed. The drains of L2 and L3 leave their lanes' right edges and run over the lanes
+# to their right to the response buffers: L3's took 335 um of unbuffered M6 on the resized
+# lanes (T15: 0.62 ns of slew at SS, 46.2 fF on a 46.1 fF driver), so the channels between
+# the upper lanes hold rows for their repeaters.
+set band_top [expr { $::plan(die_h) - $::plan(top_margin) }]
 set regions [list \
   [list 0 $::plan(leg_h) $::plan(die_w) $::plan(band_y)] \
-  [list 0 $::plan(band_y) $::plan(lane_x,3) [expr { $::plan(die_h) - $::plan(top_margin) }]] \
+  [list 0 $::plan(band_y) $::plan(lane_x,3) $band_top] \
+  [list [expr { $::plan(lane_x,3) + $::plan(lane_w) }] $::plan(band_y) $::plan(lane_x,2) $band_top] \
+  [list [expr { $::plan(lane_x,2) + $::plan(lane_w) }] $::plan(band_y) $::plan(lane_x,1) $band_top] \
   [list $::plan(egress_x) 0 $::plan(die_w) $::plan(die_h)]]
 if { !$::plan(b0) } {
   lappend regions [list $::plan(notch_w) 0 [expr { $::plan(notch_w) + $::plan(b0_shift) }] $::plan(leg_h)]

@@ -1,21 +1,12 @@
 source [file join [file dirname [info script]] plan.tcl]
 
 set block [ord::get_db_block]
-set m6 [[[ord::get_db] getTech] findLayer M6]
 
 # SUPPLY NETS
 add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
-
-# RECORD-BUS BANDS
-# M6 is held over each lane's band while the grid is built, so the lane straps stop short of it,
-# but for one VDD and one VSS strap through the band's middle. pdn_band.tcl removes these
-# obstructions again after the grid.
-foreach rect [plan_band_holds] {
-  odb::dbObstruction_create $block $m6 {*}[lmap value $rect { ord::microns_to_dbu $value }]
-}
 
 # TOP GRID
 # Rails in the cell regions, M7 straps over the whole die, supply pins on M7.
@@ -33,14 +24,23 @@ add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.0
 add_pdn_connect -grid top -layers {M1 M2}
-add_pdn_connect -grid top -layers {M2 M7}
+# The default V6 arrays put cuts 34 nm apart, under the 45 nm rule (T15: 31,530 markers).
+add_pdn_connect -grid top -layers {M2 M7} -cut_pitch {0.34 0.08}
 
 # LANES
-# M6 straps over each lane join its M5 supply pins to the M7 straps.
-define_pdn_grid -name lane -macro -cells dmr_lane -voltage_domains CORE -halo {0 0 0 0}
-add_pdn_stripe -grid lane -layer M6 -width 0.288 -spacing 5.112 -pitch 10.8 -offset 1.0
-add_pdn_connect -grid lane -layers {M5 M6}
-add_pdn_connect -grid lane -layers {M6 M7} -cut_pitch {0.34 0.08}
+# A VDD and VSS pair of M6 straps every 10.64 um, the lane's height over 11,
+# so that pairs lie 0.6 um inside both the record-pin edge and the far edge,
+# through the record-bus band too. The lanes' 0.12 um M5 pins carry little
+# current along their length: with 10.8 um between single straps and none
+# in the band, the top's grid lost up to 11% to the lanes (T13).
+# Mirrored, the pattern starts with VSS, which keeps the pair order the same
+# counted from the record-pin edge.
+foreach {grid orient first} {lane R0 POWER lane_mirrored MX GROUND} {
+  define_pdn_grid -name $grid -macro -cells dmr_lane -orient $orient -voltage_domains CORE -halo {0 0 0 0}
+  add_pdn_stripe -grid $grid -layer M6 -width 0.288 -spacing 0.5 -pitch 10.64 -offset 0.6 -starts_with $first
+  add_pdn_connect -grid $grid -layers {M5 M6}
+  add_pdn_connect -grid $grid -layers {M6 M7} -cut_pitch {0.34 0.08}
+}
 
 # PARSER
 define_pdn_grid -name parser -macro -cells dmr_parser -voltage_domains CORE -halo {0 0 0 0}

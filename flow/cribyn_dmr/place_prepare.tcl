@@ -7,3 +7,14 @@ source [file join [file dirname [info script]] bus.tcl]
 # the egress column stood a quarter full. post_place.tcl removes the limit.
 set ::trunk_blockage [create_blockage -region [list 0 $::plan(leg_h) $::plan(egress_x) $::plan(band_y)] \
   -max_density 40]
+
+# EGRESS FLOPS
+# The output flops go beside their pins before global placement and are held
+# there, so that the placer puts their input logic near them. Moved after it
+# (T10 to T16), they left that logic some 180 um away in the trunk, and the
+# paths from eg_ready, which have half the cycle, missed by 17 to 41 ps.
+# post_place.tcl frees them for legalization.
+source [file join [file dirname [info script]] egress_place.tcl]
+foreach inst $::egress_placed {
+  $inst setPlacementStatus FIRM
+}

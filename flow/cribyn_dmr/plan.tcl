@@ -143,17 +143,3 @@ proc plan_bands { } {
   return $rects
 }
 
-# M6 held out of each band while the grid is built: the band less a window in its middle, wide
-# enough that one VDD and one VSS strap of the lanes' 10.8 um pattern always cross it.
-# Without them the lane's 0.12 um M5 pins alone fed 30 um of lane (10% drop at the lanes).
-proc plan_band_holds { } {
-  set window 11.2
-  set rects {}
-  foreach rect [plan_bands] {
-    lassign $rect x0 y0 x1 y1
-    set middle [expr { ($y0 + $y1) / 2.0 }]
-    lappend rects [list $x0 $y0 $x1 [expr { $middle - $window / 2 }]]
-    lappend rects [list $x0 [expr { $middle + $window / 2 }] $x1 $y1]
-  }
-  return $rects
-}

@@ -3,8 +3,11 @@
 # legalizer's checks.
 odb::dbBlockage_destroy $::trunk_blockage
 
-# SCAN CHAINS, THEN THE EGRESS REGISTERS
-# The top's pins are all placed before global placement, so the flops first
-# have places here, after it.
+# EGRESS REGISTERS
+# Held beside their pins through global placement, then freed for the legalizer
+foreach inst $::egress_placed {
+  $inst setPlacementStatus PLACED
+}
+
+# SCAN CHAINS
 source [file join [file dirname [info script]] scan_stitch.tcl]
-source [file join [file dirname [info script]] egress_place.tcl]
