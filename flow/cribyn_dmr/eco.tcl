@@ -18,7 +18,12 @@ remove_fillers
 # REPAIR
 # The last setup and hold misses are mended on the routed layout, by the
 # router's repair on extracted wires (hook of the tool layer).
+# Case analysis holds scan_mode, so repair would leave its net alone, and it
+# reaches every clock gate's test enable (T17 sign-off: 0.48 ns of slew at 23
+# of them after routing). The case is lifted while the routed repair runs.
+unset_case_analysis [get_ports scan_mode]
 source $::env(ROUTED_REPAIR_HOOK)
+set_case_analysis 0 [get_ports scan_mode]
 
 # SUPPLIES AND FILL
 filler_placement $::env(FILL_CELLS)
