@@ -1,7 +1,7 @@
 #!/bin/bash
 # Rebuilds every level from the committed sources, runs the full sign-off at
 # every level and the project's own checks, and prints one line a step.
-# Outside CI: about an hour. A failing step does not stop the later ones.
+# Outside CI: about two hours. A failing step does not stop the later ones.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -39,6 +39,8 @@ step top-grt make top-grt
 step top-route make top-route
 step top-eco make top-eco
 step top-final make top-final
+step top-b0-place make top-b0-floorplan top-b0-place
+step top-defs make top-defs
 
 # SIGN-OFF, ONE WHOLE RUN AT A TIME
 # Each run keeps its default folder, build/signoff/LEVEL, where the top's
@@ -58,7 +60,9 @@ step floorplan-dmr_lane make check-floorplan-dmr_lane
 for level in dmr_lane dmr_parser; do
   step "routed-floorplan-$level" make "check-routed-$level"
 done
+step top-pins make top-pins
 step top-floorplan make check-top-floorplan
+step top-ir make check-top-ir
 step flat-timing make flat-timing
 
 echo "$passed passed, $failed failed"
