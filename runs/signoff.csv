@@ -1,4 +1,19 @@
 name,figure,value
+cribyn_dmr,bench_ingress_to_write_cycles,14
+cribyn_dmr,bench_lines_per_kcycle,984
+cribyn_dmr,cell_area_um2,8179.42
+cribyn_dmr,core_area_um2,117984
+cribyn_dmr,die_area_um2,117984
+cribyn_dmr,excepted_endpoints,438
+cribyn_dmr,exceptions,12
+cribyn_dmr,hold_slack_ns,0.001332
+cribyn_dmr,max_delays_ns,3
+cribyn_dmr,period_ns,1
+cribyn_dmr,power_mw,229.276
+cribyn_dmr,setup_slack_ns,0.009183
+cribyn_dmr,synth_cells,26857
+cribyn_dmr,timed_endpoints,59555
+cribyn_dmr,wire_length_um,820691
 dmr_lane,bench_ingress_to_write_cycles,14
 dmr_lane,bench_lines_per_kcycle,984
 dmr_lane,cell_area_um2,4702.56
