@@ -459,8 +459,8 @@ and each egress output register sits at its pin.
 
 The sign-off die area (``die_area_um2``) is the bounding box of the A0
 outline, 435.672 x 270.810 um = 117,984 um2 with the partitions of runs F8
-and F9. The A0 outline is not frozen yet. B0 keeps the box and moves only
-the notch's inner edge:
+and F9, which sign-off measured on runs T15, T17 and T18. The A0 outline is
+frozen with the RTL. B0 keeps the box and moves only the notch's inner edge:
 
 .. list-table::
    :header-rows: 1
@@ -488,15 +488,34 @@ and M6 (1,192 after the router's derating), and the 30 um M6 band along the
 upper lanes adds the rest of the 1,589 tracks that the router counts for the
 552 record-bus wires and the 270 drain wires of L3.
 
+The 8 um channels between the upper lanes hold rows. The drains of L2 and L3
+leave their lanes' right edges and cross the lanes to their right to the
+response buffers, and on the resized lanes L3's drain wires reached 335 um
+with no repeater (run T15: 0.62 ns of slew at the slow corner). The rows
+give them repeaters where they leave their lanes. The channels' width is
+not counted against the 12 um limit on plain channels.
+
 Layers and power grid
 ~~~~~~~~~~~~~~~~~~~~~
 
 The lanes route M2 to M5 with M1 and M2 rails and M5 straps, supply pins on
 M5. The parser routes M2 to M6 with supply pins on M6. The top routes to M7,
-with M6 straps over the lanes except over the record-bus band and M7 straps
-everywhere, supply pins on M7. Static IR drop is shared as 1.5% of VDD for
-each partition and 1.5% for the top, at 4 mW per 256x64 and 2 mW per 64x64
-SRAM.
+with M6 straps over the lanes and M7 straps everywhere, supply pins on M7.
+Static IR drop is shared as 1.5% of VDD for each partition and 1.5% for the
+top, at 4 mW per 256x64 and 2 mW per 64x64 SRAM.
+
+The lanes' M5 pins are 0.12 um wide, so they carry little current along
+their length, and the top must reach them often. Its M6 straps over each lane
+come in VDD and VSS pairs every 10.64 um, which is the lane's height over 11,
+so a pair lies 0.6 um inside both the record-pin edge and the far edge. The
+pairs cross the record-bus band too. Without straps in the band the lane's
+edge was fed along 30 um of pin alone, and the top's grid lost up to 11% of
+VDD to the lanes (run T13). The drop is judged by the project's own check
+(``make check-top-ir``), which spreads each partition's current over its pin
+shapes and adds the partition's own drop from its sign-off run. It reads
+1.41% at most on run T17. The sign-off command's solver loads each hardened
+block's whole current at one line through its centre, so its figure at the
+top stands open with that reason.
 
 Clocks
 ~~~~~~
@@ -697,3 +716,18 @@ run can check it:
   and a clear in the first reset cycle meets counters that their own reset
   holds at zero with increments that are reset too, so whether the clear
   register is reset cannot be seen.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 329b6f6, the last change to ``rtl/``. The whole
+sign-off runs of both partitions and the top's runs after it asked for no
+further RTL change, and coverage stands above 90% of lines and branches at
+every level. From the freeze on, an RTL change needs a reason from a sign-off
+report, a review finding or a failing test, and the commit that makes the
+change names that reason. Coverage and the mutant draws run in CI at the top,
+whose bench holds every module.
+
+The open throughput figure (984 lines per 1,000 cycles against 1,000) is a
+goal of the workload, not a fault found by a test, so it does not reopen the
+RTL by itself.
