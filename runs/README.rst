@@ -323,6 +323,57 @@ and fix.
      - 0
      - 46,671 top cells
      - top_route
+   * - T14
+     - cribyn_dmr A0
+     - routed and ECO, on F8 and F9 rebuilt, tree aimed at 60 ps
+     - -41.0 (flow, after ECO)
+     - -151.5
+     - +6.4 (flow, after ECO)
+     - 7,345, 2 edges short
+     - 0
+     - 47,499 top cells
+     - top_route
+   * - T15
+     - cribyn_dmr A0
+     - T14 with a lane strap pair through each band, repair priced for time
+     - -22.2 (sign-off)
+     - -105.1
+     - +4.3 (sign-off)
+     - 10,470, none short
+     - 0 (router); 31,530 V6 markers (sign-off)
+     - 117,984 um2 die (sign-off)
+     - top_route
+   * - T16
+     - cribyn_dmr A0
+     - T15 with the lane straps in pairs every 10.64 um
+     - -34.1 (flow, after ECO)
+     - -835.7
+     - +5.7 (flow, after ECO)
+     - 9,045, 2 edges short
+     - 0
+     -
+     - top_route
+   * - T17
+     - cribyn_dmr A0
+     - T16 with the egress flops held at their pins, rows between the upper
+       lanes, V6 cut pitch
+     - +9.2 (sign-off)
+     - 0
+     - +1.3 (sign-off)
+     - 2,975, none short
+     - 0 (router and sign-off)
+     - 117,984 um2 die, 46,806 top cells
+     - top_route
+   * - T18
+     - cribyn_dmr A0
+     - T17's route with the ECO repairing scan_mode's net
+     - +12.0 (sign-off)
+     - 0
+     - +1.4 (sign-off)
+     - 2,975, none short
+     - 0 (router and sign-off)
+     - 117,984 um2 die
+     - top_route
    * - B3
      - cribyn_dmr B0
      - placement, 24 um trunk, routed views of F8 and F9
@@ -334,7 +385,10 @@ and fix.
      - 435.7 x 270.8 um, 35,516 top cells
      - top_route
 
-F6 and F7, the first sizing pass, are in the routing record. The bench's
+The whole sign-off runs of F8 and F9, rebuilt by ``make handoff-dmr_lane``
+and ``make handoff-dmr_parser`` on commit a9a2886 and signed off with the
+configurations of commit f2c67a0, end in SIGNOFF PASS with 28 checks each (``runs/top_route.rst``, runs T14 to T17). F6 and F7, the
+first sizing pass, are in the routing record. The bench's
 twelve runs pass in sign-off's bench group at every level on commit 9995cc0
 (CI from a clean clone, about 14 minutes);
 the sign-off bench figures are 984 lines per 1,000 cycles and 14 edges from
