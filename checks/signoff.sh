@@ -39,6 +39,7 @@ step top-grt make top-grt
 step top-route make top-route
 step top-eco make top-eco
 step top-final make top-final
+step top-handoff make top-handoff
 step top-b0-place make top-b0-floorplan top-b0-place
 step top-defs make top-defs
 

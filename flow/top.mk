@@ -58,6 +58,19 @@ top-final: build/cribyn_dmr/cribyn_dmr.sdc
 	cp $(call top_results,cribyn_dmr)/6_final.def build/cribyn_dmr/final/cribyn_dmr.def
 	cp $(call top_results,cribyn_dmr)/6_final.gds build/cribyn_dmr/final/cribyn_dmr.gds
 
+# HAND-OFF OF THE TOP
+# The routed A0 top's GDS, DEF, netlist, SPEF and constraints, beside the
+# partitions' hand-off folders (make handoff-LEVEL), which hold their
+# abstracts.
+.PHONY: top-handoff
+top-handoff:
+	mkdir -p build/handoff/cribyn_dmr
+	cp build/cribyn_dmr/final/cribyn_dmr.gds build/cribyn_dmr/final/cribyn_dmr.def build/handoff/cribyn_dmr/
+	cp $(call top_results,cribyn_dmr)/6_final.v build/handoff/cribyn_dmr/cribyn_dmr.v
+	cp $(call top_results,cribyn_dmr)/6_final.spef build/handoff/cribyn_dmr/cribyn_dmr.spef
+	cp constraints/cribyn_dmr.func.sdc constraints/cribyn_dmr.shift.sdc constraints/cribyn_dmr.sdc \
+	  constraints/common.sdc build/handoff/cribyn_dmr/
+
 # Worst setup paths at placement and the record bus by layer after global route.
 top-place-report: build/cribyn_dmr/cribyn_dmr.sdc
 	$(call TOP_FLOW_MAKE,cribyn_dmr) run RUN_SCRIPT=$(CURDIR)/flow/cribyn_dmr/report_place.tcl RUN_LOG_NAME_STEM=3_place_report
