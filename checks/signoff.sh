@@ -65,6 +65,7 @@ step top-pins make top-pins
 step top-floorplan make check-top-floorplan
 step top-ir make check-top-ir
 step flat-timing make flat-timing
+step top-record-bus make top-record-report
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

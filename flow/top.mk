@@ -75,6 +75,11 @@ top-handoff:
 top-place-report: build/cribyn_dmr/cribyn_dmr.sdc
 	$(call TOP_FLOW_MAKE,cribyn_dmr) run RUN_SCRIPT=$(CURDIR)/flow/cribyn_dmr/report_place.tcl RUN_LOG_NAME_STEM=3_place_report
 
+# The record bus from the parser's pins to the lanes' pins on the routed top.
+.PHONY: top-record-report
+top-record-report: build/cribyn_dmr/cribyn_dmr.sdc
+	$(call TOP_FINISH_MAKE,cribyn_dmr) run RUN_SCRIPT=$(CURDIR)/flow/cribyn_dmr/record_report.tcl RUN_LOG_NAME_STEM=6_record_report
+
 top-bus-report: build/cribyn_dmr/cribyn_dmr.sdc
 	$(call TOP_FLOW_MAKE,cribyn_dmr) run RUN_SCRIPT=$(CURDIR)/flow/cribyn_dmr/report_bus.tcl RUN_LOG_NAME_STEM=5_1_bus_report
 

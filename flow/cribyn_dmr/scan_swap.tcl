@@ -20,3 +20,8 @@ foreach name $held {
   }
 }
 utl::info FLW 924 "[llength $held] dont_touch nets held across the scan swap"
+
+# RECORD-BUS BUDGET
+# Set here, ahead of the floorplan's constraints file, which every later
+# stage reads.
+source [file join [file dirname [info script]] record_budget.tcl]
