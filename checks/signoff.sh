@@ -41,12 +41,13 @@ step top-eco make top-eco
 step top-final make top-final
 step top-handoff make top-handoff
 step top-b0-place make top-b0-floorplan top-b0-place
+step top-b0-final make top-b0-grt top-b0-route top-b0-eco top-b0-final
 step top-defs make top-defs
 
 # SIGN-OFF, ONE WHOLE RUN AT A TIME
 # Each run keeps its default folder, build/signoff/LEVEL, where the top's
 # run reads the partitions' verdicts and power.
-for level in dmr_lane dmr_parser cribyn_dmr; do
+for level in dmr_lane dmr_parser cribyn_dmr cribyn_dmr-b0; do
   step "signoff-$level" signoff run "signoff/$level.toml"
 done
 

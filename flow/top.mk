@@ -91,6 +91,29 @@ top-b0-place: build/cribyn_dmr-b0/cribyn_dmr.sdc
 	$(call TOP_FLOW_MAKE,cribyn_dmr-b0) place_repair_timing
 	cp $(call top_results,cribyn_dmr-b0)/3_6_place_repair_timing.odb $(call top_results,cribyn_dmr-b0)/3_place.odb
 
+# B0 TO GDS
+# The same stages on the B0 outline, which the partitions' views and every
+# script share with A0; sign-off reads signoff/cribyn_dmr-b0.toml.
+.PHONY: top-b0-grt top-b0-route top-b0-eco top-b0-final
+top-b0-grt: build/cribyn_dmr-b0/cribyn_dmr.sdc
+	$(call TOP_FINISH_MAKE,cribyn_dmr-b0) do-cts
+	$(call TOP_FINISH_MAKE,cribyn_dmr-b0) do-grt
+
+top-b0-route: build/cribyn_dmr-b0/cribyn_dmr.sdc
+	$(call TOP_FINISH_MAKE,cribyn_dmr-b0) NUM_CORES=8 do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+top-b0-eco: build/cribyn_dmr-b0/cribyn_dmr.sdc
+	$(call TOP_FINISH_MAKE,cribyn_dmr-b0) NUM_CORES=8 run RUN_SCRIPT=$(CURDIR)/flow/cribyn_dmr/eco.tcl \
+	  RUN_LOG_NAME_STEM=5_4_eco
+	cp $(call top_results,cribyn_dmr-b0)/5_4_eco.odb $(call top_results,cribyn_dmr-b0)/5_route.odb
+
+top-b0-final: build/cribyn_dmr-b0/cribyn_dmr.sdc
+	$(call TOP_FINISH_MAKE,cribyn_dmr-b0) do-finish
+	$(call TOP_FINISH_MAKE,cribyn_dmr-b0) do-gds
+	mkdir -p build/cribyn_dmr-b0/final
+	cp $(call top_results,cribyn_dmr-b0)/6_final.def build/cribyn_dmr-b0/final/cribyn_dmr.def
+	cp $(call top_results,cribyn_dmr-b0)/6_final.gds build/cribyn_dmr-b0/final/cribyn_dmr.gds
+
 # DEFS AND PICTURES
 # Layouts go to the pictures and the pin comparison as DEF; the pictures are drawn by the
 # open tool (QT_QPA_PLATFORM=offscreen) from those DEFs.
