@@ -140,10 +140,11 @@ top-pictures: top-defs
 	$(call top_picture,cribyn_dmr,5_1_grt,congestion)
 	$(call top_picture,cribyn_dmr-b0,3_place)
 
-# The routed top, from the final DEF that top-final leaves
+# Both routed outlines, from the final DEFs that top-final and top-b0-final leave
 .PHONY: top-route-picture
 top-route-picture:
 	$(call top_picture,cribyn_dmr,6_final)
+	$(call top_picture,cribyn_dmr-b0,6_final)
 
 # A0 against B0: pins off the moved edge, the ingress order, and the partitions' views.
 top-pins:
