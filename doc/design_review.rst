@@ -3,7 +3,7 @@ Design review
 
 The plan was read against the requirements by readers who had no part in it.
 They worked concrete cases through it and reported only faults they could
-show. Each row gives the failing case, its severity, what we changed and the
+show. Each row gives the failing case, its severity, what changed and the
 bench run or flow run that covers it. The first round (DR) came before any RTL.
 The second round (SR) came with the first RTL and is folded into the
 specification in the same way.

@@ -108,7 +108,7 @@ A frame is d behind newest when (newest - seq) mod 1024 = d.
 
 The reorder window is R = 3 sequence numbers (``REORDER``), at most
 NUM_SLOTS - 3. The idle limit T is the ``IDLE_LIMIT`` register, 64 cycles
-after reset. We rely on the link layer for three things:
+after reset. The receiver relies on the link layer for three things:
 
 - a frame arrives at most R sequence numbers out of order,
 - no frame arrives after T idle cycles that follow a newer frame,
@@ -252,7 +252,7 @@ Throughput
 
 The receiver expands one line a cycle, which needs one record a cycle from the
 parser. Ingress carries 32 bytes a beat and every frame adds a 16-byte header,
-so we state the condition as ingress bytes per line, header included, of at
+so the condition is stated as ingress bytes per line, header included, of at
 most 32 over the measured window. The 8-beat prefetch absorbs runs of raw
 records. Records of exactly 32 bytes in 64-line frames take 65 beats for 64
 lines, so there the link itself limits the rate to 985 lines per 1,000 cycles.
@@ -482,8 +482,9 @@ frozen with the RTL. B0 keeps the box and moves only the notch's inner edge:
      - moved right by 43.578 um, in the same order
      - at their A0 places and orientations
 
-The strip is 5,375 um2, 4.8% of the area of A0's L. Run B3 places both
-outlines on these figures. The trunk has 1,541 horizontal tracks on M2, M4
+The strip is 5,375 um2, 4.8% of the area of A0's L. Run B3 placed both
+outlines on these figures, and run B4 routes B0 to GDS on the final
+scripts (``make top-b0-final``). The trunk has 1,541 horizontal tracks on M2, M4
 and M6 (1,192 after the router's derating), and the 30 um M6 band along the
 upper lanes adds the rest of the 1,589 tracks that the router counts for the
 552 record-bus wires and the 270 drain wires of L3.
@@ -565,7 +566,15 @@ at the registers.
 The partitions' shares grew from 120 to 170 ps and the top's from 550 to
 450 ps once the routed lane showed that an input register could not meet
 setup and hold at once in 120 ps: the 5% derates on the clock insertion delay
-come off both checks. The record bus measured 280.8 ps at the top (run T3).
+come off both checks. The record bus measured 280.8 ps at the top (run T3)
+on estimated wires, but 557 ps once routed (T18): its paths meet the clock
+by about 200 ps, so the repair had left it on small buffers. The top's flow
+therefore gives each record path a path delay limit of its own, worked out
+at the end of the floorplan so that the pin-to-pin delay meets the budget
+less 10 ps; sign-off keeps the plain constraints. On T19 the bus takes
+440.5 ps from the parser's pin to the farthest lane pin (``make
+top-record-report``) and 441.5 ps from the parser's last cell to the lane's
+first in flat timing.
 Its earliest arrival at a lane pin is 40 ps after the mean clock arrival,
 since the parser's record-bus flops change their outputs at least 70 ps after
 its own at the fast corner and the levels may be 30 ps apart. Every other

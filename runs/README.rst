@@ -384,6 +384,47 @@ and fix.
      - not run
      - 435.7 x 270.8 um, 35,516 top cells
      - top_route
+   * - X1 to X12
+     - cribyn_dmr A0
+     - trial runs from the floorplan on T18's scripts: scan chains by clock
+       gate, one repeater a record net, a 30 um trunk, record-bus limits
+     - +5.2 to +23.4 (flow, after ECO, where routed)
+     - 0
+     - +5.3 to +10.2 (flow)
+     - 1,396 to 5,387
+     - 0 (router, where routed)
+     - 434.700 x 276.750 um with a 30 um trunk (X12)
+     - top_route
+   * - T19
+     - cribyn_dmr A0
+     - T18's scripts with the record-bus limits (X10, commit 067b591)
+     - +16.7 (sign-off)
+     - 0
+     - +4.7 (sign-off)
+     - 5,387, none short
+     - 0 (router); 0, clock slew failed at 2 pins (sign-off)
+     - 117,984 um2 die, 51,496 top cells
+     - top_route
+   * - T20
+     - cribyn_dmr A0
+     - T19 with the ECO's clock-slew step (commit 0260310)
+     - +17.7 (sign-off)
+     - 0
+     - +4.7 (sign-off)
+     - 5,387, none short
+     - 0 (router); 0 (sign-off)
+     - 117,984 um2 die
+     - top_route
+   * - B4
+     - cribyn_dmr B0
+     - B0 on T19's scripts, routed to GDS; the same with T20's
+     - +11.1 (sign-off)
+     - 0
+     - +6.6 (sign-off)
+     - 1,237, none short
+     - 0 (router); 0 (sign-off)
+     - 117,984 um2 die, 42,510 top cells
+     - top_route
 
 The whole sign-off runs of F8 and F9, rebuilt by ``make handoff-dmr_lane``
 and ``make handoff-dmr_parser`` on commit a9a2886 and signed off with the

@@ -336,7 +336,7 @@ placement (from ``make top-pictures``, reduced to 700 pixels and 256
 colours): the strip is part of the notch at the bottom left, and the trunk
 above the notch holds few cells.
 
-To see whether B0 routes, we ran the clock tree and global route on B3 with
+To see whether B0 routes, the clock tree and global route ran on B3 with
 A0's settings, as the stock flow's ``do-cts`` and ``do-grt`` steps on
 ``flow/cribyn_dmr-b0/finish.mk``, since ``top.mk`` has no B0 target for
 them. Global route ends with every gcell edge below its raw tracks, and
@@ -491,3 +491,208 @@ top-route-picture``), ``pictures/cribyn_dmr_a0_congestion.png`` the global
 route's congestion map of T17 and T18 (one route), and
 ``pictures/cribyn_dmr_a0_place.png`` and ``cribyn_dmr_b0_place.png`` both
 outlines after placement on the final scripts (``make top-pictures``).
+
+Runs T19 and B4: the record-bus budget, B0 routed, and trial runs X1 to X12
+----------------------------------------------------------------------------
+
+``make signoff`` from a clean clone of commit 20cfef4, with an empty build
+folder, rebuilt every level and ran every step: 25 passed and one failed,
+the flat-timing check on the record bus (557.7 ps against 450 ps), in
+71 minutes. Each level was rebuilt to the same figures as before: the top's
+global route again ended 2,975 tracks over, and its whole sign-off gave the
+same figures as T18 (setup +12.0 ps, hold +1.4 ps, 229.28 mW) and the same
+verdict, SIGNOFF OPEN with ir and goals open. From the clone, sign-off's
+``lock`` check had no lock folder to compare and counted as not applicable,
+so each level reports one check fewer there (27).
+
+The partitions' timing views were checked against the rule that each corner
+be written in a session of its own: the lane's fast view gives 141 ps from
+``clk`` to ``dr_rdata[237]`` at the smallest load, its slow view 235 ps, and
+the flow writes each corner in a run of its own (``make views-LEVEL``).
+Sign-off's ``ir`` item was tried again on this run: it reads 4.7836% at
+u_lane0 and 4.7383% at u_lane2, as before, so its 'tool:' row stays.
+
+Causes read off T18's global route and placement:
+
+- The overflow is horizontal, in the trunk between x = 160 and 340 um, on M4
+  (1,218 tracks), M6 (1,189) and M2 (531); the vertical layers stand at
+  9 to 20% use. Across the cut at x = 240 um inside the trunk, the route's
+  guides hold 632 horizontal runs of the top's own nets (M2 279, M4 210, M6
+  143) and 421 of record nets.
+- The top has about 7,000 hold buffers. 6,775 chains of them sit on scan
+  shift hops (QN to SI) between flops behind different clock gates, whose
+  branches of the tree stand up to 35 ps apart; the chains are stitched by
+  location alone, and the response buffers' 32 clock gates each hold 256
+  flops spread along the trunk.
+- The record bus from the parser's pin to L0's and L1's pins takes 556 and
+  557 ps on six BUFx2 and HB1xp67 stages (``make top-record-report``). Its
+  paths meet the clock by about 200 ps, so nothing in the flow asked for a
+  faster bus.
+
+Trial runs, each from the floorplan on T18's scripts with one change,
+judged at global route and, where it looked useful, after route and ECO
+(overflow over the derated capacity; none was over the raw tracks):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Overflow
+     - After ECO (setup / hold, ps)
+     - Outcome
+   * - X1
+     - scan chains walk each clock gate's flops together
+     - 4,483
+     -
+     - hold buffers on shift hops from 6,775 chains to 56, but about 3,500
+       more setup buffers on the longer shift wires; not adopted
+   * - X2
+     - one BUFx16f above the parser's pin drives each record net, kept from
+       repair
+     - 2,906
+     - -78 before ECO
+     - far lane pins at 430 ps of slew against 320; not adopted
+   * - X3
+     - X2 and chains ordered by clock gate within each 10 um stretch
+     - 3,438
+     -
+     - not adopted
+   * - X4, X5
+     - X2 with a 30 um trunk, without and with X3's chains
+     - 1,435 and 1,396
+     -
+     - the slew of X2 remains
+   * - X6
+     - X3's chains alone
+     - 3,642
+     - +21.1 / +10.2
+     - 1,274 shift hops with hold buffers; not adopted, overflow higher
+   * - X7
+     - X3's chains and a 30 um trunk
+     - 2,195
+     - +23.4 / +7.5
+     - not adopted
+   * - X8, X9
+     - record-bus limits set before global placement (with X3's chains in
+       X9)
+     - 4,450 and 3,275
+     - X9: +13.0 / +8.1, 47 pins at or over their limits
+     - the limits reached global placement alone, since the later stages
+       read the floorplan's constraints file: the bus came out at 663 ps
+   * - X10
+     - record-bus limits set at the floorplan, 10 ps margin
+     - 5,387
+     - +8.6 / +5.3
+     - bus 440.5 ps pin to pin, flat timing passes; adopted as T19
+   * - X11
+     - X10 with a 30 um trunk
+     - 2,246
+     - +5.2 / +5.3
+     - bus 451.7 ps
+   * - X12
+     - X11 with a 25 ps margin
+     - 2,769
+     - +14.3 / +5.6
+     - bus 432.4 ps, but flat setup -4.8 ps at ``eg_valid``; die
+       434.700 x 276.750 um (+2.0%)
+
+X10's change is committed: each record path from the parser's pin to each
+lane pin it reaches gets a ``set_max_delay`` in the flow alone, worked out
+at the end of the floorplan as the budget less 10 ps plus the parser's
+clock-to-pin delay and the lane's setup (``flow/cribyn_dmr/record_budget.tcl``,
+2,152 limits; seven parser pins reach no checked lane pin). The repair
+then speeds the bus, at the cost of more buffers in the trunk: the top has
+51,496 cells after the ECO against 46,806 on T17, and global route ends
+5,387 tracks over the derated capacity against 2,975. A 30 um trunk (X11,
+X12) brings the overflow back to 2,246 to 2,769 with the limits in place,
+for 2% more die area; it was not adopted in this round, since zero
+overflow was not reached either way and X12 missed flat timing at the
+egress port by 4.8 ps.
+
+T19 is the top rebuilt with the record-bus limits (commit 067b591; ``make
+top-clean`` and the top's targets reproduce X10 bit for bit). Flat timing
+passes in full: +9.2 ps setup at SS and +5.3 ps hold at FF in both modes,
+and the record bus at 441.5 ps from the parser's last cell to the lane's
+first cell (440.5 ps pin to pin). Scan shift passes on all 32 chains, the
+project's IR check reads 1.412% at most, and the SLVT share is 5.6% at the
+top and 11.4% for the block. Its whole sign-off (``signoff run
+signoff/cribyn_dmr.toml --record``)::
+
+    FAIL  clocks       14 of 16 items passed
+            fail slew/func/TT: 60.596 ps (at most 60), g_response[0].u_response.g_entry[1].line_high[198]$_DFF_P_/CLK; 2 of 13136 pins over
+            fail slew/shift/TT: 60.596 ps (at most 60), g_response[0].u_response.g_entry[1].line_high[198]$_DFF_P_/CLK; 2 of 13136 pins over
+    OPEN  ir           0 of 2 items passed
+            fail drop/VDD: 4.7836 % (at most 1.5), 33.5 mV at u_lane0 (324.612, 61.602)
+            fail drop/VSS: 4.7383 % (at most 1.5), 33.2 mV at u_lane2 (196.932, 206.929)
+    PASS  drc          3 of 3 items passed
+    figures: ... die_area_um2=1.1798e+05 ... power_mw=230.31 period_ns=1 setup_slack_ns=0.016697 hold_slack_ns=0.004671 ...
+    SIGNOFF FAIL cribyn_dmr (not signed off): 26 passed; failed: clocks; open: ir, goals; not applicable: frozen, antenna, rebuilt, faults, record
+
+The two pins hang on one BUFx6f leaf buffer whose net spans 45 um; the tree
+builder had judged it on estimated wires (76.5 ps at SS once extracted). The
+ECO stage now upsizes any clock buffer whose registers see more than 70 ps
+at SS on the extracted wires and routes its nets again (commit 0260310). On
+T19 it took that buffer to BUFx8 and rerouted two nets, with the ECO's slack
+unchanged (+8.6 / +5.3 ps): run T20.
+
+B4 is B0 on the same scripts, routed to GDS with ``make top-b0-floorplan
+top-b0-place top-b0-grt top-b0-route top-b0-eco top-b0-final``: global
+route 1,237 tracks over the derated capacity, none over the raw tracks, ECO
++6.1 / +6.9 ps, 42,510 top cells, no router fault. The ECO's clock step
+finds nothing to upsize there, and B0's final DEF is the same byte for byte
+with and without it. The project's IR check on B0's DEF reads 1.412% at
+most. Its whole sign-off (``signoff run signoff/cribyn_dmr-b0.toml
+--record``, with the pending rows for B0's ir and goals written from an
+``--only power,ir`` run first)::
+
+    PASS  electrical   13 of 13 items passed
+    PASS  slack        42 of 42 items passed
+    PASS  clocks       16 of 16 items passed
+    OPEN  ir           0 of 2 items passed
+            fail drop/VDD: 4.7836 % (at most 1.5), 33.5 mV at u_lane0 (324.612, 61.602)
+            fail drop/VSS: 4.7383 % (at most 1.5), 33.2 mV at u_lane2 (196.932, 206.929)
+    PASS  lvs          7 of 7 items passed
+    PASS  drc          3 of 3 items passed
+            note: the deck ran on 247 of the die's 1232 windows; --seed draws others
+    OPEN  goals        1 of 2 items passed
+    figures: ... die_area_um2=1.1798e+05 ... power_mw=228.25 period_ns=1 setup_slack_ns=0.011073 hold_slack_ns=0.006569 ...
+    SIGNOFF OPEN cribyn_dmr-b0 (not signed off): 27 passed; open: ir, goals; not applicable: frozen, antenna, rebuilt, faults, record
+
+Its ``record`` check wrote B0's first rows of ``signoff.csv`` and so had
+nothing to compare.
+
+T20's whole sign-off (``signoff run signoff/cribyn_dmr.toml --record``, the
+configurations and pending rows of commit dff67ae)::
+
+    PASS  lock         2 of 2 items passed
+    PASS  electrical   13 of 13 items passed
+    PASS  slack        42 of 42 items passed
+    PASS  clocks       16 of 16 items passed
+    OPEN  ir           0 of 2 items passed
+            fail drop/VDD: 4.7836 % (at most 1.5), 33.5 mV at u_lane0 (324.612, 61.602)
+            fail drop/VSS: 4.7383 % (at most 1.5), 33.2 mV at u_lane2 (196.932, 206.929)
+    PASS  lvs          7 of 7 items passed
+    PASS  drc          3 of 3 items passed
+    OPEN  goals        1 of 2 items passed
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+    figures: ... die_area_um2=1.1798e+05 ... power_mw=230.31 period_ns=1 setup_slack_ns=0.017672 hold_slack_ns=0.00467 ...
+    SIGNOFF OPEN cribyn_dmr (not signed off): 27 passed; open: ir, goals; not applicable: frozen, antenna, rebuilt, faults, record
+
+On T20 the project's checks read: flat timing +9.1 ps setup at SS and
++5.3 ps hold at FF in both modes, record bus 441.5 ps (440.5 ps pin to pin
+to L0, 430.8 to L1, 404.5 to L3, 222.8 to L2); scan shift 32 of 32 chains
+intact, 49 to 6,517 flops, 54,264 scan flops in all; SLVT share 5.6% at the
+top and 11.4% for the block; IR 1.412% at most; top floorplan 25 of 25 and
+pin comparison of A0 and B0 15 of 15 (on T19's and B4's placements, which
+T20 keeps).
+
+``pictures/cribyn_dmr_a0_route.png`` is T20 after routing,
+``cribyn_dmr_b0_route.png`` B4 after routing (``make top-route-picture``),
+``cribyn_dmr_a0_congestion.png`` T19's global-route congestion map (T20's
+route is T19's), and ``cribyn_dmr_a0_place.png`` and ``cribyn_dmr_b0_place.png``
+the placements of T19 and B4 (``make top-pictures``).
+
+Open: zero global-route overflow (T20 5,387 and B4 1,237 tracks over the
+derated capacity, none over the raw tracks) and the sign-off solver's IR
+figure (a tool limitation, see ``signoff/pending``); the throughput goal.
