@@ -477,7 +477,8 @@ configurations of commit 7337a15::
     PASS  lvs          7 of 7 items passed
     PASS  drc          3 of 3 items passed
     SIGNOFF OPEN cribyn_dmr (not signed off): 28 passed; open: ir, goals; not applicable: frozen, antenna, rebuilt, faults
- Flat timing on T18 reads +11.2 ps setup at SS and
+
+Flat timing on T18 reads +11.2 ps setup at SS and
 +5.3 ps hold at FF in both modes, with the record-bus figure unchanged at
 557.7 ps. The project's IR check reads 1.41% at most.
 
