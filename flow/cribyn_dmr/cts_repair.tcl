@@ -10,6 +10,12 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_stage 4_cts_tree
 
+# SCAN ORDER
+# The top's chains are ordered again by clock arrival, now that the tree
+# stands, before hold repair pads their hops.
+source [file join [file dirname [info script]] scan_order.tcl]
+estimate_parasitics -placement
+
 # TEST MODE
 # Case analysis holds scan_mode, so repair leaves its net alone, and it
 # reaches every clock gate's test enable (T11: 0.85 ns of slew at 170 of

@@ -24,7 +24,11 @@ export CLOCK_GATE_VT = SL
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(CRIBYN_FLOW)/cts_repair.tcl
 export FLOW_SDC = $(CRIBYN_ROOT)/constraints/cribyn_dmr.func.sdc
-export HOLD_SLACK_MARGIN = 10
+# Hold is repaired to 2 ps past the constraints, which hold the clock's 10 ps
+# hold uncertainty already. At 10 ps (to T20) most of the top's hold cells
+# padded scan shift hops that met hold by 0 to 10 ps: 7,414 at the tree and
+# 11,296 after the ECO, in the trunk that overflowed.
+export HOLD_SLACK_MARGIN = 2
 export SKIP_BUFFER_REMOVAL = 1
 
 # GLOBAL ROUTE
@@ -32,9 +36,9 @@ export POST_GLOBAL_ROUTE_TCL = $(CRIBYN_ROOT)/flow/common/route_report.tcl
 
 # ECO ON THE ROUTED TOP
 # eco.tcl mends the last setup and hold misses on extracted wires, aiming a
-# few ps past sign-off's bar (ps).
+# few ps past sign-off's bar (ps); hold as far as the tree's repair did.
 export ECO_SETUP_MARGIN = 5
-export ECO_HOLD_MARGIN = 5
+export ECO_HOLD_MARGIN = 2
 
 # FINISHING
 # The partitions' routed GDS are merged in; their page and beat RAMs have no
