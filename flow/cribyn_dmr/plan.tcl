@@ -29,11 +29,14 @@ set parser_h [plan_um [$parser_master getHeight]]
 # CHANNELS AND COLUMNS
 set ahb_column 12.0
 set lane_channel 8.0
-# The trunk is twice the planned 12 um. It holds the record bus, the clock
-# trunk and the top's own logic, about 27,000 cells where the plan counted
-# 5,000; at 12 um (T8) global routing needed 3,065 tracks beside the parser
-# against 2,283, and at 24 um (T10) it routes.
-set trunk 24.0
+# The trunk is 2.5 times the planned 12 um. It holds the record bus, the
+# clock trunk and the top's own logic, about 27,000 cells where the plan
+# counted 5,000; at 12 um (T8) global routing needed 3,065 tracks beside the
+# parser against 2,283, and at 24 um (T10 to T20) it routed with 2,975 to
+# 5,387 tracks over the derated capacity. At 30 um, with the trunk's rows
+# filled to 30% in global placement, it ends 1,148 over (run Y19), against
+# 3,561 at 24 um on the same scripts (Y20).
+set trunk 30.0
 set band 30.0
 set outer_margin 2.0
 set top_margin 4.0
