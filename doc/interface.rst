@@ -179,7 +179,10 @@ The slave answers word accesses (``ahb_hsize`` = 2) at word addresses. Any
 other size, and any unmapped address, gets an ERROR response. Writes to
 read-only registers are ignored with an OKAY response. Core registers are read
 through a request and acknowledge handshake across the clock domains, so an
-access to them takes several ``hclk`` cycles with ``ahb_hreadyout`` low.
+access to them takes several ``hclk`` cycles with ``ahb_hreadyout`` low. The
+core side takes the register's value once, in the first core cycle in which
+it sees the request, so a counter reads what it held then and later counts
+in the same access do not show.
 
 .. list-table::
    :header-rows: 1

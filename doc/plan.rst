@@ -650,7 +650,9 @@ above. Its runs:
      - every register, reset values, read-only writes, unmapped addresses and
        sizes, counter clear against an increment, counter reads while lines
        leave (between the counts at the address phase and at the response),
-       and crossing accesses back to back or a few cycles apart
+       the ingress stamp read while a held beat is let go a few core cycles
+       into the request (the value of the request's first core cycle), and
+       crossing accesses back to back or a few cycles apart
    * - ``resets``
      - each reset alone in mid-traffic, both at their minimum length from a
        random start and from mid-traffic with a crossing read in flight, a
@@ -698,10 +700,6 @@ order, so the ``slots`` run sends one.
 Some logic cannot be told apart at the ports under the rules above, so no
 run can check it:
 
-- The core side of the register crossing loads its read data once per
-  access. Loading it again while the request is held returns a value the
-  register had during the access, which the interface allows, because the
-  point within the access at which a counter is read is not specified.
 - A record that ends inside the beat holding its code byte can never run
   past the ``in_last`` beat, so the boundary loop's over-length terms for
   those codes and positions have no case. Their compare of the record's end

@@ -31,6 +31,7 @@ module dmr_tb;
   localparam int AHB_TIMEOUT = 200;              // hclk cycles for one access
   localparam int SETTLE_TIMEOUT = 20000;         // clk cycles
   localparam int IDLE_MARGIN = 40;               // cycles past T before a declared idle counts as done
+  localparam int STAMP_RELEASE_EDGES = 4;        // core edges from the crossing request to the held beat's release
 
   // CLOCKS, RESETS AND PORTS
   logic clk = 1'b0;
@@ -1796,6 +1797,80 @@ module dmr_tb;
     hclk_wait(2);
   endtask
 
+  // The core side takes a counter in the first core cycle of the request, so a beat taken a few cycles
+  // later, with the request still held, must not show in the read. The bench holds that beat back and
+  // lets it go a fixed number of core edges after the request edge.
+  task automatic stamp_during_read();
+    logic [31:0] first_stamp;
+    logic [31:0] read_stamp;
+    logic [31:0] moved_stamp;
+    longint first_cycle;
+    longint request_cycle;
+    longint moved_cycle;
+    bit error;
+    int count;
+    set_idle_limit(400);
+
+    // stamp at a known transfer
+    watch_cycle = -1;
+    send(src.new_page(), src.gen_seq, 64'(1) << $urandom_range(63), MIX_ZERO);
+    src.gen_seq++;
+    watch_serial = src.beat_serial;
+    src.burst_end(0);
+    count = 0;
+    while (watch_cycle < 0 && count < 2000) begin
+      @(posedge clk);
+      count++;
+    end
+    first_cycle = watch_cycle;
+    reg_read(A_INGRESS_STAMP, first_stamp);
+
+    // one beat held until the read has reached the core side
+    watch_cycle = -1;
+    send(src.new_page(), src.gen_seq, 64'(1) << $urandom_range(63), MIX_ZERO);
+    src.gen_seq++;
+    watch_serial = src.beat_serial;
+    src.burst_end(0);
+    if (src.q_data.size() != 1 || src.q_serial[0] != watch_serial)
+      fail("bench: stamp read during a transfer expects its beat alone in the queue");
+    src.q_hold[0] = 1;
+
+    // The previous read's acknowledge must be seen low again first, or the request rises late.
+    hclk_wait(8);
+    fork
+      ahb_read(A_INGRESS_STAMP, read_stamp, error);
+      begin
+        wait (ahb_data_phase);
+        @(posedge hclk);
+        request_cycle = cycle;
+        repeat (STAMP_RELEASE_EDGES) @(posedge clk);
+        src.q_hold[0] = 0;
+      end
+    join
+    count = 0;
+    while (watch_cycle < 0 && count < 2000) begin
+      @(posedge clk);
+      count++;
+    end
+    moved_cycle = watch_cycle;
+    reg_read(A_INGRESS_STAMP, moved_stamp);
+
+    // checks
+    if (error)
+      fail("INGRESS_STAMP read across a transfer gave ERROR");
+    if (moved_cycle != request_cycle + STAMP_RELEASE_EDGES + 1)
+      fail($sformatf("bench: held beat taken %0d core edges after the request edge, expected %0d",
+                     moved_cycle - request_cycle, STAMP_RELEASE_EDGES + 1));
+    if (longint'(moved_stamp - first_stamp) != moved_cycle - first_cycle)
+      fail($sformatf("INGRESS_STAMP moved by %0d between transfers %0d cycles apart", moved_stamp - first_stamp,
+                     moved_cycle - first_cycle));
+    if (read_stamp !== first_stamp)
+      fail($sformatf("INGRESS_STAMP read %0d with a beat taken %0d core edges after the request edge, expected %0d",
+                     read_stamp, moved_cycle - request_cycle, first_stamp));
+    note($sformatf("stamp during a read: %0d, then %0d after the transfer", read_stamp, moved_stamp));
+    set_idle_limit(IDLE_RESET_VALUE);
+  endtask
+
   task automatic run_registers();
     logic [31:0] saved [8];
     logic [31:0] value;
@@ -1937,6 +2012,10 @@ module dmr_tb;
     end
     eg_mode = 0;
     end_traffic("counter reads during egress");
+
+    // counter read with an ingress transfer inside the crossing handshake
+    stamp_during_read();
+    end_traffic("stamp during a read");
 
     // accesses back to back and a few hclk cycles apart, across the return of the crossing handshake
     for (int gap = 0; gap < 8; gap++) begin
