@@ -438,29 +438,35 @@ The top is an L around the link-layer block's notch at the bottom left. From
 the partition sizes and the channels:
 
 - width: AHB column 12 um, three lanes of 119.556 um with 8 um between them,
-  and an egress column of 41 um (its 4,637 um2 of response, drain and egress
+  and an egress column of 40 um (its 4,637 um2 of response, drain and egress
   cells, flops counted at their scan twins' size, at 42% over the die's
-  height), 435.672 um in all on the site grid;
+  height), 434.700 um in all on the site grid;
 - height: the lower leg of 119.340 um partitions with 2 um above and below
-  it, the 24 um trunk channel, the upper lanes and a 4 um top margin,
-  270.810 um in all (1,003 rows);
-- the B0 strip is a tenth of the width, 43.578 um on the site grid, and the
+  it, the 30 um trunk channel, the upper lanes and a 4 um top margin,
+  276.750 um in all (1,025 rows);
+- the B0 strip is a tenth of the width, 43.470 um on the site grid, and the
   notch is what the lower leg leaves once the strip and the 10 um B0 channel
-  are set aside, 52.982 x 123.340 um.
+  are set aside, 53.090 x 123.340 um.
 
-The trunk is twice the 12 um first planned. It holds the record bus, the
+The trunk is 2.5 times the 12 um first planned. It holds the record bus, the
 clock trunk and the top's own logic, which came to about 27,000 cells after
 synthesis where the plan counted 5,000. At 12 um global routing needed 3,065
-tracks beside the parser against 2,283 (run T8), and at 24 um the top routes
-(runs T10 to T13). Global placement holds the trunk's rows to 40% density.
+tracks beside the parser against 2,283 (run T8); at 24 um the top routed
+(runs T10 to T20) with 2,975 to 5,387 tracks over the router's derated
+capacity. At 30 um, with the trunk's rows held to 30% density in global
+placement, the scan chains ordered by clock arrival once the tree stands and
+hold repaired to 2 ps past the constraints, global route ends 1,148 tracks
+over (run T21, which is trial Y19), still short of zero.
 
 The egress pins take the middle 100 um of the right edge, beside the trunk,
 and each egress output register sits at its pin.
 
 The sign-off die area (``die_area_um2``) is the bounding box of the A0
-outline, 435.672 x 270.810 um = 117,984 um2 with the partitions of runs F8
-and F9, which sign-off measured on runs T15, T17 and T18. The A0 outline is
-frozen with the RTL. B0 keeps the box and moves only the notch's inner edge:
+outline, 434.700 x 276.750 um = 120,303 um2 with the partitions of runs F8
+and F9 and the 30 um trunk, which sign-off measured on run T21 (the 24 um
+trunk of runs T15 to T20 gave 435.672 x 270.810 um = 117,984 um2). The A0
+outline is derived from the partitions' sizes and these channels at the RTL
+freeze. B0 keeps the box and moves only the notch's inner edge:
 
 .. list-table::
    :header-rows: 1
@@ -471,23 +477,23 @@ frozen with the RTL. B0 keeps the box and moves only the notch's inner edge:
      - Ingress pins
      - Other pins and partitions
    * - A0
-     - 52.982 x 123.340
+     - 53.090 x 123.340
      - the B0 strip, with rows for the top's cells, and the 10 um B0
        channel
-     - on the notch's inner edge at x = 52.982 um
+     - on the notch's inner edge at x = 53.090 um
      -
    * - B0
      - 96.560 x 123.340
      - the 10 um B0 channel
-     - moved right by 43.578 um, in the same order
+     - moved right by 43.470 um, in the same order
      - at their A0 places and orientations
 
-The strip is 5,375 um2, 4.8% of the area of A0's L. Run B3 placed both
-outlines on these figures, and run B4 routes B0 to GDS on the final
-scripts (``make top-b0-final``). The trunk has 1,541 horizontal tracks on M2, M4
-and M6 (1,192 after the router's derating), and the 30 um M6 band along the
-upper lanes adds the rest of the 1,589 tracks that the router counts for the
-552 record-bus wires and the 270 drain wires of L3.
+The strip is 5,362 um2, 4.7% of the area of A0's L. Run B5 routes B0 to
+GDS on the final scripts (``make top-b0-final``). The trunk has 1,926
+horizontal tracks on M2, M4 and M6 (1,489 after the router's derating), and
+the 30 um M6 band along the upper lanes adds the rest of the 1,886 tracks
+that the router counts for the 552 record-bus wires and the 270 drain wires
+of L3.
 
 The 8 um channels between the upper lanes hold rows. The drains of L2 and L3
 leave their lanes' right edges and cross the lanes to their right to the
@@ -588,7 +594,10 @@ Scan
 
 Every flop is a scan flop, swapped after the floorplan and stitched by
 location after global placement, and every clock gate is opened by
-``scan_mode``. The lanes have 6 chains each, the parser 4 and the top 4 (two
+``scan_mode``. At the top, once the clock tree stands, each chain keeps its
+flops and ends and is walked again in 10 um tiles by clock arrival, so that
+few shift hops are clocked later at capture than at launch and need hold
+cells (run T21: 7,151 hold cells in the top, against 11,296 on T20). The lanes have 6 chains each, the parser 4 and the top 4 (two
 on ``hclk``), wired straight to the 32 top-level scan pins. No chain changes
 clock, so none needs a lockup latch, and no chain ends on a synchronizer's
 first stage. With the flop counts above a lane chain holds about 1,324 flops

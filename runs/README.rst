@@ -425,6 +425,40 @@ and fix.
      - 0 (router); 0 (sign-off)
      - 117,984 um2 die, 42,510 top cells
      - top_route
+   * - Y1 to Y23
+     - cribyn_dmr A0
+     - trial runs on T20's scripts: scan order by clock arrival after the
+       tree, hold margin, partition nets held to M6-M7, trunk height and
+       density
+     - +7.8 (flow, after ECO, Y19)
+     - 0
+     - +2.2 (flow, after ECO, Y19)
+     - 404 to 6,322
+     - 0 (router) without layer ranges; 109,807 and 142,727 left with them
+       (Y14, Y12)
+     - 434.700 x 276.750 um with a 30 um trunk
+     - top_route
+   * - T21
+     - cribyn_dmr A0
+     - scan order by clock arrival, 2 ps hold margin, 30 um trunk at 30%
+       (Y19, commits 0f27e0e and c7bd5c2)
+     - +10.4 (sign-off)
+     - 0
+     - +0.5 (sign-off)
+     - 1,148, none short
+     - 0 (router); 0 (sign-off)
+     - 120,303 um2 die, 48,380 top cells
+     - top_route
+   * - B5
+     - cribyn_dmr B0
+     - B0 on T21's scripts, routed to GDS
+     - +12.9 (sign-off)
+     - 0
+     - +3.5 (sign-off)
+     - 845, none short
+     - 0 (router); 0 (sign-off)
+     - 120,303 um2 die, 43,332 top cells
+     - top_route
 
 The whole sign-off runs of F8 and F9, rebuilt by ``make handoff-dmr_lane``
 and ``make handoff-dmr_parser`` on commit a9a2886 and signed off with the

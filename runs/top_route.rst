@@ -697,3 +697,248 @@ the placements of T19 and B4 (``make top-pictures``).
 Open: zero global-route overflow (T20 5,387 and B4 1,237 tracks over the
 derated capacity, none over the raw tracks) and the sign-off solver's IR
 figure (a tool limitation, see ``signoff/pending``); the throughput goal.
+
+Runs T21 and B5: scan order by clock arrival, a 2 ps hold margin, a 30 um trunk, and trial runs Y1 to Y23
+---------------------------------------------------------------------------------------------------------
+
+Causes read off T20, whose global route ended 5,387 tracks over the derated
+capacity, all of it in the trunk (y = 120 to 147 um), worst above the
+parser's right half (x = 220 to 280 um):
+
+- Of the top's 51,496 cells, 11,296 were hold cells, and 10,126 of them led
+  to the SI pin of a scan flop: they padded scan shift hops. At the tree's
+  repair, after the scan-enable hold misses were mended, the worst hold
+  slack was -7.9 ps and the total -342 ps, yet 8,520 endpoints were under the
+  10 ps repair margin (the constraints already hold the clock's 10 ps hold
+  uncertainty), and 7,414 hold cells went in. Every padded hop joined flops
+  on different leaves of the tree, almost all behind different clock gates,
+  whose late and early arrivals differ by the derate over the unshared part
+  of the tree as well as by skew.
+- Across the cut at x = 240 um inside the trunk, the route's guides held 497
+  horizontal runs of record nets (170 on M2, 196 on M4), 104 of drains, 107
+  of other partition outputs and 352 of the top's own nets; the drain,
+  egress and response logic sits there at about 30% cell density.
+
+Trial runs, judged at global route (overflow over the derated capacity;
+none was over the raw tracks) and, where marked, after detailed routing.
+"From T20" means from T20's placement; the others start at the floorplan.
+Hold cells are those that the tree's repair inserted:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Hold cells
+     - Overflow
+     - Outcome
+   * - Y1
+     - from T20: chains ordered again by clock arrival after the tree
+       (``scan_order.tcl``), 10 ps hold margin
+     - 6,774
+     - 5,110
+     - hops clocked over 5 ps later at capture: 803 as stitched, 55
+       reordered
+   * - Y2
+     - Y1 with the tree builder allowed to copy clock gates
+     - 6,774
+     - 5,110
+     - the same tree; no effect
+   * - Y3
+     - 30 um trunk and Y1's order, 10 ps margin
+     - 6,514
+     - 4,053
+     -
+   * - Y4
+     - from T20: 2 ps hold margin, chains as stitched
+     - 6,464
+     - 5,365
+     -
+   * - Y5
+     - from T20: 2 ps margin and Y1's order
+     - 3,786
+     - 3,264
+     - detailed route ends with no violation
+   * - Y6, Y7
+     - Y5's tree with the record nets held to M6-M7, or M4-M7
+     - 3,786
+     - 3,966 and 3,310
+     - global route alone
+   * - Y8
+     - Y5's tree with every net from a partition output held to M6-M7
+     - 3,786
+     - 2,816
+     - 3,172 of the 6,554 nets leave the range somewhere
+   * - Y9
+     - from T20: 2 ps margin, each leaf buffer's flops walked together,
+       leaves in 20 um tiles
+     - 222
+     - 6,322
+     - 32 mm more wire, in long shift hops along the trunk
+   * - Y10
+     - from T20: 2 ps margin, each leaf's flops together within 10 um tiles
+     - 1,853
+     - 4,437
+     -
+   * - Y11
+     - 24 um trunk, 2 ps margin, Y1's order, partition nets on M6-M7
+     - 3,211
+     - 1,579
+     -
+   * - Y12
+     - Y11 with a 30 um trunk
+     - 2,906
+     - 614
+     - detailed routing did not close: 142,727 violations left (M6 and M7
+       shorts, V6 cut spacing), the router stopped; a higher limit on the
+       global router's rounds changes nothing (it ends after 26 rounds)
+   * - Y13
+     - Y11 with a 36 um trunk
+     - 3,625
+     - 3,223
+     -
+   * - Y14
+     - Y12 with the partition nets on M5-M7
+     - 2,402
+     - 738
+     - detailed routing did not close: 109,807 violations left
+   * - Y15
+     - Y14 with a 0 ps hold margin
+     - 1,705
+     - 1,406
+     -
+   * - Y16
+     - Y14 with a 24 um trunk
+     - 2,238
+     - 1,543
+     -
+   * - Y17
+     - Y12 with the trunk's rows at 30% in global placement
+     - 2,935
+     - 404
+     - not routed: the layer ranges had failed detailed routing
+   * - Y18
+     - 30 um trunk, 2 ps margin, Y1's order, no layer ranges, trunk at 40%
+     - 2,992
+     - 3,006
+     -
+   * - Y19
+     - Y18 with the trunk at 30%
+     - 5,094
+     - 1,148
+     - detailed route ends with no violation; adopted as T21
+   * - Y20
+     - Y19 with a 24 um trunk
+     - 2,195
+     - 3,561
+     -
+   * - Y21
+     - Y19 with the partition nets on M5-M7
+     - 3,358
+     - 437
+     - not routed, for Y12's and Y14's reason
+   * - Y22, Y23
+     - Y19 with another placement seed set in the environment
+     - 5,094
+     - 1,148
+     - the same layout as Y19: the setting did not reach the placer
+
+Holding the partition nets to M6 and M7 gave the lowest global-route
+figures, but every such layout failed detailed routing: each repeater of
+these nets in the trunk needs a via stack from M1 to M6, and the vias and
+M6 wires that the global router counts as fitting do not fit. That change
+was dropped. The figures move by a factor of two between neighbouring
+settings (Y12 and Y13, Y18 and Y19), and no second draw of one setting could
+be made (Y22, Y23), so each figure is one draw and the spread is not known.
+
+Adopted (commits 0f27e0e and c7bd5c2): the scan order by clock arrival
+after the tree, hold repair to 2 ps past the constraints at the tree and in
+the routed ECO, the 30 um trunk and the trunk's rows at 30% in global
+placement. T21 is Y19 carried through route, ECO and finishing on those
+commits' scripts (the worktree of Y19 differs from them in comments only):
+global route 1,148 tracks over the derated capacity, none over the raw
+tracks; detailed route with no violation; the ECO starts at -34.1 ps setup
+and -14.9 ps hold on extracted wires (143 hold misses, on shift hops, for
+which it inserts 2,051 hold cells) and ends at +7.8 ps and +2.2 ps, with no
+router violation after it. The top has 48,380 cells (T20: 51,496), 7,151 of
+them hold cells (T20: 11,296). The die is 434.700 x 276.750 um =
+120,303 um2 (T20: 117,984 um2).
+
+B5 is B0 on the same scripts (``make top-b0-floorplan top-b0-place
+top-b0-grt top-b0-route top-b0-eco top-b0-final``): global route 845 tracks
+over the derated capacity (B4: 1,237), now mostly vertical, in the B0
+channel and at the notch's top corner (x = 80 to 120 um, y = 108 to
+126 um); the ECO goes from +21.4 / -2.5 ps to +8.2 / +3.7 ps, 43,332 top
+cells, no router violation.
+
+The project's checks on T21 and B5 (on main's build, commit c7bd5c2):
+flat timing passes in both modes, +9.0 ps setup at SS and +2.2 ps hold at
+FF, shift setup +348.5 ps, record bus 437.3 ps from the parser's last cell
+to the lane's first cell (pin to pin 436.9 ps to L3, 433.1 to L0, 393.7 to
+L1, 247.5 to L2, ``make top-record-report``); scan shift 32 of 32 chains
+intact, 49 to 6,517 flops, 54,264 scan flops; SLVT share 7.9% at the top
+and 12.0% for the block; the top's IR drop 1.412% at most on A0 and on B0;
+top floorplan 25 of 25 (A0 notch 53.090 x 123.340 um, B0 notch 96.560 x
+123.340 um, strip 43.470 um); pin comparison of A0 and B0 15 of 15.
+
+T21's whole sign-off (``signoff run signoff/cribyn_dmr.toml --record``,
+on commit c7bd5c2's layout, with ``signoff/pending`` as committed with this
+record)::
+
+    PASS  lock         2 of 2 items passed
+    PASS  electrical   13 of 13 items passed
+    PASS  slack        42 of 42 items passed
+    PASS  clocks       16 of 16 items passed
+    OPEN  ir           0 of 2 items passed
+            fail drop/VDD: 4.7836 % (at most 1.5), 33.5 mV at u_lane0 (324.612, 61.602)
+            fail drop/VSS: 4.7383 % (at most 1.5), 33.2 mV at u_lane2 (196.932, 212.881)
+    PASS  lvs          7 of 7 items passed
+    PASS  drc          3 of 3 items passed
+            note: the deck ran on 247 of the die's 1232 windows; --seed draws others
+    OPEN  goals        1 of 2 items passed
+    figures: ... die_area_um2=1.203e+05 ... power_mw=229.85 period_ns=1 setup_slack_ns=0.010356 hold_slack_ns=0.000532 ...
+    SIGNOFF OPEN cribyn_dmr (not signed off): 27 passed; open: ir, goals; not applicable: frozen, antenna, rebuilt, faults, record
+
+Hold holds by 0.5 ps at sign-off, against 2.2 ps in the flow's ECO and in
+flat timing: with the 2 ps repair margin there is little left for the
+difference between the flow's extraction and sign-off's. The ``ir`` item
+reads the same figures as on T20, so its 'tool:' row stands. A first try
+ran the A0 and B0 sign-offs side by side; the machine ran out of memory and
+both ended without a verdict, so each whole run now goes alone.
+
+B5's whole sign-off (``signoff run signoff/cribyn_dmr-b0.toml --record``,
+run alone after T21's)::
+
+    PASS  electrical   13 of 13 items passed
+    PASS  slack        42 of 42 items passed
+    PASS  clocks       16 of 16 items passed
+    OPEN  ir           0 of 2 items passed
+            fail drop/VDD: 4.7836 % (at most 1.5), 33.5 mV at u_lane0 (324.612, 61.602)
+            fail drop/VSS: 4.7383 % (at most 1.5), 33.2 mV at u_lane2 (196.932, 212.881)
+    PASS  lvs          7 of 7 items passed
+    PASS  drc          3 of 3 items passed
+            note: the deck ran on 247 of the die's 1232 windows; --seed draws others
+    OPEN  goals        1 of 2 items passed
+    figures: ... die_area_um2=1.203e+05 ... power_mw=228.93 period_ns=1 setup_slack_ns=0.012891 hold_slack_ns=0.003514 ...
+    SIGNOFF OPEN cribyn_dmr-b0 (not signed off): 27 passed; open: ir, goals; not applicable: frozen, antenna, rebuilt, faults, record
+
+The mutation check passed its bars (26 of 30 and 14 of 20 needed) on T21
+and B5 with two survivors, the same as on T20 and B4:
+
+- ``read_data`` in the register crossing with ``!acknowledge`` stuck at 1,
+  which reloads the read data for as long as the request is seen. The
+  ``registers`` run now reads the ingress stamp while a held beat is let go
+  a few core cycles into the request, and the interface document states
+  that the value is taken in the request's first core cycle (commit
+  e0fb614). Sign-off's bench and mutation checks at the top, run again on
+  that commit (``--only bench,mutants``), pass with this mutant caught; the
+  bench group passes at the lane and the parser too.
+- ``over`` in the parser's boundary loop with ``last_present`` stuck at 1.
+  The mutation is on one gate, for a record that ends at byte 28 of its
+  first beat, whose compare against the end of the last beat is false for
+  every beat. An equivalence proof with the open synthesis tool (induction,
+  990 of 990 points) shows the copy with that gate mutated equal to the RTL;
+  sign-off's own proof did not decide within its time, so it stays a
+  survivor. The same mutation on every instance of the term is caught by 11
+  of the 12 runs. This is the case that the plan lists as one no run can
+  check.
