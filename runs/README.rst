@@ -425,11 +425,11 @@ and fix.
      - 0 (router); 0 (sign-off)
      - 117,984 um2 die, 42,510 top cells
      - top_route
-   * - Y1 to Y23
+   * - Y1 to Y24
      - cribyn_dmr A0
      - trial runs on T20's scripts: scan order by clock arrival after the
        tree, hold margin, partition nets held to M6-M7, trunk height and
-       density
+       density, row halo
      - +7.8 (flow, after ECO, Y19)
      - 0
      - +2.2 (flow, after ECO, Y19)

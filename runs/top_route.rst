@@ -698,7 +698,7 @@ Open: zero global-route overflow (T20 5,387 and B4 1,237 tracks over the
 derated capacity, none over the raw tracks) and the sign-off solver's IR
 figure (a tool limitation, see ``signoff/pending``); the throughput goal.
 
-Runs T21 and B5: scan order by clock arrival, a 2 ps hold margin, a 30 um trunk, and trial runs Y1 to Y23
+Runs T21 and B5: scan order by clock arrival, a 2 ps hold margin, a 30 um trunk, and trial runs Y1 to Y24
 ---------------------------------------------------------------------------------------------------------
 
 Causes read off T20, whose global route ended 5,387 tracks over the derated
@@ -842,6 +842,12 @@ Hold cells are those that the tree's repair inserted:
      - 5,094
      - 1,148
      - the same layout as Y19: the setting did not reach the placer
+   * - Y24
+     - T21's scripts with rows kept 2 um (was 0.5 um) from the partitions'
+       top and bottom edges
+     - 3,501
+     - 965
+     - within the spread of neighbouring settings; not adopted
 
 Holding the partition nets to M6 and M7 gave the lowest global-route
 figures, but every such layout failed detailed routing: each repeater of
