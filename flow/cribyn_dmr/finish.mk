@@ -36,9 +36,10 @@ export POST_GLOBAL_ROUTE_TCL = $(CRIBYN_ROOT)/flow/common/route_report.tcl
 
 # ECO ON THE ROUTED TOP
 # eco.tcl mends the last setup and hold misses on extracted wires, aiming a
-# few ps past sign-off's bar (ps); hold as far as the tree's repair did.
+# few ps past sign-off's bar (ps). At 2 ps for hold, T21 held by 2.2 ps in
+# the flow and by 0.5 ps at sign-off.
 export ECO_SETUP_MARGIN = 5
-export ECO_HOLD_MARGIN = 2
+export ECO_HOLD_MARGIN = 4
 
 # FINISHING
 # The partitions' routed GDS are merged in; their page and beat RAMs have no
