@@ -463,7 +463,7 @@ and each egress output register sits at its pin.
 
 The sign-off die area (``die_area_um2``) is the bounding box of the A0
 outline, 434.700 x 276.750 um = 120,303 um2 with the partitions of runs F8
-and F9 and the 30 um trunk, which sign-off measured on run T21 (the 24 um
+and F9 and the 30 um trunk, which sign-off measured on runs T21 and T22 (the 24 um
 trunk of runs T15 to T20 gave 435.672 x 270.810 um = 117,984 um2). The A0
 outline is derived from the partitions' sizes and these channels at the RTL
 freeze. B0 keeps the box and moves only the notch's inner edge:

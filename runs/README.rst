@@ -459,6 +459,27 @@ and fix.
      - 0 (router); 0 (sign-off)
      - 120,303 um2 die, 43,332 top cells
      - top_route
+   * - T22
+     - cribyn_dmr A0
+     - T21's route with the ECO aiming 4 ps past the constraints for hold
+       (commit a2e4843)
+     - +27.7 (sign-off)
+     - 0
+     - +2.5 (sign-off)
+     - 1,148 (T21's route), none short
+     - 0 (router); 0 (sign-off)
+     - 120,303 um2 die, 49,199 top cells
+     - top_route
+   * - B6
+     - cribyn_dmr B0
+     - B5's route with T22's ECO
+     - +13.1 (sign-off)
+     - 0
+     - +4.5 (sign-off)
+     - 845 (B5's route), none short
+     - 0 (router); 0 (sign-off)
+     - 120,303 um2 die, 43,441 top cells
+     - top_route
 
 The whole sign-off runs of F8 and F9, rebuilt by ``make handoff-dmr_lane``
 and ``make handoff-dmr_parser`` on commit a9a2886 and signed off with the

@@ -1,34 +1,34 @@
 name,figure,value
 cribyn_dmr,bench_ingress_to_write_cycles,14
 cribyn_dmr,bench_lines_per_kcycle,984
-cribyn_dmr,cell_area_um2,8076.52
+cribyn_dmr,cell_area_um2,8123.92
 cribyn_dmr,core_area_um2,120303
 cribyn_dmr,die_area_um2,120303
 cribyn_dmr,excepted_endpoints,438
 cribyn_dmr,exceptions,12
-cribyn_dmr,hold_slack_ns,0.000532
+cribyn_dmr,hold_slack_ns,0.002492
 cribyn_dmr,max_delays_ns,3
 cribyn_dmr,period_ns,1
-cribyn_dmr,power_mw,229.851
-cribyn_dmr,setup_slack_ns,0.010356
+cribyn_dmr,power_mw,229.902
+cribyn_dmr,setup_slack_ns,0.027685
 cribyn_dmr,synth_cells,26857
 cribyn_dmr,timed_endpoints,59555
-cribyn_dmr,wire_length_um,862875
+cribyn_dmr,wire_length_um,865222
 cribyn_dmr-b0,bench_ingress_to_write_cycles,14
 cribyn_dmr-b0,bench_lines_per_kcycle,984
-cribyn_dmr-b0,cell_area_um2,7807.47
+cribyn_dmr-b0,cell_area_um2,7813.87
 cribyn_dmr-b0,core_area_um2,120303
 cribyn_dmr-b0,die_area_um2,120303
 cribyn_dmr-b0,excepted_endpoints,438
 cribyn_dmr-b0,exceptions,12
-cribyn_dmr-b0,hold_slack_ns,0.003514
+cribyn_dmr-b0,hold_slack_ns,0.004521
 cribyn_dmr-b0,max_delays_ns,3
 cribyn_dmr-b0,period_ns,1
 cribyn_dmr-b0,power_mw,228.935
-cribyn_dmr-b0,setup_slack_ns,0.012891
+cribyn_dmr-b0,setup_slack_ns,0.013118
 cribyn_dmr-b0,synth_cells,26857
 cribyn_dmr-b0,timed_endpoints,59555
-cribyn_dmr-b0,wire_length_um,804280
+cribyn_dmr-b0,wire_length_um,804417
 dmr_lane,bench_ingress_to_write_cycles,14
 dmr_lane,bench_lines_per_kcycle,984
 dmr_lane,cell_area_um2,4702.56

@@ -948,3 +948,60 @@ and B5 with two survivors, the same as on T20 and B4:
   survivor. The same mutation on every instance of the term is caught by 11
   of the 12 runs. This is the case that the plan lists as one no run can
   check.
+
+Runs T22 and B6: the ECO's hold margin
+--------------------------------------
+
+T21 held by 2.2 ps in the flow's ECO and in flat timing but by only 0.5 ps
+at sign-off, so the routed ECO now aims 4 ps past the constraints for hold
+(the tree's repair keeps 2 ps). On T21's route (``make top-eco top-final``,
+commit a2e4843) the ECO's rounds end at:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - ECO setup / hold (ps)
+     - Top cells
+     - Sign-off setup / hold (ps)
+   * - T21 (2 ps)
+     - +7.8 / +2.2
+     - 48,380
+     - +10.4 / +0.5
+   * - T22 (4 ps)
+     - +25.7 / +4.1
+     - 49,199
+     - +27.7 / +2.5
+   * - B5 (2 ps)
+     - +8.2 / +3.7
+     - 43,332
+     - +12.9 / +3.5
+   * - B6 (4 ps)
+     - +6.9 / +4.6
+     - 43,441
+     - +13.1 / +4.5
+
+The router leaves no violation after either ECO. T22's whole sign-off
+(``signoff run signoff/cribyn_dmr.toml --record``)::
+
+    PASS  slack        42 of 42 items passed
+    OPEN  ir           0 of 2 items passed
+            fail drop/VDD: 4.7836 % (at most 1.5), 33.5 mV at u_lane0 (324.612, 61.602)
+            fail drop/VSS: 4.7383 % (at most 1.5), 33.2 mV at u_lane2 (196.932, 212.881)
+    PASS  lvs          7 of 7 items passed
+    PASS  drc          3 of 3 items passed
+    OPEN  goals        1 of 2 items passed
+    figures: ... die_area_um2=1.203e+05 ... power_mw=229.9 period_ns=1 setup_slack_ns=0.027685 hold_slack_ns=0.002492 ...
+    SIGNOFF OPEN cribyn_dmr (not signed off): 27 passed; open: ir, goals; not applicable: frozen, antenna, rebuilt, faults, record
+
+Its mutation check, now with the ``registers`` run of commit e0fb614,
+catches 29 of 30 and 20 of 20, with the parser loop's ``over`` gate as the
+one survivor. The project's checks on T22: flat timing +32.8 ps setup at SS
+and +3.9 ps hold at FF in both modes, record bus 423.4 ps (423.2 ps pin to
+pin, to L0), scan shift 32 of 32 chains intact, SLVT share 7.8% at the top
+and 12.0% for the block, IR 1.412% at most on A0 and B0. T22 and B6 keep
+T21's and B5's placement and global route, so the floorplan, pin and
+overflow figures are theirs. B6's whole sign-off (``signoff run
+signoff/cribyn_dmr-b0.toml --record``, run alone after T22's) ends in
+SIGNOFF OPEN with 27 checks passed and the same two open, ir (4.7836% and
+4.7383%) and goals; 228.94 mW.
