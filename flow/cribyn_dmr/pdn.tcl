@@ -25,7 +25,11 @@ add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.0
 add_pdn_connect -grid top -layers {M1 M2}
 # The default V6 arrays put cuts 34 nm apart, under the 45 nm rule (T15: 31,530 markers).
-add_pdn_connect -grid top -layers {M2 M7} -cut_pitch {0.34 0.08}
+# The stacks' M3 to M6 pads sit on routing tracks, at a cut pitch of 0.288 um, which the M3
+# and the M4/M5 pitches both divide. Off the tracks, each M4 and M6 pad blocked two tracks of
+# the trunk's horizontal routes on every row: global route ended 1,148 tracks over on T22's
+# scripts and 194 with the pads on tracks (run Z1).
+add_pdn_connect -grid top -layers {M2 M7} -cut_pitch {0.288 0.08} -ongrid {M3 M4 M5 M6}
 
 # LANES
 # A VDD and VSS pair of M6 straps every 10.64 um, the lane's height over 11,
