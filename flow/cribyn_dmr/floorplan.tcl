@@ -48,11 +48,14 @@ foreach layer [$tech getLayers] {
 
 # ROWS
 # Cells go only in the trunk channel, the AHB and egress columns, the channels between the
-# upper lanes and (in A0) the B0 strip. Every other gap is a plain channel, so the rows there
-# are removed. The drains of L2 and L3 leave their lanes' right edges and run over the lanes
-# to their right to the response buffers: L3's took 335 um of unbuffered M6 on the resized
-# lanes (T15: 0.62 ns of slew at SS, 46.2 fF on a 46.1 fF driver), so the channels between
-# the upper lanes hold rows for their repeaters.
+# upper lanes and the ingress buffers' place beside the notch: the B0 strip in A0, the B0
+# channel in B0. Every other gap is a plain channel, so the rows there are removed. Without
+# rows in the B0 channel, B0's ingress buffers stood in the trunk, and each ingress wire ran
+# up the channel and back down to the parser (run Z2: 738 tracks of vertical overflow there,
+# 67 with the rows, Z3). The drains of L2 and L3 leave their lanes' right edges and run over
+# the lanes to their right to the response buffers: L3's took 335 um of unbuffered M6 on the
+# resized lanes (T15: 0.62 ns of slew at SS, 46.2 fF on a 46.1 fF driver), so the channels
+# between the upper lanes hold rows for their repeaters.
 set band_top [expr { $::plan(die_h) - $::plan(top_margin) }]
 set regions [list \
   [list 0 $::plan(leg_h) $::plan(die_w) $::plan(band_y)] \
@@ -60,7 +63,9 @@ set regions [list \
   [list [expr { $::plan(lane_x,3) + $::plan(lane_w) }] $::plan(band_y) $::plan(lane_x,2) $band_top] \
   [list [expr { $::plan(lane_x,2) + $::plan(lane_w) }] $::plan(band_y) $::plan(lane_x,1) $band_top] \
   [list $::plan(egress_x) 0 $::plan(die_w) $::plan(die_h)]]
-if { !$::plan(b0) } {
+if { $::plan(b0) } {
+  lappend regions [list $::plan(notch_w) 0 $::plan(parser_x) $::plan(leg_h)]
+} else {
   lappend regions [list $::plan(notch_w) 0 [expr { $::plan(notch_w) + $::plan(b0_shift) }] $::plan(leg_h)]
 }
 
