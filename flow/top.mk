@@ -134,11 +134,13 @@ top-defs:
 	$(call top_def,cribyn_dmr,5_1_grt)
 	$(call top_def,cribyn_dmr-b0,2_floorplan)
 	$(call top_def,cribyn_dmr-b0,3_place)
+	$(call top_def,cribyn_dmr-b0,5_1_grt)
 
 top-pictures: top-defs
 	$(call top_picture,cribyn_dmr,3_place)
 	$(call top_picture,cribyn_dmr,5_1_grt,congestion)
 	$(call top_picture,cribyn_dmr-b0,3_place)
+	$(call top_picture,cribyn_dmr-b0,5_1_grt,congestion)
 
 # Both routed outlines, from the final DEFs that top-final and top-b0-final leave
 .PHONY: top-route-picture
