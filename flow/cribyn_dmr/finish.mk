@@ -36,11 +36,11 @@ export POST_GLOBAL_ROUTE_TCL = $(CRIBYN_ROOT)/flow/common/route_report.tcl
 
 # ECO ON THE ROUTED TOP
 # eco.tcl mends the last setup and hold misses on extracted wires, aiming a
-# few ps past sign-off's bar (ps). Sign-off reads hold up to 4 ps lower than
-# the flow: at 4 ps, B7 held by 4.4 ps in the flow and by 0.5 ps at sign-off
-# (T21 at 2 ps: 2.2 and 0.5 ps).
+# few ps past sign-off's bar (ps). At 2 ps for hold, T21 held by 2.2 ps in
+# the flow and by 0.5 ps at sign-off. At 6 ps the A0 record bus took 453.5 ps
+# against its 450 ps budget (T24), so A0 keeps 4 ps; B0 sets its own.
 export ECO_SETUP_MARGIN = 5
-export ECO_HOLD_MARGIN = 6
+export ECO_HOLD_MARGIN = 4
 
 # FINISHING
 # The partitions' routed GDS are merged in; their page and beat RAMs have no
