@@ -90,8 +90,11 @@ Bench runs are named by their plusarg (``+test=NAME``).
        wires plus clock and control.
      - Moderate
      - The bus runs on M4 and M6 in the channel and on M6 over a 30 um band
-       along the upper lanes, where the top leaves out its M6 straps.
-     - Top-level global route overflow and congestion map
+       along the upper lanes, where the top leaves out its M6 straps. Since
+       run T13 the lanes' M6 strap pairs cross the band again, for the
+       lanes' supply. The trunk grew to 30 um (run T21).
+     - Top-level global route overflow and congestion map; not met (A0 194
+       and B0 67 tracks over the derated capacity, runs T23 and B7)
    * - SR-1
      - A closed slot kept merging after its eligibility was latched. Frame 108
        merged, the slot drained, and frame 107 took a new slot, so the media

@@ -455,8 +455,13 @@ tracks beside the parser against 2,283 (run T8); at 24 um the top routed
 (runs T10 to T20) with 2,975 to 5,387 tracks over the router's derated
 capacity. At 30 um, with the trunk's rows held to 30% density in global
 placement, the scan chains ordered by clock arrival once the tree stands and
-hold repaired to 2 ps past the constraints, global route ends 1,148 tracks
-over (run T21, which is trial Y19), still short of zero.
+hold repaired to 2 ps past the constraints, global route ended 1,148 tracks
+over (run T21). Most of that was the top grid's own doing: the via stacks
+from the rails to the M7 straps left an M4 and an M6 pad off the routing
+tracks on every rail, each blocking two tracks. With the pads on the tracks
+global route ends 194 tracks over (run T23), still short of zero, and B0
+ends 67 over once its channel beside the notch holds the ingress buffers
+(run B7).
 
 The egress pins take the middle 100 um of the right edge, beside the trunk,
 and each egress output register sits at its pin.
@@ -484,12 +489,13 @@ freeze. B0 keeps the box and moves only the notch's inner edge:
      -
    * - B0
      - 96.560 x 123.340
-     - the 10 um B0 channel
+     - the 10 um B0 channel, with rows for the ingress buffers
      - moved right by 43.470 um, in the same order
      - at their A0 places and orientations
 
-The strip is 5,362 um2, 4.7% of the area of A0's L. Run B5 routes B0 to
-GDS on the final scripts (``make top-b0-final``). The trunk has 1,926
+The strip is 5,362 um2, 4.7% of the area of A0's L. B0's ingress buffers
+stand in its 10 um channel beside their ports, as A0's stand in the strip.
+Run B7 routes B0 to GDS on the final scripts (``make top-b0-final``). The trunk has 1,926
 horizontal tracks on M2, M4 and M6 (1,489 after the router's derating), and
 the 30 um M6 band along the upper lanes adds the rest of the 1,886 tracks
 that the router counts for the 552 record-bus wires and the 270 drain wires
@@ -508,7 +514,9 @@ Layers and power grid
 The lanes route M2 to M5 with M1 and M2 rails and M5 straps, supply pins on
 M5. The parser routes M2 to M6 with supply pins on M6. The top routes to M7,
 with M6 straps over the lanes and M7 straps everywhere, supply pins on M7.
-Static IR drop is shared as 1.5% of VDD for each partition and 1.5% for the
+The top's rails join the M7 straps through via stacks whose M3 to M6 pads
+sit on the routing tracks (two cuts on each via, 0.288 um apart), so that
+each pad takes one track of its layer. Static IR drop is shared as 1.5% of VDD for each partition and 1.5% for the
 top, at 4 mW per 256x64 and 2 mW per 64x64 SRAM.
 
 The lanes' M5 pins are 0.12 um wide, so they carry little current along

@@ -480,6 +480,61 @@ and fix.
      - 0 (router); 0 (sign-off)
      - 120,303 um2 die, 43,441 top cells
      - top_route
+   * - Z1 to Z11
+     - cribyn_dmr A0 and B0
+     - trial runs on T22's scripts: the grid's via pads on the routing
+       tracks, rows in B0's channel, trunk height and density, the placer's
+       routability target
+     - +7.9 (flow, A0, Z1)
+     - 0
+     - +4.0 (flow, A0, Z1)
+     - A0 106 to 2,087; B0 738 (Z2) and 67 (Z3)
+     - 0 (router, Z1 and Z3)
+     - 434.700 x 276.750 um
+     - top_route
+   * - T23
+     - cribyn_dmr A0
+     - pads on tracks (commit 8868d68); ``make signoff`` from a clean clone
+       of commit 734cb5f
+     - +18.3 (sign-off)
+     - 0
+     - +2.3 (sign-off)
+     - 194, none short
+     - 0 (router); 0 (sign-off)
+     - 120,303 um2 die, 47,018 top cells
+     - top_route
+   * - B7
+     - cribyn_dmr B0
+     - T23's scripts and rows in B0's channel (commit 734cb5f), the same
+       clean build
+     - +11.5 (sign-off)
+     - 0
+     - +0.5 (sign-off)
+     - 67, none short
+     - 0 (router); 0 (sign-off); ``record`` failed on wire length
+     - 120,303 um2 die, 41,682 top cells
+     - top_route
+   * - T24
+     - cribyn_dmr A0
+     - T23's route with the ECO aiming 6 ps past the constraints for hold
+       (commit 9ba8374); not kept
+     - +18.0 (sign-off)
+     - 0
+     - +4.7 (sign-off)
+     - 194 (T23's route)
+     - 0 (router); 0 (sign-off)
+     - record bus 453.5 ps in flat timing, over its 450 ps budget
+     - top_route
+   * - B8
+     - cribyn_dmr B0
+     - B7's route with the 6 ps hold margin (commit 90f13bd)
+     - +12.5 (sign-off)
+     - 0
+     - +1.9 (sign-off)
+     - 67 (B7's route), none short
+     - 0 (router); 0 (sign-off)
+     - 120,303 um2 die, 41,523 top cells
+     - top_route
 
 The whole sign-off runs of F8 and F9, rebuilt by ``make handoff-dmr_lane``
 and ``make handoff-dmr_parser`` on commit a9a2886 and signed off with the
