@@ -22,6 +22,11 @@ remove_fillers
 # reaches every clock gate's test enable (T17 sign-off: 0.48 ns of slew at 23
 # of them after routing). The case is lifted while the routed repair runs.
 unset_case_analysis [get_ports scan_mode]
+# RECORD-BUS BUDGET ON THE ROUTED WIRES
+# Each record limit is set again from the routed clock-to-pin delay of the
+# parser's pin (record_budget.tcl).
+set record_budget_reset 1
+source [file join [file dirname [info script]] record_budget.tcl]
 source $::env(ROUTED_REPAIR_HOOK)
 set_case_analysis 0 [get_ports scan_mode]
 

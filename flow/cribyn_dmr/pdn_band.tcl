@@ -10,3 +10,6 @@ foreach obstruction [$block getObstructions] {
     odb::dbObstruction_destroy $obstruction
   }
 }
+
+# SHARED V5 AND V6 CUTS
+source [file join [file dirname [info script]] pdn_share.tcl]

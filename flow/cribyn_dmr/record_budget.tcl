@@ -16,6 +16,11 @@
 # every later stage reads, carries the limits. Set before global placement
 # instead (run X8), they reached that stage alone and the bus came out at
 # 663 ps.
+# The routed ECO sources it again on the extracted wires, with
+# record_budget_reset set, and each limit is then set anew from the routed
+# clock-to-pin delay: on run T25 a repeater beside the parser's pin cut that
+# delay from 289.6 ps at the floorplan to 276.4 ps, so the floorplan's limit
+# let the pin-to-pin delay reach 450.0 ps where it aimed at 440 ps.
 set record_budget_ps 450.0
 set record_margin_ps 10.0
 set record_limits 0
@@ -45,6 +50,9 @@ foreach parser_pin [get_pins -of_objects [get_cells -filter "ref_name == dmr_par
     set clock_to_pin [sta::time_sta_ui [expr { $pin_arrival - [$end source_clk_latency] }]]
     set setup [sta::time_sta_ui [$end margin]]
     set limit [expr { $record_budget_ps - $record_margin_ps + $clock_to_pin + $setup }]
+    if { [info exists record_budget_reset] && $record_budget_reset } {
+      unset_path_exceptions -setup -through $parser_pin -to [$end pin]
+    }
     set_max_delay [format %.1f $limit] -ignore_clock_latency -through $parser_pin -to [$end pin]
     incr record_limits
   }
