@@ -77,3 +77,21 @@ check-top-ir:
 
 check-top-ir-cases:
 	python3 tests/cases/top_ir/run_cases.py
+
+# TOP CELLS' IR DROP
+# The worst static drop at the top's own cell pins, read from the voltages
+# that the sign-off IR check solved (its ir folder), with the hardened
+# partitions' pins left out: the command's top figure is set by those, which
+# it loads at one node each, and so never shows the top's cells.
+.PHONY: check-cell-ir check-cell-ir-cases
+CELL_IR_DIR ?= $(BUILD)/signoff/cribyn_dmr/ir
+CELL_IR_BLOCKS := u_lane0 u_lane1 u_lane2 u_lane3 u_parser
+check-cell-ir:
+	python3 checks/cell_ir.py --ir-dir $(CELL_IR_DIR) $(addprefix --block ,$(CELL_IR_BLOCKS))
+
+# Each bad case must fail with its message; the good case must pass.
+check-cell-ir-cases:
+	python3 checks/cell_ir.py --ir-dir tests/cases/cell_ir/good --block u_lane0
+	python3 checks/cell_ir.py --ir-dir tests/cases/cell_ir/over_limit --block u_lane0 | grep -q '^FAIL VDD: 2.857%'
+	python3 checks/cell_ir.py --ir-dir tests/cases/cell_ir/bad_line --block u_lane0 | grep -q 'fields, expected 6'
+	python3 checks/cell_ir.py --ir-dir tests/cases/cell_ir/blocks_only --block u_lane0 | grep -q 'no cell pins outside'

@@ -56,6 +56,8 @@ step scan-dmr_lane python3 checks/scan_shift.py dmr_lane "$(final_netlist dmr_la
 step scan-dmr_parser python3 checks/scan_shift.py dmr_parser "$(final_netlist dmr_parser)"
 step scan-cribyn_dmr python3 checks/scan_shift.py cribyn_dmr build/cribyn_dmr/results/asap7/cribyn_dmr/base/6_final.v \
   "$(final_netlist dmr_lane)" "$(final_netlist dmr_parser)"
+step scan-cribyn_dmr-b0 python3 checks/scan_shift.py --out build/checks/scan_shift/cribyn_dmr-b0 cribyn_dmr build/cribyn_dmr-b0/results/asap7/cribyn_dmr-b0/base/6_final.v \
+  "$(final_netlist dmr_lane)" "$(final_netlist dmr_parser)"
 step four-state checks/four_state.sh all
 step vt-share make vt-share
 step floorplan-dmr_lane make check-floorplan-dmr_lane
@@ -65,6 +67,9 @@ done
 step top-pins make top-pins
 step top-floorplan make check-top-floorplan
 step top-ir make check-top-ir
+step top-ir-b0 make check-top-ir TOP_IR_DEF=build/cribyn_dmr-b0/final/cribyn_dmr.def
+step cell-ir make check-cell-ir
+step cell-ir-b0 make check-cell-ir CELL_IR_DIR=build/signoff/cribyn_dmr-b0/ir
 step flat-timing make flat-timing
 step top-record-bus make top-record-report
 

@@ -11,6 +11,7 @@ small edit of a good build, as the table says.
 | dmr_reset_sync_no_reset.sv | A copy of the reset synchronizer with the reset taken out of its release pipeline, used with `checks/four_state.sh rtl --swap rtl/dmr_reset_sync.sv=tests/cases/dmr_reset_sync_no_reset.sv`. | four-state | `in_ready is ...x` |
 | dmr_parser_scan_crossed.v | Written by hand: four chains of three scan flops, where chain 2's second flop takes its scan input from chain 1. | scan shift | `chain 2: 36 of 64 bits wrong` |
 | vt_share_slvt_heavy.v | Written by hand: a three-cell lane with two SLVT cells, one parser and a top with four lanes, given as the file for all three levels. | SLVT share | `SLVT share 66.7% is over 35%` |
+| cell_ir/over_limit, cell_ir/bad_line, cell_ir/blocks_only | Written by hand: three-pin IR solutions in the sign-off's voltage file format (`cell_ir/good` passes): one cell at 20 mV below the supply, one line with a field missing, and a VDD file with only a block's pin. Run by `make check-cell-ir-cases`. | top cells' IR drop | `FAIL VDD: 2.857%`, `fields, expected 6`, `no cell pins outside` |
 
 The placed-netlist equivalence was seen to fail on a copy of the placed lane
 netlist with one AND2 gate changed to OR2 (not equivalent) and on one with the
