@@ -30,6 +30,11 @@ export SKIP_BUFFER_REMOVAL = 1
 # GLOBAL ROUTE
 export POST_GLOBAL_ROUTE_TCL = $(COMMON_DIR)/route_report.tcl
 
+# DETAILED ROUTE
+# Supply vias that end under 40 nm from a page RAM's signal pin on its track
+# come out after the route (DRC rule M4.S.2, which the router does not hold).
+export POST_DETAIL_ROUTE_TCL = $(COMMON_DIR)/route_pin_vias.tcl
+
 # FINISHING
 # The page RAMs have no layout of their own
 export GDS_ALLOW_EMPTY = fakeram.*
