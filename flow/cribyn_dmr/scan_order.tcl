@@ -55,25 +55,39 @@ proc order_source { net } {
   return [list none ""]
 }
 
-# The element on a flop's QN net that leads to a scan-out port: the port
-# itself or the input of the buffer in front of it.
+# The element that the restitch moves to the new last flop's QN net: the
+# scan-out port itself or the input of the buffer in front of it. The walk
+# back from the port stops at a net that drives anything besides the path to
+# the port: a buffer there serves the flop's functional loads too, and moving
+# its input would hand those loads to another flop. On T25's first build the
+# placer's slew repair had put the functional loads of a chain's last flop
+# (g_response[0]'s line_high[77] of entry 1) behind the same buffer as the
+# scan-out path, and the restitch moved that buffer to the new last flop;
+# sign-off's equivalence check failed on two egress registers.
 proc order_tail { block port } {
   set bterm [$block findBTerm $port]
   set net [$bterm getNet]
   set element $bterm
   for { set depth 0 } { $depth < 16 && $net ne "NULL" } { incr depth } {
     set driver "NULL"
+    set loads 0
     foreach iterm [$net getITerms] {
       if { [$iterm isOutputSignal] } {
         set driver $iterm
+      } else {
+        incr loads
       }
     }
+    incr loads [llength [$net getBTerms]]
     if { $driver eq "NULL" } {
       break
     }
     set inst [$driver getInst]
-    if { [string match SDFH* [[$inst getMaster] getName]] } {
+    if { [string match SDFH* [[$inst getMaster] getName]] || $loads > 1 } {
       return $element
+    }
+    if { ![regexp {^(BUF|HB)} [[$inst getMaster] getName]] } {
+      utl::error FLW 966 "[$inst getName] ([[$inst getMaster] getName]) stands between $port and its flop"
     }
     set element [$inst findITerm A]
     set net [$element getNet]
