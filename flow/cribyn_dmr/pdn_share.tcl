@@ -41,7 +41,7 @@ proc share_via_layer_box { box layer } {
         [expr { $x + [$shape xMax] }] [expr { $y + [$shape yMax] }]]
     }
   }
-  utl::error FLW 907 "via [share_via_name $box] has no $layer shape"
+  utl::error FLW 972 "via [share_via_name $box] has no $layer shape"
 }
 
 proc share_centre { box } {
@@ -168,4 +168,4 @@ foreach net_name {VDD VSS} {
 foreach box [dict keys $doomed] {
   odb::dbSBox_destroy $box
 }
-utl::info FLW 906 "shared V5 and V6: $kept rails keep them, $thinned rails joined to them by $bars M5 bars"
+utl::info FLW 971 "shared V5 and V6: $kept rails keep them, $thinned rails joined to them by $bars M5 bars"

@@ -87,12 +87,12 @@ proc order_tail { block port } {
       return $element
     }
     if { ![regexp {^(BUF|HB)} [[$inst getMaster] getName]] } {
-      utl::error FLW 966 "[$inst getName] ([[$inst getMaster] getName]) stands between $port and its flop"
+      utl::error FLW 967 "[$inst getName] ([[$inst getMaster] getName]) stands between $port and its flop"
     }
     set element [$inst findITerm A]
     set net [$element getNet]
   }
-  utl::error FLW 961 "no flop drives $port"
+  utl::error FLW 968 "no flop drives $port"
 }
 
 # Buffers left driving nothing are removed, back along their inputs.
