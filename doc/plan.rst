@@ -459,9 +459,14 @@ hold repaired to 2 ps past the constraints, global route ended 1,148 tracks
 over (run T21). Most of that was the top grid's own doing: the via stacks
 from the rails to the M7 straps left an M4 and an M6 pad off the routing
 tracks on every rail, each blocking two tracks. With the pads on the tracks
-global route ends 194 tracks over (run T23), still short of zero, and B0
-ends 67 over once its channel beside the notch holds the ingress buffers
-(run B7).
+global route ends 194 tracks over (run T23), and B0 ends 67 over once its
+channel beside the notch holds the ingress buffers (run B7). The remaining
+stacks still took the horizontal tracks beside each strap; with V5, V6 and
+the M6 pad shared by four rails, each rail keeping its stack up to M5 and an
+M5 bar joining the four, A0 ends 64 tracks over (run T26) and B0 31 (run
+B9), still short of zero. With every stack above V2 taken out of the trunk
+T23's placement still ends 46 over (run Z14), which is the trunk's own
+demand.
 
 The egress pins take the middle 100 um of the right edge, beside the trunk,
 and each egress output register sits at its pin.
@@ -495,7 +500,7 @@ freeze. B0 keeps the box and moves only the notch's inner edge:
 
 The strip is 5,362 um2, 4.7% of the area of A0's L. B0's ingress buffers
 stand in its 10 um channel beside their ports, as A0's stand in the strip.
-Run B7 routes B0 to GDS on the final scripts (``make top-b0-final``). The trunk has 1,926
+Run B9 routes B0 to GDS on the final scripts (``make top-b0-final``). The trunk has 1,926
 horizontal tracks on M2, M4 and M6 (1,489 after the router's derating), and
 the 30 um M6 band along the upper lanes adds the rest of the 1,886 tracks
 that the router counts for the 552 record-bus wires and the 270 drain wires
