@@ -535,6 +535,62 @@ and fix.
      - 0 (router); 0 (sign-off)
      - 120,303 um2 die, 41,523 top cells
      - top_route
+   * - F10
+     - dmr_lane
+     - F8 rebuilt with the supply vias beside page RAM pins taken out after
+       detailed route (commit 749dda1); views as F8's, GDS less nine vias
+     - +4.5 (sign-off)
+     - 0
+     - +2.8 (sign-off)
+     - none short of tracks
+     - 0 (router); 0 (sign-off)
+     - 23,558 cells, 53.98%
+     - top_route
+   * - Z12 to Z22
+     - cribyn_dmr A0 and B0
+     - trial runs on T23's database and scripts: the grid's supply stacks
+       taken out or shared by rails, with M3 or M5 bars
+     -
+     -
+     -
+     - A0 46 to 151 on T23's placement; full flows 59 to 94 (A0), 26 to
+       38 (B0)
+     - 31,528 'rect only' on M3 (Z20); not converging (Z21)
+     -
+     - top_route
+   * - T25
+     - cribyn_dmr A0
+     - V5 and V6 shared by four rails, record limits set again in the
+       routed ECO (commit 410ec99), F10's GDS; sign-off failed equivalence
+       and gate-level simulation (scan tail); not kept
+     - +5.9 (ECO)
+     - 0
+     - +4.3 (ECO)
+     - 65, none short
+     - 0 (router)
+     - 120,303 um2 die, 48,543 top cells
+     - top_route
+   * - T26
+     - cribyn_dmr A0
+     - T25's placement, tree to GDS again with the scan tail fixed (commit
+       998ff75)
+     - +8.0 (sign-off)
+     - 0
+     - +3.2 (sign-off)
+     - 64, none short
+     - 0 (router); 0 (sign-off); ``record`` failed on wire length (first run)
+     - 120,303 um2 die, 48,586 top cells
+     - top_route
+   * - B9
+     - cribyn_dmr B0
+     - T26's scripts on the B0 outline (commit 998ff75), F10's GDS
+     - +20.0 (sign-off)
+     - 0
+     - +5.2 (sign-off)
+     - 31, none short
+     - 0 (router); 0 (sign-off)
+     - 120,303 um2 die, 43,252 top cells
+     - top_route
 
 The whole sign-off runs of F8 and F9, rebuilt by ``make handoff-dmr_lane``
 and ``make handoff-dmr_parser`` on commit a9a2886 and signed off with the

@@ -16,19 +16,19 @@ cribyn_dmr,timed_endpoints,59555
 cribyn_dmr,wire_length_um,871022
 cribyn_dmr-b0,bench_ingress_to_write_cycles,14
 cribyn_dmr-b0,bench_lines_per_kcycle,984
-cribyn_dmr-b0,cell_area_um2,7786.76
+cribyn_dmr-b0,cell_area_um2,7705.72
 cribyn_dmr-b0,core_area_um2,120303
 cribyn_dmr-b0,die_area_um2,120303
 cribyn_dmr-b0,excepted_endpoints,438
 cribyn_dmr-b0,exceptions,12
-cribyn_dmr-b0,hold_slack_ns,0.001922
+cribyn_dmr-b0,hold_slack_ns,0.005235
 cribyn_dmr-b0,max_delays_ns,3
 cribyn_dmr-b0,period_ns,1
-cribyn_dmr-b0,power_mw,227.714
-cribyn_dmr-b0,setup_slack_ns,0.01251
+cribyn_dmr-b0,power_mw,228.489
+cribyn_dmr-b0,setup_slack_ns,0.020029
 cribyn_dmr-b0,synth_cells,26857
 cribyn_dmr-b0,timed_endpoints,59555
-cribyn_dmr-b0,wire_length_um,744522
+cribyn_dmr-b0,wire_length_um,747451
 dmr_lane,bench_ingress_to_write_cycles,14
 dmr_lane,bench_lines_per_kcycle,984
 dmr_lane,cell_area_um2,4702.56
