@@ -1,19 +1,19 @@
 name,figure,value
 cribyn_dmr,bench_ingress_to_write_cycles,14
 cribyn_dmr,bench_lines_per_kcycle,984
-cribyn_dmr,cell_area_um2,8004.55
+cribyn_dmr,cell_area_um2,8283.1
 cribyn_dmr,core_area_um2,120303
 cribyn_dmr,die_area_um2,120303
 cribyn_dmr,excepted_endpoints,438
 cribyn_dmr,exceptions,12
-cribyn_dmr,hold_slack_ns,0.002258
+cribyn_dmr,hold_slack_ns,0.003151
 cribyn_dmr,max_delays_ns,3
 cribyn_dmr,period_ns,1
-cribyn_dmr,power_mw,229.873
-cribyn_dmr,setup_slack_ns,0.018346
+cribyn_dmr,power_mw,230.213
+cribyn_dmr,setup_slack_ns,0.008027
 cribyn_dmr,synth_cells,26857
 cribyn_dmr,timed_endpoints,59555
-cribyn_dmr,wire_length_um,871022
+cribyn_dmr,wire_length_um,817192
 cribyn_dmr-b0,bench_ingress_to_write_cycles,14
 cribyn_dmr-b0,bench_lines_per_kcycle,984
 cribyn_dmr-b0,cell_area_um2,7705.72
