@@ -13,6 +13,12 @@
 # route (trial runs Z18 to Z21).
 set share_rails 4
 
+# The rows beside a partition's pin edge hold the bus buffers, at two to five times the trunk's
+# power density, and four rails sharing one V5 cut raised the drop at their cells to 1.51% on
+# B9. The last $end_rails rails at each end of a run keep their own stacks: on B9's layout and
+# power, that took the worst drop at the top's cells from 1.51% to 1.36% (trial run Z23).
+set end_rails 3
+
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
 set m5 [$tech findLayer M5]
@@ -100,8 +106,11 @@ foreach net_name {VDD VSS} {
         lappend runs $run
       }
       foreach run $runs {
-        for { set first 0 } { $first < [llength $run] } { incr first $share_rails } {
-          set group [lrange $run $first [expr { $first + $share_rails - 1 }]]
+        set count [llength $run]
+        set middle [lrange $run $end_rails [expr { $count - $end_rails - 1 }]]
+        incr kept [expr { $count - [llength $middle] }]
+        for { set first 0 } { $first < [llength $middle] } { incr first $share_rails } {
+          set group [lrange $middle $first [expr { $first + $share_rails - 1 }]]
           set keep [expr { [llength $group] / 2 }]
           set low ""
           set high ""
