@@ -21,6 +21,11 @@
 # clock-to-pin delay: on run T25 a repeater beside the parser's pin cut that
 # delay from 289.6 ps at the floorplan to 276.4 ps, so the floorplan's limit
 # let the pin-to-pin delay reach 450.0 ps where it aimed at 440 ps.
+# A limit is never raised there, though. Before the routed repair a parser pin
+# can drive its whole routed net unbuffered, and its clock-to-pin delay then
+# counts a load that the repair takes away: on B10's rec_data[21] 357 ps
+# before the repair and 316 ps after, so the new limit let the repair's slew
+# buffers take the pin-to-pin delay to 475 ps.
 set record_budget_ps 450.0
 set record_margin_ps 10.0
 set record_limits 0
@@ -51,6 +56,9 @@ foreach parser_pin [get_pins -of_objects [get_cells -filter "ref_name == dmr_par
     set setup [sta::time_sta_ui [$end margin]]
     set limit [expr { $record_budget_ps - $record_margin_ps + $clock_to_pin + $setup }]
     if { [info exists record_budget_reset] && $record_budget_reset } {
+      if { [$end is_path_delay] } {
+        set limit [expr { min($limit, [sta::time_sta_ui [expr { [$end required] + [$end margin] }]]) }]
+      }
       unset_path_exceptions -setup -through $parser_pin -to [$end pin]
     }
     set_max_delay [format %.1f $limit] -ignore_clock_latency -through $parser_pin -to [$end pin]
