@@ -463,8 +463,11 @@ global route ends 194 tracks over (run T23), and B0 ends 67 over once its
 channel beside the notch holds the ingress buffers (run B7). The remaining
 stacks still took the horizontal tracks beside each strap; with V5, V6 and
 the M6 pad shared by four rails, each rail keeping its stack up to M5 and an
-M5 bar joining the four, A0 ends 64 tracks over (run T26) and B0 31 (run
-B9), still short of zero. With every stack above V2 taken out of the trunk
+M5 bar joining the four, A0 ended 64 tracks over (run T26) and B0 31 (run
+B9). The three rails at each end of a run keep their own stacks, since the
+rows beside the partitions' pin edges hold the bus buffers and draw the most
+current; on T26's placement that costs 13 tracks (run Z24). A0 now ends 119
+tracks over (run T28) and B0 11 (run B11), still short of zero. With every stack above V2 taken out of the trunk
 T23's placement still ends 46 over (run Z14), which is the trunk's own
 demand.
 
@@ -521,7 +524,9 @@ M5. The parser routes M2 to M6 with supply pins on M6. The top routes to M7,
 with M6 straps over the lanes and M7 straps everywhere, supply pins on M7.
 The top's rails join the M7 straps through via stacks whose M3 to M6 pads
 sit on the routing tracks (two cuts on each via, 0.288 um apart), so that
-each pad takes one track of its layer. Static IR drop is shared as 1.5% of VDD for each partition and 1.5% for the
+each pad takes one track of its layer. Inside a run of rails between two
+partitions, four rails share one V5 and V6 stack through an M5 bar, and the
+three rails at each end of the run keep their own. Static IR drop is shared as 1.5% of VDD for each partition and 1.5% for the
 top, at 4 mW per 256x64 and 2 mW per 64x64 SRAM.
 
 The lanes' M5 pins are 0.12 um wide, so they carry little current along

@@ -591,6 +591,61 @@ and fix.
      - 0 (router); 0 (sign-off)
      - 120,303 um2 die, 43,252 top cells
      - top_route
+   * - Z23 and Z24
+     - cribyn_dmr A0 and B0
+     - trial runs: B9's and T26's grids solved again with sign-off's power,
+       V5 and V6 copied back onto the end rails of each run (Z23); T26's
+       global route with those stacks (Z24)
+     -
+     -
+     -
+     - 77 on T26's placement (Z24; 64 without)
+     -
+     - top cells' drop on B9 1.095% and 1.363% with three end rails (Z23)
+     - top_route
+   * - T27
+     - cribyn_dmr A0
+     - full stacks on the three end rails of each run (commit bada57c),
+       ``make signoff`` from a clean clone; not kept (B10's record limits)
+     - +21.0 (flow)
+     - 0
+     - +4.2 (flow)
+     - 119, none short
+     - 0 (router)
+     - 120,303 um2 die
+     - top_route
+   * - B10
+     - cribyn_dmr B0
+     - T27's scripts on the B0 outline; not kept
+     - -51.0 (flow, record limit)
+     - -99.5
+     - +6.1 (flow)
+     - 11, none short
+     - 0 (router)
+     - ``rec_data[21]`` 474.9 ps from pin to pin
+     - top_route
+   * - T28
+     - cribyn_dmr A0
+     - the routed ECO keeps the lower record limit (commit 5a84bd6),
+       ``make signoff`` from a clean clone, F10's and F9's views rebuilt
+       the same
+     - +43.4 (sign-off)
+     - 0
+     - +3.2 (sign-off)
+     - 119, none short
+     - 0 (router); 0 (sign-off)
+     - 120,303 um2 die, 48,079 top cells
+     - top_route
+   * - B11
+     - cribyn_dmr B0
+     - T28's scripts on the B0 outline, the same clean clone
+     - +26.7 (sign-off)
+     - 0
+     - +4.9 (sign-off)
+     - 11, none short
+     - 0 (router); 0 (sign-off)
+     - 120,303 um2 die, 38,389 top cells
+     - top_route
 
 The whole sign-off runs of F8 and F9, rebuilt by ``make handoff-dmr_lane``
 and ``make handoff-dmr_parser`` on commit a9a2886 and signed off with the
