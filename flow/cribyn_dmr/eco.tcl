@@ -5,6 +5,7 @@ source [file join [file dirname [info script]] .. common stage_report.tcl]
 # The constraints written behind the clock tree, whose port delays count
 # from the tree's mean arrival
 load_design 5_3_fillcell.odb 5_route.sdc
+source [file join [file dirname [info script]] dont_use.tcl]
 set_propagated_clock [all_clocks]
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 
@@ -15,29 +16,19 @@ read_spef $::env(RESULTS_DIR)/5_eco_before.spef
 report_stage 5_eco_before
 remove_fillers
 
-# REPAIR
-# The last setup and hold misses are mended on the routed layout, by the
-# router's repair on extracted wires (hook of the tool layer).
-# Case analysis holds scan_mode, so repair would leave its net alone, and it
-# reaches every clock gate's test enable (T17 sign-off: 0.48 ns of slew at 23
-# of them after routing). The case is lifted while the routed repair runs.
-unset_case_analysis [get_ports scan_mode]
-# RECORD-BUS BUDGET ON THE ROUTED WIRES
-# Each record limit is set again from the routed clock-to-pin delay of the
-# parser's pin (record_budget.tcl).
-set record_budget_reset 1
-source [file join [file dirname [info script]] record_budget.tcl]
-source $::env(ROUTED_REPAIR_HOOK)
-set_case_analysis 0 [get_ports scan_mode]
-
 # CLOCK SLEW AT THE REGISTERS
 # Sign-off holds each register's clock pin to 60 ps at the typical corner.
 # T19 had two pins at 60.6 ps (76.5 ps at SS), behind one BUFx6f leaf buffer
 # whose net spans 45 um; the tree builder had judged it on estimated wires.
-# A clock buffer any of whose registers sees more than 70 ps at SS on the
+# A clock buffer any of whose registers sees more than 60 ps at SS on the
 # extracted wires takes the next larger size; the legalizer makes room, and
-# the buffer's nets and those of every cell it moved are routed again.
-set clock_slew_limit_ps 70.0
+# the buffer's nets and those of every cell it moved are routed again. A
+# register's clock slew is no lower at SS than at TT, so the TT limit holds;
+# with 70 ps at SS, eight of T29's register clock pins reached 62.7 ps at TT.
+# It runs before the routed repair, which then mends the paths whose clock
+# moved (T30 upsized five leaf buffers after the repair and ended 2.0 ps short
+# of setup and 3.4 ps of hold).
+set clock_slew_limit_ps 60.0
 set clock_sizes {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(RESULTS_DIR)/5_eco_clock.spef
@@ -96,6 +87,52 @@ if { [dict size $clock_resize] > 0 } {
   detailed_route -droute_end_iter 20 -verbose 0
   utl::info FLW 953 "[dict size $touched] nets routed again after the clock buffers grew"
 }
+
+
+# REPAIR
+# The last setup and hold misses are mended on the routed layout, by the
+# router's repair on extracted wires (hook of the tool layer).
+# Case analysis holds scan_mode, so repair would leave its net alone, and it
+# reaches every clock gate's test enable (T17 sign-off: 0.48 ns of slew at 23
+# of them after routing). The case is lifted while the routed repair runs.
+unset_case_analysis [get_ports scan_mode]
+# RECORD-BUS BUDGET ON THE ROUTED WIRES
+# Each record limit is set again from the routed clock-to-pin delay of the
+# parser's pin (record_budget.tcl).
+set record_budget_reset 1
+source [file join [file dirname [info script]] record_budget.tcl]
+# OUTPUT PORTS ACROSS THE LEVELS
+# Flat timing counts the port budgets from the mean clock arrival of every
+# register, the partitions' included. On T29 that lay 38.9 ps before the top's
+# own registers' mean at SS (B12: 11.0 ps), and eg_valid, +26.0 ps here, missed
+# by 12.9 ps there. While the routed repair runs, every output port on clk
+# carries $port_margin_ps more delay; the written constraints are put back
+# after it.
+set port_margin_ps 40.0
+set port_delays {}
+set sdc_file [open $::env(RESULTS_DIR)/5_route.sdc]
+foreach line [split [read $sdc_file] "\n"] {
+  if { [regexp {^set_output_delay ([0-9.]+) -clock \[get_clocks \{clk\}\] -max (.*)$} $line -> delay rest] } {
+    # Without -add_delay each line replaces the port's -max delay, and the
+    # earlier one comes back the same way; the -min delay stays.
+    lappend port_delays [list $delay [string map {"-add_delay " ""} $rest]]
+  }
+}
+close $sdc_file
+if { [llength $port_delays] == 0 } {
+  utl::error FLW 955 "no set_output_delay -max on clk in 5_route.sdc"
+}
+foreach entry $port_delays {
+  lassign $entry delay rest
+  eval [concat set_output_delay [expr { $delay + $port_margin_ps }] -clock clk -max $rest]
+}
+utl::info FLW 956 "[llength $port_delays] output delays on clk raised by $port_margin_ps ps for the routed repair"
+source $::env(ROUTED_REPAIR_HOOK)
+foreach entry $port_delays {
+  lassign $entry delay rest
+  eval [concat set_output_delay $delay -clock clk -max $rest]
+}
+set_case_analysis 0 [get_ports scan_mode]
 
 # SUPPLIES AND FILL
 filler_placement $::env(FILL_CELLS)
