@@ -466,8 +466,10 @@ the M6 pad shared by four rails, each rail keeping its stack up to M5 and an
 M5 bar joining the four, A0 ended 64 tracks over (run T26) and B0 31 (run
 B9). The three rails at each end of a run keep their own stacks, since the
 rows beside the partitions' pin edges hold the bus buffers and draw the most
-current; on T26's placement that costs 13 tracks (run Z24). A0 now ends 119
-tracks over (run T28) and B0 11 (run B11), still short of zero. With every stack above V2 taken out of the trunk
+current; on T26's placement that costs 13 tracks (run Z24). A0 ended 119
+tracks over (run T28) and B0 11 (run B11); with the list of cells not to use
+kept in the top's repairs, A0 ends 106 (runs T29 and T31) and B0 38 (runs B12
+and B13), still short of zero. With every stack above V2 taken out of the trunk
 T23's placement still ends 46 over (run Z14), which is the trunk's own
 demand.
 
@@ -556,7 +558,10 @@ Boundary timing
 
 Each budget is the period less uncertainty (30 ps), setup, 5% derate and skew
 between the levels' registers. Port delays count from the mean clock arrival
-at the registers.
+at the registers. Flat timing takes that mean over every register of the
+block, the partitions' included, which lay 38.9 ps before the top's own mean
+at SS on run T29; the top's routed ECO therefore aims its output ports on
+``clk`` 40 ps past their written delays (run T31).
 
 .. list-table::
    :header-rows: 1

@@ -646,6 +646,70 @@ and fix.
      - 0 (router); 0 (sign-off)
      - 120,303 um2 die, 38,389 top cells
      - top_route
+   * - Z25
+     - cribyn_dmr A0 and B0
+     - trial run: the open global router on T28's and B11's global-route
+       DEFs with the flow's adjustments
+     -
+     -
+     -
+     - B11's placement 44 (its own capacity model); T28's stopped unfinished
+     -
+     -
+     - top_route
+   * - T29
+     - cribyn_dmr A0
+     - the list of cells not to use kept in the repair after placement and
+       the routed ECO (commit 8215ce9), T28's netlist, work tree; not kept
+     - +15.1 (sign-off)
+     - 0
+     - +2.1 (sign-off)
+     - 106, none short
+     - 0 (router); 0 (sign-off); ``clocks`` failed (62.7 ps at TT)
+     - flat timing -12.9 ps at ``eg_valid``
+     - top_route
+   * - B12
+     - cribyn_dmr B0
+     - T29's scripts on the B0 outline; not kept
+     - +23.3 (sign-off)
+     - 0
+     - +4.9 (sign-off)
+     - 38, none short
+     - 0 (router); 0 (sign-off)
+     - flat timing -1.1 ps at ``eg_valid``
+     - top_route
+   * - T30
+     - cribyn_dmr A0
+     - T29's route, ECO with the output-port margin and the clock step at
+       60 ps after the repair; not kept
+     - -2.0 (flow)
+     - -2.0
+     - -3.4 (flow)
+     - 106 (T29's route)
+     - 0 (router)
+     -
+     - top_route
+   * - T31
+     - cribyn_dmr A0
+     - T29's route, ECO with the output-port margin and the clock step at
+       60 ps before the repair (commit 4bddede), work tree
+     - +1.3 (sign-off)
+     - 0
+     - +2.8 (sign-off)
+     - 106 (T29's route), none short
+     - 0 (router); 0 (sign-off)
+     - 120,303 um2 die, 47,175 top cells, none of the list
+     - top_route
+   * - B13
+     - cribyn_dmr B0
+     - B12's route with T31's ECO (commit 4bddede), work tree
+     - +24.4 (sign-off)
+     - 0
+     - +4.9 (sign-off)
+     - 38 (B12's route), none short
+     - 0 (router); 0 (sign-off)
+     - 120,303 um2 die, 40,091 top cells (flow), none of the list
+     - top_route
 
 The whole sign-off runs of F8 and F9, rebuilt by ``make handoff-dmr_lane``
 and ``make handoff-dmr_parser`` on commit a9a2886 and signed off with the

@@ -1,34 +1,34 @@
 name,figure,value
 cribyn_dmr,bench_ingress_to_write_cycles,14
 cribyn_dmr,bench_lines_per_kcycle,984
-cribyn_dmr,cell_area_um2,8078.85
+cribyn_dmr,cell_area_um2,8250.5
 cribyn_dmr,core_area_um2,120303
 cribyn_dmr,die_area_um2,120303
 cribyn_dmr,excepted_endpoints,438
 cribyn_dmr,exceptions,12
-cribyn_dmr,hold_slack_ns,0.003231
+cribyn_dmr,hold_slack_ns,0.002809
 cribyn_dmr,max_delays_ns,3
 cribyn_dmr,period_ns,1
-cribyn_dmr,power_mw,230.007
-cribyn_dmr,setup_slack_ns,0.043434
+cribyn_dmr,power_mw,229.338
+cribyn_dmr,setup_slack_ns,0.001276
 cribyn_dmr,synth_cells,26857
 cribyn_dmr,timed_endpoints,59555
-cribyn_dmr,wire_length_um,857561
+cribyn_dmr,wire_length_um,854524
 cribyn_dmr-b0,bench_ingress_to_write_cycles,14
 cribyn_dmr-b0,bench_lines_per_kcycle,984
-cribyn_dmr-b0,cell_area_um2,7603.56
+cribyn_dmr-b0,cell_area_um2,7700.03
 cribyn_dmr-b0,core_area_um2,120303
 cribyn_dmr-b0,die_area_um2,120303
 cribyn_dmr-b0,excepted_endpoints,438
 cribyn_dmr-b0,exceptions,12
-cribyn_dmr-b0,hold_slack_ns,0.004896
+cribyn_dmr-b0,hold_slack_ns,0.004922
 cribyn_dmr-b0,max_delays_ns,3
 cribyn_dmr-b0,period_ns,1
-cribyn_dmr-b0,power_mw,227.965
-cribyn_dmr-b0,setup_slack_ns,0.026744
+cribyn_dmr-b0,power_mw,227.73
+cribyn_dmr-b0,setup_slack_ns,0.024413
 cribyn_dmr-b0,synth_cells,26857
 cribyn_dmr-b0,timed_endpoints,59555
-cribyn_dmr-b0,wire_length_um,743684
+cribyn_dmr-b0,wire_length_um,746035
 dmr_lane,bench_ingress_to_write_cycles,14
 dmr_lane,bench_lines_per_kcycle,984
 dmr_lane,cell_area_um2,4702.56
