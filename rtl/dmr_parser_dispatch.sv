@@ -112,6 +112,7 @@ module dmr_parser_dispatch
   logic             command;
   logic             record_ok;
   logic             header_ok;
+  logic             abort_ok;
 
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
@@ -133,7 +134,10 @@ module dmr_parser_dispatch
   always_comb begin
     record_ok = !record_valid || (context_ready && (context_drop || credit_ok[lane]));
     header_ok = !header_valid || !header_block;
-    advance = record_ok && header_ok;
+    // An abort waits until its frame's header has a slot, so the frame ends
+    // after it has begun in the slot table.
+    abort_ok = !(abort_valid && !header_valid) || context_ready;
+    advance = record_ok && header_ok && abort_ok;
     record_sent = record_valid && advance && !context_drop;
     header_enter = header_valid && advance;
     frame_end = advance && ((record_valid && record_frame_last) || (abort_valid && !header_valid));

@@ -230,7 +230,9 @@ module dmr_parser_loop (
     header_mode = (mode == MODE_HEADER);
     discard_mode = (mode == MODE_DISCARD);
 
-    go = (beats != 3'd0) && (!record_mode || (last_q ? sel_fits_frame : sel_fits_plain) || last_present);
+    // A bad code has no length, so it steps at once and the frame is
+    // discarded through its last beat, wherever that beat is.
+    go = (beats != 3'd0) && (!record_mode || sel_bad || (last_q ? sel_fits_frame : sel_fits_plain) || last_present);
 
     // record checks
     record_bad = sel_bad || sel_over;

@@ -546,6 +546,14 @@ module dmr_parser_slots
       if (pg_free_valid && (state[pg_free_slot] == SLOT_HANDED)) begin
         state[pg_free_slot] <= SLOT_FREE;
       end
+
+      // A slot that leaves CLOSED no longer holds back the later slots of its
+      // page. This comes after the allocation, which may name it in the same cycle.
+      if (handover_free || (fence_request && fence_grant)) begin
+        for (int i = 0; i < N; i++) begin
+          same_page[i][handover_slot_q] <= 1'b0;
+        end
+      end
     end
   end
 

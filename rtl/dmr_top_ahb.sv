@@ -141,7 +141,12 @@ module dmr_top_ahb (
           end else begin
             state <= FABRIC;
             scratch_write <= ahb_hwrite && index == REG_SCRATCH;
-            ahb_hrdata <= fabric_value;
+            // A read in the data phase of a write to SCRATCH sees the new value
+            if (state == FABRIC && scratch_write && index == REG_SCRATCH) begin
+              ahb_hrdata <= ahb_hwdata;
+            end else begin
+              ahb_hrdata <= fabric_value;
+            end
           end
         end
       endcase
