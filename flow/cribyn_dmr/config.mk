@@ -48,7 +48,7 @@ export GPL_KEEP_OVERFLOW = 0
 export PRE_GLOBAL_PLACE_TCL = $(CRIBYN_FLOW)/place_prepare.tcl
 export POST_GLOBAL_PLACE_TCL = $(CRIBYN_FLOW)/post_place.tcl
 # The stock repair after placement does not set the list of cells not to use.
-export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(CRIBYN_FLOW)/dont_use.tcl
+export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(CRIBYN_FLOW)/../common/dont_use.tcl
 
 # CLOCK TREE
 # Timing repair waits until the tree is balanced against the partitions' insertion delays;

@@ -5,7 +5,7 @@ source [file join [file dirname [info script]] .. common stage_report.tcl]
 # The constraints written behind the clock tree, whose port delays count
 # from the tree's mean arrival
 load_design 5_3_fillcell.odb 5_route.sdc
-source [file join [file dirname [info script]] dont_use.tcl]
+source [file join [file dirname [info script]] .. common dont_use.tcl]
 set_propagated_clock [all_clocks]
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 

@@ -15,6 +15,11 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
+# CELLS KEPT OUT
+# The stock floorplan and post-placement repairs do not set the list of cells not to use.
+export PRE_FLOORPLAN_TCL = $(COMMON_DIR)/dont_use.tcl
+export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(COMMON_DIR)/dont_use.tcl
+
 # FLOORPLAN
 # The clock tree, hold buffers and repairs add about 6% to the cells, taps and
 # RAMs that the outline is sized for (52.8% routed in an outline sized at
