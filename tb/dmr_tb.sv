@@ -170,6 +170,7 @@ module dmr_tb;
   longint eg_beats_total = 0;
   longint eg_first_cycle = -1;
   longint eg_last_cycle = -1;
+  logic [47:0] eg_page_order [$];                // page of every eg_last beat, in order
   bit     prev_eg_stall = 0;
   logic [630:0] prev_eg_bundle;
 
@@ -269,8 +270,10 @@ module dmr_tb;
     if (eg_first_cycle < 0)
       eg_first_cycle = cycle;
     eg_last_cycle = cycle;
-    if (eg_last)
+    if (eg_last) begin
       eg_pages++;
+      eg_page_order.push_back(eg_page);
+    end
 
     if (eg_cur < 0 && !eg_junk) begin
       i = model.find(eg_page);
@@ -674,6 +677,32 @@ module dmr_tb;
     end
     if (count >= SETTLE_TIMEOUT)
       fail("ingress did not take the queued beats");
+  endtask
+
+  // EGRESS ORDER
+  // Place in the egress order of the nth page with this number from place first on, or -1.
+  function automatic int page_out_at(logic [47:0] page, int first, int nth);
+    int seen;
+    seen = 0;
+    for (int k = first; k < eg_page_order.size(); k++) begin
+      if (eg_page_order[k] == page) begin
+        seen++;
+        if (seen == nth)
+          return k;
+      end
+    end
+    return -1;
+  endfunction
+
+  task automatic wait_page_out(logic [47:0] page, int first, int nth, string tag);
+    int count;
+    count = 0;
+    while (page_out_at(page, first, nth) < 0 && count < SETTLE_TIMEOUT) begin
+      @(posedge clk);
+      count++;
+    end
+    if (count >= SETTLE_TIMEOUT)
+      fail($sformatf("%s: page %012h never left", tag, page));
   endtask
 
   // Quiet point: everything sent, every slot closed by the idle rule, every page out, every slot back.
@@ -1549,6 +1578,76 @@ module dmr_tb;
     src.gen_seq++;
   endtask
 
+  // A bad code in the first beat of a five-beat burst, with good one-line frames after it to the end of the
+  // fourth beat and padding in the fifth. The frames after the code must be discarded with it, and the
+  // one-beat burst that follows must be parsed from its byte 0.
+  task automatic bad_code_far_last();
+    logic [47:0] p;
+    logic [9:0] s;
+    logic [7:0] bytes [$];
+    logic [519:0] line_record;
+    logic [31:0] first_count;
+    logic [31:0] last_count;
+    int i;
+    settle("bad code far from in_last");
+    reg_read(A_FRAMES_MALFORMED, first_count);
+    p = src.new_page();
+    s = src.gen_seq;
+    line_record = src.make_record(CODE_REPEAT);
+    src.header_bytes(bytes, p, s, 64'h6);
+    src.record_bytes(bytes, line_record);
+    bytes.push_back(8'h06);
+
+    // frames that the design must drop, for pages that must never leave
+    for (int k = 1; bytes.size() + HEADER_BYTES + record_length(CODE_REPEAT) <= 128; k++) begin
+      src.header_bytes(bytes, src.new_page(), s + 10'(k), 64'(1) << $urandom_range(63));
+      src.record_bytes(bytes, src.make_record(CODE_REPEAT));
+    end
+    while (bytes.size() <= 128)
+      bytes.push_back(8'h00);
+    src.put_all(bytes, bytes.size());
+    i = model.header(p, s, 64'h6);
+    model.record(i, 1, line_record, s);
+    model.frame_end(i, 1);
+    src.burst_end(0);
+
+    send_lines(src.new_page(), s + 10'd40, 7, 7, MIX_DATA);
+    src.gen_seq = s + 10'd41;
+    settle("bad code far from in_last");
+    reg_read(A_FRAMES_MALFORMED, last_count);
+    if (last_count - first_count != 32'd1)
+      fail($sformatf("bad code far from in_last: FRAMES_MALFORMED rose by %0d, expected 1", last_count - first_count));
+    check_counters("bad code far from in_last");
+  endtask
+
+  // Each burst holds a one-line frame and then a two-line frame one sequence older whose first record has a
+  // bad code. By the fifth burst every slot is taken, so the bad frame's header waits for a slot while its
+  // code reaches the record register. Every one-line page must still leave at the idle timeout.
+  task automatic abort_waiting_for_slot();
+    logic [9:0] s;
+    logic [63:0] m;
+    logic [31:0] first_count;
+    logic [31:0] last_count;
+    settle("abort behind a waiting header");
+    set_idle_limit(16);
+    reg_read(A_FRAMES_MALFORMED, first_count);
+    s = src.gen_seq;
+    for (int k = 0; k < 5; k++) begin
+      send_lines(src.new_page(), s + 10'd1, k, k, MIX_DATA);
+      m = src.random_subset('1, 2);
+      src.fill_records(m, MIX_DATA);
+      emit_bad_code(src.new_page(), s, m, 0, 8'h06, 20);
+      s += 10'd2;
+    end
+    src.gen_seq = s;
+    settle("abort behind a waiting header");
+    reg_read(A_FRAMES_MALFORMED, last_count);
+    if (last_count - first_count != 32'd5)
+      fail($sformatf("abort behind a waiting header: FRAMES_MALFORMED rose by %0d, expected 5", last_count - first_count));
+    check_counters("abort behind a waiting header");
+    set_idle_limit(IDLE_RESET_VALUE);
+  endtask
+
   task automatic run_malformed();
     logic [47:0] q;
     logic [63:0] m;
@@ -1628,6 +1727,9 @@ module dmr_tb;
     good_frames(2);
     settle("malformed directed");
     check_counters("malformed directed");
+
+    bad_code_far_last();
+    abort_waiting_for_slot();
 
     for (int k = 0; k < 30; k++) begin
       wait_queue_room();
@@ -1797,6 +1899,41 @@ module dmr_tb;
     hclk_wait(2);
   endtask
 
+  // A write of SCRATCH and a read of it back to back, with the read's address phase in the write's data
+  // phase. The shared master does one transfer at a time, so this task drives the bus itself. ok is clear
+  // when the slave inserted a wait state or answered ERROR.
+  task automatic scratch_write_then_read(input logic [31:0] value, output logic [31:0] rdata, output bit ok);
+    while (ahb_request || ahb_answer)
+      @(posedge hclk);
+    @(negedge hclk);
+    ahb_hsel = 1'b1;
+    ahb_htrans = 2'b10;
+    ahb_haddr = A_SCRATCH;
+    ahb_hwrite = 1'b1;
+    ahb_hsize = 3'd2;
+
+    // write address phase
+    @(posedge hclk);
+    ok = (ahb_hreadyout === 1'b1);
+    ahb_data_phase = 1;
+    @(negedge hclk);
+    ahb_hwdata = value;
+    ahb_hwrite = 1'b0;
+
+    // write data phase, read address phase
+    @(posedge hclk);
+    ok &= (ahb_hreadyout === 1'b1) && (ahb_hresp === 1'b0);
+    @(negedge hclk);
+    ahb_hsel = 1'b0;
+    ahb_htrans = 2'b00;
+
+    // read data phase
+    @(posedge hclk);
+    ok &= (ahb_hreadyout === 1'b1) && (ahb_hresp === 1'b0);
+    rdata = ahb_hrdata;
+    ahb_data_phase = 0;
+  endtask
+
   // The core side takes a counter in the first core cycle of the request, so a beat taken a few cycles
   // later, with the request still held, must not show in the read. The bench holds that beat back and
   // lets it go a fixed number of core edges after the request edge.
@@ -1874,6 +2011,7 @@ module dmr_tb;
   task automatic run_registers();
     logic [31:0] saved [8];
     logic [31:0] value;
+    bit ok;
     longint beats_write_start;
     longint beats_write_end;
     longint pages_write_start;
@@ -1895,6 +2033,16 @@ module dmr_tb;
       reg_write(A_SCRATCH, scratch_values[k]);
       reg_expect(A_SCRATCH, scratch_values[k], '1, "SCRATCH");
     end
+
+    // read in the data phase of a write
+    reg_write(A_SCRATCH, 32'h1111_1111);
+    scratch_write_then_read(32'h2222_2222, value, ok);
+    if (!ok)
+      fail("SCRATCH write and read back to back: wait state or ERROR from a fabric register");
+    if (value !== 32'h2222_2222)
+      fail($sformatf("SCRATCH read in the data phase of a write to it returned %08h, expected 22222222", value));
+    reg_expect(A_SCRATCH, 32'h2222_2222, '1, "SCRATCH after a write and read back to back");
+
     reg_write(A_SCRATCH, 32'hC0DE_0042);
     set_idle_limit(32'h1234_ABCD);
     reg_expect(A_IDLE_LIMIT, 32'h0000_ABCD, '1, "IDLE_LIMIT keeps 16 bits");
@@ -2711,6 +2859,109 @@ module dmr_tb;
     src.gen_seq = s + d + 10'd1;
   endtask
 
+  // A full page of raw records keeps ingress busy for about 130 cycles, longer than the drain of a full
+  // page, so that an earlier slot can leave and be returned before the idle timeout.
+  task automatic send_raw_page(logic [47:0] page, logic [9:0] seq);
+    logic [7:0] codes [$];
+    for (int k = 0; k < 64; k++)
+      codes.push_back(CODE_RAW);
+    emit_run(page, seq, codes, 0);
+  endtask
+
+  function automatic void expect_order(string tag, int first, logic [47:0] pages [$]);
+    int at;
+    int previous;
+    int seen [logic [47:0]];
+    previous = -1;
+    foreach (pages[k]) begin
+      seen[pages[k]] = seen.exists(pages[k]) ? seen[pages[k]] + 1 : 1;
+      at = page_out_at(pages[k], first, seen[pages[k]]);
+      if (at < 0)
+        fail($sformatf("%s: page %012h (copy %0d) did not leave", tag, pages[k], seen[pages[k]]));
+      else if (at < previous)
+        fail($sformatf("%s: page %012h (copy %0d) left out of close order", tag, pages[k], seen[pages[k]]));
+      previous = at;
+    end
+  endfunction
+
+  // Seven full frames of one page in a row. Each opens a slot behind the earlier ones of the page, and the
+  // slots come back and are taken again while later ones wait, so every slot must drop the returned ones
+  // from the slots it waits for.
+  task automatic same_page_run_case();
+    logic [47:0] p;
+    logic [9:0] s;
+    logic [47:0] order [$];
+    int first;
+    settle("one page, seven full frames");
+    first = eg_page_order.size();
+    p = src.new_page();
+    s = src.gen_seq;
+    for (int k = 0; k < 7; k++) begin
+      send(p, s + 10'(k), '1, MIX_DATA);
+      order.push_back(p);
+    end
+    src.gen_seq = s + 10'd7;
+    settle("one page, seven full frames");
+    expect_order("one page, seven full frames", first, order);
+  endtask
+
+  // E(s) is full and closes. E(s + 4) makes it eligible and opens a second slot of E, which waits for the
+  // first. Once E(s) has left, E(s + 5) takes the returned slot, so E(s + 4) must no longer wait for it.
+  // E(s + 4), E(s + 5) and the one-line page X leave at the idle timeout, in that order.
+  task automatic returned_slot_same_page_case();
+    logic [47:0] e;
+    logic [47:0] x;
+    logic [9:0] s;
+    int first;
+    settle("returned slot, same page");
+    first = eg_page_order.size();
+    e = src.new_page();
+    x = src.new_page();
+    s = src.gen_seq;
+    send(e, s, '1, MIX_ZERO);
+    send_lines(x, s + 10'd1, 9, 9, MIX_DATA);
+    send_raw_page(e, s + 10'd4);
+    src.burst_end(0);
+    wait_page_out(e, first, 1, "returned slot, same page");
+    clk_wait(30);
+    send(e, s + 10'd5, '1, MIX_DATA);
+    src.gen_seq = s + 10'd6;
+    settle("returned slot, same page");
+    expect_order("returned slot, same page", first, '{e, e, e, x});
+  endtask
+
+  // A(s + 4) waits for A(s), and B(s + 6) takes the slot that A(s) returned. A(s + 4) closed before B and
+  // becomes eligible at s + 8, B only at s + 10, so A(s + 4) must leave first.
+  task automatic returned_slot_other_page_case();
+    logic [47:0] a;
+    logic [47:0] b;
+    logic [47:0] others [3];
+    logic [9:0] s;
+    int first;
+    settle("returned slot, other page");
+    first = eg_page_order.size();
+    a = src.new_page();
+    b = src.new_page();
+    s = src.gen_seq;
+    send(a, s, '1, MIX_ZERO);
+    for (int k = 0; k < 3; k++) begin
+      others[k] = src.new_page();
+      send_lines(others[k], s + 10'(k + 1), 4 * k, 4 * k, MIX_DATA);
+    end
+    send_raw_page(a, s + 10'd4);
+    src.burst_end(0);
+    wait_page_out(a, first, 1, "returned slot, other page");
+    clk_wait(30);
+
+    // The frames at s + 8 and s + 10 go to open pages, so that no allocation waits on a reserve close.
+    send(b, s + 10'd6, '1, MIX_DATA);
+    send_lines(others[0], s + 10'd8, 1, 1, MIX_DATA);
+    send_lines(others[1], s + 10'd10, 5, 5, MIX_DATA);
+    src.gen_seq = s + 10'd11;
+    settle("returned slot, other page");
+    expect_order("returned slot, other page", first, '{a, a, b});
+  endtask
+
   task automatic run_slots();
     start_design();
     eg_mode = 0;
@@ -2733,7 +2984,88 @@ module dmr_tb;
       far_merge_case(k, 10'd8, 10'd506, 2);
       far_merge_case(k, 10'd520, 10'd506, 1);
     end
+    same_page_run_case();
+    returned_slot_same_page_case();
+    returned_slot_other_page_case();
     end_traffic("slots");
+  endtask
+
+  // ============================================================================================
+  // MIXES: EGRESS RATE FOR TWO RECORD MIXES
+  // ============================================================================================
+  bit mix_done = 0;
+
+  task automatic mix_window(int warm_up, int length, output longint lines);
+    longint start;
+    clk_wait(warm_up);
+    start = eg_beats_total;
+    clk_wait(length);
+    lines = eg_beats_total - start;
+    mix_done = 1;
+  endtask
+
+  task automatic run_mixes();
+    logic [47:0] pages [24];
+    logic [7:0] codes [$];
+    longint lines_long;
+    longint lines_short;
+    int rate_long;
+    int rate_short;
+    int frames;
+    start_design();
+    eg_mode = 0;
+
+    // full pages, delta-4 records on even lines and delta-1 on odd ones, 24 pages in turn
+    foreach (pages[k])
+      pages[k] = src.new_page();
+    for (int k = 0; k < 64; k++)
+      codes.push_back((k % 2 == 0) ? CODE_DELTA4 : CODE_DELTA1);
+    mix_done = 0;
+    frames = 0;
+    fork
+      while (!mix_done) begin
+        wait_queue_room();
+        emit_run(pages[frames % 24], src.gen_seq, codes, 0);
+        src.gen_seq++;
+        frames++;
+        if (frames % 4 == 0)
+          src.burst_end(0);
+      end
+      mix_window(2000, 15000, lines_long);
+    join
+    settle("mixes, delta-4 and delta-1");
+    rate_long = int'(lines_long * 1000 / 15000);
+
+    // 48 random lines of delta-1 records, each frame for a page that no slot holds
+    void'($urandom(48));
+    model.reserve_loose = 1;
+    mix_done = 0;
+    frames = 0;
+    fork
+      while (!mix_done) begin
+        wait_queue_room();
+        send(src.new_page(), src.gen_seq, src.random_subset('1, 48), MIX_DELTA1);
+        src.gen_seq++;
+        frames++;
+        if (frames % 4 == 0)
+          src.burst_end(0);
+      end
+      mix_window(3000, 20000, lines_short);
+    join
+    settle("mixes, 48-line delta-1");
+    model.reserve_loose = 0;
+    rate_short = int'(lines_short * 1000 / 20000);
+
+    $display("FIGURE mix_delta4_delta1_lines_per_kcycle %0d", rate_long);
+    $display("FIGURE mix_delta1_48_lines_per_kcycle %0d", rate_short);
+    end_traffic("mixes");
+
+    // One message for both figures, because some simulators stop at the first $error.
+    if (rate_long < 984 || rate_short < 984) begin
+      $error("egress rate below 984 lines per 1000 cycles: %0d for delta-4 with delta-1, %0d for 48-line delta-1 frames",
+             rate_long, rate_short);
+      errors++;
+    end
   endtask
 
   // WATCHDOG
@@ -2772,6 +3104,7 @@ module dmr_tb;
       "resets":    run_resets();
       "drain":     run_drain();
       "slots":     run_slots();
+      "mixes":     run_mixes();
       default: fail({"unknown test ", test_name});
     endcase
     finish_run();

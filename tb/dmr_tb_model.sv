@@ -97,6 +97,11 @@ package dmr_tb_model;
     int          close_serial;
     longint      now_cycle;
 
+    // When every page gets exactly one frame, a reserve close changes no page's content, only when the page
+    // may leave. With this set, a close that the slot counts leave undecided is taken at once and the slot
+    // is left out of the order checks, so the bench need not wait for slots to come back.
+    bit          reserve_loose;
+
     // COUNTERS
     int unsigned cnt_frames;
     int unsigned cnt_stale;
@@ -295,7 +300,7 @@ package dmr_tb_model;
         return 0;
       if (lower + 1 >= NUM_SLOTS - 1)
         return flush_candidate ? 2 : 0;
-      if (upper + 1 < NUM_SLOTS - 1)
+      if (upper + 1 < NUM_SLOTS - 1 || reserve_loose)
         return 0;
       return 1;
     endfunction
@@ -404,6 +409,9 @@ package dmr_tb_model;
           if (inst_flush_pending[cand])
             guard("reserve close may pick a slot that a flush is closing");
           close_slot(cand, step, 0);
+          update_eligibility(step);
+        end else if (upper + 1 >= NUM_SLOTS - 1 && reserve_loose) begin
+          close_slot(cand, step, 1);
           update_eligibility(step);
         end else if (upper + 1 >= NUM_SLOTS - 1) begin
           guard($sformatf("reserve close undecided for page %012h (slots %0d to %0d)", page, lower, upper));

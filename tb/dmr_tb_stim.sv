@@ -10,6 +10,7 @@ package dmr_tb_stim;
   localparam int MIX_ZERO = 4;
   localparam int MIX_EXACT32 = 5;                // eight records of 256 bytes in all
   localparam int MIX_DATA = 6;
+  localparam int MIX_DELTA1 = 7;
 
   // Faults the builder finds in its own requests; the bench counts them as errors.
   int    stim_errors;
@@ -130,6 +131,7 @@ package dmr_tb_stim;
         MIX_SHORT: return code_of($urandom_range(3, 1));
         MIX_ZERO: return CODE_ZERO;
         MIX_DATA: return code_of($urandom_range(5, 1));
+        MIX_DELTA1: return CODE_DELTA1;
         MIX_EXACT32: begin
           // 41 x 5 + 25 x 2 + 1 = 256 bytes for every eight records
           exact_phase++;
