@@ -135,6 +135,10 @@ slots were handed over: the earliest-closed eligible slot first, never ahead
 of an earlier-closed slot of the same page. A zero line
 leaves as 64 zero bytes. ``eg_valid`` is low during a core reset and in the
 first cycle of it, and a page cut by the reset never gets its ``eg_last``.
+A HANDED slot is FREE again two ``clk`` edges after its page's last beat
+transfers. With the ingress idle and ``eg_ready`` high, an eligible page's
+first beat is offered within 64 ``clk`` cycles of the later of its
+eligibility and the previous page's last beat.
 
 Requests that meet
 ------------------
@@ -160,12 +164,18 @@ Requests that meet
      - It opens a new slot. It is newer than every line of the draining page,
        because older frames are already stale.
    * - Flush during traffic
-     - Every OPEN slot closes at the next frame boundary. The frame in
-       progress completes first. The slots drain by the R or T rule.
+     - Every OPEN slot closes at the next frame boundary, after the frame in
+       progress, also one that waits for a slot. A slot that this frame
+       fills, or that the reserve rule closes at its allocation, may close in
+       the same cycle. Slots that close in one cycle enter the close order by
+       slot index. The slots drain by the R or T rule.
    * - Eligibility while a frame merges
      - The hand-over waits for the end of that frame.
    * - Core reset during an AHB access to a core register
-     - The access ends with an ERROR response.
+     - The access ends with an ERROR response. When the core answered before
+       the fabric side saw the reset, it ends instead with OKAY and the value
+       read before the reset, and a write answered this way is undone by the
+       reset.
    * - Counter clear and increment in one cycle
      - The counter reads 1 afterwards (the increment counts after the clear).
    * - ``IDLE_LIMIT`` written while the idle counter runs
@@ -177,12 +187,16 @@ Registers
 
 The slave answers word accesses (``ahb_hsize`` = 2) at word addresses. Any
 other size, and any unmapped address, gets an ERROR response. Writes to
-read-only registers are ignored with an OKAY response. Core registers are read
-through a request and acknowledge handshake across the clock domains, so an
-access to them takes several ``hclk`` cycles with ``ahb_hreadyout`` low. The
-core side takes the register's value once, in the first core cycle in which
-it sees the request, so a counter reads what it held then and later counts
-in the same access do not show.
+read-only registers are ignored with an OKAY response. Bits that the table
+does not name read as 0, and writes to them are ignored. A transfer that gets
+ERROR has no effect. A read of a RW register in the data phase of a write to
+it returns the written value.
+
+Core registers are read through a request and acknowledge handshake across
+the clock domains, so an access to them takes several ``hclk`` cycles with
+``ahb_hreadyout`` low. The core side takes the register's value once, in the
+first core cycle in which it sees the request, so a counter reads what it
+held then and later counts in the same access do not show.
 
 .. list-table::
    :header-rows: 1
@@ -214,7 +228,8 @@ in the same access do not show.
    * - 0x00C
      - STATUS
      - RO
-     - 1
+     - 1 in a core reset, 0 after a fabric reset alone (not reset by
+       ``hresetn``)
      - fabric
      - bit 0, the core is in reset as seen on ``hclk``
    * - 0x010
@@ -273,10 +288,11 @@ in the same access do not show.
      - core cycle count at the last page-buffer write of a record's first row,
        in any lane
 
-Counters are 32 bits and wrap. The core cycle count starts at 0 when the
-core reset ends, and CLEAR_COUNTERS leaves it and the stamps alone. With one
-record in flight, WRITE_STAMP - INGRESS_STAMP + 1 is the ingress-to-write
-latency in edges, counting the edge of the ingress transfer as the first.
+Counters are 32 bits and wrap. The core cycle count is 0 at the third
+``clk`` edge after ``rst_n`` rises, and CLEAR_COUNTERS leaves it and the
+stamps alone. With one record in flight, WRITE_STAMP - INGRESS_STAMP + 1 is
+the ingress-to-write latency in edges, counting the edge of the ingress
+transfer as the first.
 
 Record bus
 ----------
@@ -342,5 +358,4 @@ the record and a fence behind it. The parser keeps two rules:
   so in every lane it follows all of the slot's records. The lane reports the
   fence on ``dr_done_valid`` once every entry ahead of it is written.
 - A clear for slot k is sent before the first record of the frame that opened
-  the slot, in an earlier cycle or in the same one. The parser sends that
-  record one cycle after the clear at the earliest.
+  the slot, in an earlier cycle or in the same one.

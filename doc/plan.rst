@@ -114,6 +114,8 @@ after reset. The receiver relies on the link layer for three things:
 - no frame arrives after T idle cycles that follow a newer frame,
 - the sequence numbers in flight span less than 512.
 
+Frames of different pages may share a sequence number.
+
 Newest and stale frames
 ~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -144,17 +146,25 @@ A header for page P with sequence s is placed by the first rule that applies:
 
 Eligible and HANDED slots never take a frame. A frame is stale when
 (newest - s) mod 1024 lies in R + 1 to 512. The age close below is checked
-against the newest that the header sets, before the frame is placed. Slots
-that close in the same cycle (flush, idle) enter the close order by slot
-index. An OPEN slot closes, and its last sequence is
-frozen from then on, when:
+against the newest that the header sets, before the frame is placed. An OPEN
+slot closes, and its last sequence is frozen from then on, when:
 
 - its written mask is full,
-- a flush is requested (every OPEN slot closes at the next frame boundary),
-- an allocation leaves at most one slot FREE (the OPEN slot with the oldest
-  last sequence closes, so that two drains can overlap),
+- a flush is requested (every OPEN slot closes at the next frame boundary,
+  after the frame in progress, also one that waits for a slot),
+- an allocation leaves at most one slot FREE (the reserve rule, so that two
+  drains can overlap),
 - newest is 512 - 2R = 506 or more past its opening sequence,
 - T idle cycles have passed.
+
+Under the reserve rule the OPEN slot with the oldest last sequence, other
+than the one just opened, closes. Of several with that sequence, the
+lowest-numbered closes.
+
+Slots that close in one cycle enter the close order by slot index. At a
+flush, a slot that the frame in progress fills, or that the reserve rule
+closes at that frame's allocation, may close in the same cycle as the flushed
+slots.
 
 A CLOSED slot becomes eligible, and stays so, once newest is more than R past
 its last sequence, or at the idle timeout. Flush never makes a slot eligible,
@@ -167,9 +177,9 @@ lane, behind all of the slot's records, and the page event to the top. A slot
 whose written mask is empty goes straight back to FREE. The top returns a
 HANDED slot once the page's last beat has left.
 
-A cycle is idle when ``in_valid`` is low and the parser holds no unparsed
-bytes. A stall with ``in_valid`` high is not idle. A T of 0 turns the idle rule
-off.
+A cycle is idle when ``in_valid`` is low, the parser holds no unparsed bytes
+and no frame is in progress. A stall with ``in_valid`` high is not idle. A T
+of 0 turns the idle rule off.
 
 Why these rules hold
 ~~~~~~~~~~~~~~~~~~~~
@@ -258,11 +268,8 @@ records. Records of exactly 32 bytes in 64-line frames take 65 beats for 64
 lines, so there the link itself limits the rate to 985 lines per 1,000 cycles.
 
 Clears and fences travel beside the records on the record bus (interface
-document, Record bus), so a fence costs no record cycle. The first record of a
-frame that opens a slot still waits one cycle after the slot's clear, because
-the slot table sets up the new slot's written mask in the clear's cycle. Every
-new page therefore costs the parser one cycle, about 15 cycles in 1,000 with
-full pages.
+document, Record bus), so a fence costs no record cycle, and the first record
+of a frame that opens a slot can go out in the cycle of the slot's clear.
 
 Page-buffer port
 ~~~~~~~~~~~~~~~~
@@ -270,11 +277,15 @@ Page-buffer port
 Each lane moves one 256-bit row a cycle through its four SRAMs, and at one line
 a cycle it receives a line every fourth cycle. A zero line costs no port cycle,
 a record with a payload of up to 32 bytes costs one write and one read, and a
-delta-4 or raw record two of each. With records averaging at most 32 bytes the
-worst mix (delta-4 with delta-1) uses 81% of the port with full masks. A mask
-that sends most lines to one lane is limited by that lane to one line in four
-cycles for long records and one in two for short ones. Fill has priority over
-drain reads.
+delta-4 or raw record two of each. Fill has priority over drain reads. With
+full masks, delta-4 records on even lines and delta-1 records on odd lines
+(29.25 bytes a line), every delta-4 record lands in lane 0 or 2, whose ports
+are then full, and the drain waits for those lanes' read credits. The block
+reaches 940 lines per 1,000 cycles there (bench run ``mixes``), below the
+goal. A mask that sends most lines to one lane is limited by that lane's port
+to one line in four cycles for long records and one in two for short ones,
+measured to the page-buffer write. Such pages leave the egress more slowly,
+because the drain's reads wait behind the fills (bench run ``mixes``).
 
 Drain
 ~~~~~
@@ -284,12 +295,15 @@ starts once all four lanes have acknowledged its fence, which they do after
 their last write for the slot. The top reads the written lines in ascending
 order from the lanes, at most four outstanding reads a lane, and starts the
 next slot in the cycle after the previous slot's last read request. Egress
-carries one line a beat.
+carries one line a beat. Because the reads go strictly in line order, a page
+whose lines bunch in one lane stalls the drain on that lane's credits. Frames
+of 48 delta-1 lines with random masks, each for a new page, leave at about
+931 lines per 1,000 cycles (bench run ``mixes``), below the goal.
 
 Each lane's response passes one register on its way to the response buffers,
 which sit in the egress column up to 300 um from the far lanes. The register
-adds a cycle to the read round trip, which four reads a lane still cover at
-one line a cycle. The egress output register has a skid register beside it, so
+adds a cycle to the read round trip, which four reads a lane cover at one
+line a cycle while the lines spread over the lanes. The egress output register has a skid register beside it, so
 a line leaves the response buffers on a registered condition and ``eg_ready``,
 which arrives 500 ps into the cycle, only steers the two registers.
 
@@ -340,9 +354,9 @@ Reset lengths
 
 Both resets may be applied together from any state. A beat offered through a
 core reset transfers by the fourth ``clk`` edge after ``rst_n`` rises (two
-synchronizer stages, then the ready flop). After ``hresetn`` rises,
-a transfer in the first two ``hclk`` cycles gets a two-cycle ERROR response,
-and from the third cycle on accesses behave normally. After ``rst_n`` rises,
+synchronizer stages, then the ready flop). An address phase at the first or
+second ``hclk`` edge after ``hresetn`` rises gets a two-cycle ERROR response,
+and from the third edge on, accesses behave normally. After ``rst_n`` rises,
 accesses to core registers get ERROR and STATUS bit 0 reads 1 for up to two
 ``clk`` plus three ``hclk`` edges. A fabric reset during an
 access to a core register abandons it. The core then either completes the
@@ -712,8 +726,7 @@ above. Its runs:
        closed slot
 
 The workload's phase at exactly 32 bytes per line is printed and not
-checked. It reaches about 970 lines per 1,000 cycles against the link's 985,
-because the CLEAR and FENCE of every new page take record-bus cycles.
+checked. It reaches 984.6 lines per 1,000 cycles, the link's limit.
 
 The message model's counterexamples are not bench cases yet: the frame for
 an eligible slot across the wrap needs a slot held eligible while newest moves
@@ -759,14 +772,13 @@ run can check it:
 RTL freeze
 ----------
 
-The RTL is frozen at commit 329b6f6, the last change to ``rtl/``. The whole
-sign-off runs of both partitions and the top's runs after it asked for no
-further RTL change, and coverage stands above 90% of lines and branches at
-every level. From the freeze on, an RTL change needs a reason from a sign-off
-report, a review finding or a failing test, and the commit that makes the
-change names that reason. Coverage and the mutant draws run in CI at the top,
-whose bench holds every module.
+The RTL is frozen at commit 447f463, the last change to ``rtl/``. An RTL
+change needs a reason from a sign-off report, a review finding or a failing
+test, and the commit that makes the change names that reason. Coverage and
+the mutant draws run in CI at the top, whose bench holds every module.
 
-The open throughput figure (984 lines per 1,000 cycles against 1,000) is a
-goal of the workload, not a fault found by a test, so it does not reopen the
-RTL by itself.
+The throughput stays below one line a cycle in three measured cases within
+the requirement's condition: 984 lines per 1,000 cycles in the workload, 940
+with delta-4 records held in two lanes and 931 with lines bunched in one lane
+(Page-buffer port and Drain above). Mending the last two needs a change to
+the lanes' port arbitration and to the drain's read order, which is not made.
