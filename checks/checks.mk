@@ -1,7 +1,7 @@
 # PROJECT CHECKS BEYOND SIGN-OFF
 # Each reads what the flow left under build/ and fails when a file is missing.
 
-.PHONY: flat-timing check-routed-dmr_lane check-routed-dmr_parser check-top-floorplan vt-share
+.PHONY: flat-timing flat-timing-b0 check-routed-dmr_lane check-routed-dmr_parser check-top-floorplan vt-share
 
 TOP_RESULTS_A0 := $(abspath $(BUILD))/cribyn_dmr/results/asap7/cribyn_dmr/base
 TOP_RESULTS_B0 := $(abspath $(BUILD))/cribyn_dmr-b0/results/asap7/cribyn_dmr-b0/base
@@ -37,6 +37,11 @@ flat-timing:
 	    || { echo "FAIL no result in $(FLAT_DIR)/$${mode}_$$corner.log"; status=1; }; \
 	done; \
 	exit $$status
+
+# B0 from its own routed netlist and SPEF, reported in a folder of its own
+flat-timing-b0:
+	@$(MAKE) --no-print-directory flat-timing FLAT_DIR=$(abspath $(BUILD))/flat_timing-b0 \
+	  FLAT_TOP_NETLIST=$(TOP_RESULTS_B0)/6_final.v FLAT_TOP_SPEF=$(TOP_RESULTS_B0)/6_final.spef
 
 # ROUTED PARTITIONS
 # The floorplan check again on the routed DEF: utilization, macros, taps,

@@ -43,6 +43,7 @@ done
 # SYNTHESIS AND THE LANE THROUGH GLOBAL PLACEMENT
 step synth 1800 make synth
 step place-dmr_lane 2400 make gpl-dmr_lane
+step equiv-place-dmr_lane 2700 make equiv-place-dmr_lane
 step equiv-dmr_lane 1800 make equiv-dmr_lane
 
 # CONSTRAINTS AND TAPS BEFORE ROUTING

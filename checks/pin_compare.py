@@ -1,6 +1,5 @@
 #!/usr/bin/env python3
 import argparse
-import hashlib
 import os
 import re
 import sys
@@ -39,20 +38,39 @@ def read_def(path):
     return units, die, pins, components
 
 
-def digest(path):
-    hasher = hashlib.sha256()
-    with open(path, "rb") as handle:
-        for block in iter(lambda: handle.read(1 << 20), b""):
-            hasher.update(block)
-    return hasher.hexdigest()
+def read_manifest(paths, partitions):
+    entries = []
+    problems = []
+    for path in paths:
+        if not os.path.isfile(path):
+            problems.append(f"{path} is missing")
+            continue
+        lines = [line for line in open(path).read().splitlines() if line.strip()]
+        if not lines:
+            problems.append(f"{path} is empty")
+        for number, line in enumerate(lines, 1):
+            match = re.fullmatch(r"(\S+) ([0-9a-f]{64}) [ *](\S+)", line)
+            if not match:
+                problems.append(f"{path} line {number} unparsed: {line[:60]}")
+                continue
+            stage, digest, file = match.groups()
+            # Keyed by the last two parts of the path (views/dmr_lane.lef,
+            # dmr_lane/report.json), which the build and sign-off name alike.
+            entries.append((stage, digest, "/".join(file.split("/")[-2:])))
+    required = [f"{folder}/{name}" for partition in partitions for folder, name in
+                (("views", f"{partition}.lef"), ("views", f"{partition}_slow.lib"),
+                 ("views", f"{partition}_fast.lib"), ("final", f"{partition}.gds"))]
+    found = {key for _, _, key in entries}
+    problems += [f"no record of {key}" for key in required if key not in found]
+    return entries, problems
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--a0", required=True, help="A0 layout DEF")
     parser.add_argument("--b0", required=True, help="B0 layout DEF")
-    parser.add_argument("--a0-views", nargs="+", required=True, help="partition view files of the A0 run")
-    parser.add_argument("--b0-views", nargs="+", required=True, help="partition view files of the B0 run")
+    parser.add_argument("--a0-manifest", nargs="+", required=True, help="partition files that the A0 build read, with hashes")
+    parser.add_argument("--b0-manifest", nargs="+", required=True, help="partition files that the B0 build read, with hashes")
     parser.add_argument("--ingress-prefix", default="in_")
     parser.add_argument("--partitions", nargs="+", default=["dmr_lane", "dmr_parser"], help="partition masters")
     args = parser.parse_args()
@@ -112,22 +130,27 @@ def main():
     differ = sorted(n for n in set(parts_a) | set(parts_b) if parts_a.get(n) != parts_b.get(n))
     check("partitions keep master, place and orientation", not differ, ", ".join(differ[:5]))
 
-    # VIEW FILES
-    def views(paths):
-        table = {}
-        for path in paths:
-            if not os.path.isfile(path):
-                table[os.path.basename(path)] = None
-            else:
-                table[os.path.basename(path)] = digest(path)
-        return table
+    # PARTITION FILES READ
+    hashes = {}
+    for outline, paths in (("A0", args.a0_manifest), ("B0", args.b0_manifest)):
+        entries, problems = read_manifest(paths, args.partitions)
+        check(f"{outline} manifest complete", not problems, "; ".join(problems[:5]))
+        seen = {}
+        for stage, digest, key in entries:
+            seen.setdefault(key, {}).setdefault(digest, []).append(stage)
+        mixed = [f"{key}: " + ", ".join(f"{digest[:12]} at {' '.join(stages)}" for digest, stages in digests.items())
+                 for key, digests in sorted(seen.items()) if len(digests) > 1]
+        check(f"{outline} read one version of each file", not mixed, "; ".join(mixed[:3]))
+        hashes[outline] = {key: sorted(digests) for key, digests in seen.items()}
 
-    views_a = views(args.a0_views)
-    views_b = views(args.b0_views)
-    missing = sorted(n for n, h in list(views_a.items()) + list(views_b.items()) if h is None)
-    check("view files readable", not missing, ", ".join(missing))
-    check("same view files and hashes", views_a == views_b,
-          "; ".join(f"{n} {(views_a.get(n) or '-')[:12]} {(views_b.get(n) or '-')[:12]}" for n in sorted(set(views_a) | set(views_b))))
+    def short(outline, key):
+        return ",".join(digest[:12] for digest in hashes[outline].get(key, [])) or "none"
+
+    keys = sorted(set(hashes["A0"]) | set(hashes["B0"]))
+    differ = [f"{key} A0 {short('A0', key)} B0 {short('B0', key)}"
+              for key in keys if hashes["A0"].get(key) != hashes["B0"].get(key)]
+    check("same partition files and hashes in A0 and B0", not differ,
+          f"{len(keys)} files" + (f"; differ: {'; '.join(differ[:5])}" if differ else ""))
 
     failed = results.count(False)
     print(f"{len(results) - failed} passed, {failed} failed")

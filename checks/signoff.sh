@@ -42,14 +42,20 @@ step top-final make top-final
 step top-handoff make top-handoff
 step top-b0-place make top-b0-floorplan top-b0-place
 step top-b0-final make top-b0-grt top-b0-route top-b0-eco top-b0-final
+step top-b0-handoff make top-b0-handoff
 step top-defs make top-defs
 
 # SIGN-OFF, ONE WHOLE RUN AT A TIME
 # Each run keeps its default folder, build/signoff/LEVEL, where the top's
-# run reads the partitions' verdicts and power.
-for level in dmr_lane dmr_parser cribyn_dmr cribyn_dmr-b0; do
+# run reads the partitions' verdicts and power. The partition files that a
+# top's run reads are hashed just before it, for the pin comparison.
+for level in dmr_lane dmr_parser; do
   step "signoff-$level" signoff run "signoff/$level.toml"
 done
+step signoff-views-cribyn_dmr make top-signoff-views
+step signoff-cribyn_dmr signoff run signoff/cribyn_dmr.toml
+step signoff-views-cribyn_dmr-b0 make top-b0-signoff-views
+step signoff-cribyn_dmr-b0 signoff run signoff/cribyn_dmr-b0.toml
 
 # OWN CHECKS
 step scan-dmr_lane python3 checks/scan_shift.py dmr_lane "$(final_netlist dmr_lane)"
@@ -71,7 +77,9 @@ step top-ir-b0 make check-top-ir TOP_IR_DEF=build/cribyn_dmr-b0/final/cribyn_dmr
 step cell-ir make check-cell-ir
 step cell-ir-b0 make check-cell-ir CELL_IR_DIR=build/signoff/cribyn_dmr-b0/ir
 step flat-timing make flat-timing
+step flat-timing-b0 make flat-timing-b0
 step top-record-bus make top-record-report
+step top-record-bus-b0 make top-b0-record-report
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

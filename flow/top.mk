@@ -16,16 +16,51 @@ build/cribyn_dmr/cribyn_dmr.sdc build/cribyn_dmr-b0/cribyn_dmr.sdc: constraints/
 	mkdir -p $(dir $@)
 	printf 'source %s\n' $(CURDIR)/$< > $@
 
+# PARTITION FILES READ
+# Each stage that reads the partitions' views records their hashes as it
+# starts, taking the file names from the flow's own variables. The final
+# stage gathers the records into build/OUTLINE/final/partition_views.sha256,
+# and make signoff adds signoff_views.sha256 just before each top's sign-off.
+# $(call record_views,OUTLINE,STAGE,FLOW MAKE,VARIABLES)
+record_views = set -o pipefail && mkdir -p build/$(1)/views_read && \
+	$(call $(3),$(1)) -s print-PARTITION_VIEWS $(addprefix print-,$(4)) | \
+	  awk '/^PARTITION_VIEWS:/ { root = $$2 "/"; next } \
+	    { for (i = 2; i <= NF; i++) if (root != "" && index($$i, root) == 1) print $$i }' | \
+	  sort -u > build/$(1)/views_read/$(2).list && \
+	test -s build/$(1)/views_read/$(2).list && \
+	sha256sum $$(cat build/$(1)/views_read/$(2).list) | sed 's/^/$(2) /' > build/$(1)/views_read/$(2).new && \
+	mv build/$(1)/views_read/$(2).new build/$(1)/views_read/$(2).sha256
+
+PLACE_VIEWS := ADDITIONAL_LEFS ADDITIONAL_LIBS
+LATE_VIEWS := SLOW_LIB_FILES FAST_LIB_FILES
+
+manifest = build/$(1)/final/partition_views.sha256
+gather_views = for stage in floorplan place grt route eco final; do \
+	  if [ -f build/$(1)/views_read/$$stage.sha256 ]; then cat build/$(1)/views_read/$$stage.sha256; fi; \
+	done > $(call manifest,$(1))
+
+# The sign-off's partition files are those its configuration names for each hardened macro.
+signoff_files = python3 -c 'import sys, tomllib; \
+	config = tomllib.load(open(sys.argv[1], "rb")); \
+	[print(*(value.values() if isinstance(value, dict) else [value]), sep="\n") \
+	 for macro in config.get("macro", []) if "lef" in macro for key, value in macro.items() if key != "name"]' $(1)
+record_signoff_views = set -o pipefail && mkdir -p build/$(1)/final && \
+	files=$$($(call signoff_files,signoff/$(1).toml)) && test -n "$$files" && \
+	sha256sum $$files | sed 's/^/signoff /' > build/$(1)/final/signoff_views.new && \
+	mv build/$(1)/final/signoff_views.new build/$(1)/final/signoff_views.sha256
+
 .PHONY: top-floorplan top-place top-grt top-b0-floorplan top-b0-place top-pins top-clean \
 	top-place-report top-bus-report
 
 top-floorplan: build/cribyn_dmr/cribyn_dmr.sdc
+	$(call record_views,cribyn_dmr,floorplan,TOP_FLOW_MAKE,$(PLACE_VIEWS))
 	$(call TOP_FLOW_MAKE,cribyn_dmr) floorplan
 
 # The stock flow's timing repair after placement runs here, since the top's
 # long wires are buffered for slew alone before it. Later stages start from
 # the repaired database.
 top-place: build/cribyn_dmr/cribyn_dmr.sdc
+	$(call record_views,cribyn_dmr,place,TOP_FLOW_MAKE,$(PLACE_VIEWS))
 	$(call TOP_FLOW_MAKE,cribyn_dmr) place
 	$(call TOP_FLOW_MAKE,cribyn_dmr) place_repair_timing
 	cp $(call top_results,cribyn_dmr)/3_6_place_repair_timing.odb $(call top_results,cribyn_dmr)/3_place.odb
@@ -33,6 +68,7 @@ top-place: build/cribyn_dmr/cribyn_dmr.sdc
 # Placement ends in the repaired database, which the stock targets would
 # rebuild, so the clock tree and global route run as single steps.
 top-grt: build/cribyn_dmr/cribyn_dmr.sdc
+	$(call record_views,cribyn_dmr,grt,TOP_FINISH_MAKE,$(LATE_VIEWS))
 	$(call TOP_FINISH_MAKE,cribyn_dmr) do-cts
 	$(call TOP_FINISH_MAKE,cribyn_dmr) do-grt
 
@@ -40,11 +76,13 @@ top-grt: build/cribyn_dmr/cribyn_dmr.sdc
 # and GDS for sign-off are copies of the flow's final ones.
 .PHONY: top-route top-eco top-final
 top-route: build/cribyn_dmr/cribyn_dmr.sdc
+	$(call record_views,cribyn_dmr,route,TOP_FINISH_MAKE,$(LATE_VIEWS))
 	$(call TOP_FINISH_MAKE,cribyn_dmr) NUM_CORES=8 do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # The ECO on the routed database starts from the filled route each time and
 # leaves its result where the final stages read the route.
 top-eco: build/cribyn_dmr/cribyn_dmr.sdc
+	$(call record_views,cribyn_dmr,eco,TOP_FINISH_MAKE,$(LATE_VIEWS))
 	$(call TOP_FINISH_MAKE,cribyn_dmr) NUM_CORES=8 run RUN_SCRIPT=$(CURDIR)/flow/cribyn_dmr/eco.tcl \
 	  RUN_LOG_NAME_STEM=5_4_eco
 	cp $(call top_results,cribyn_dmr)/5_4_eco.odb $(call top_results,cribyn_dmr)/5_route.odb
@@ -52,24 +90,50 @@ top-eco: build/cribyn_dmr/cribyn_dmr.sdc
 # The stock gds target would rebuild the chain from synthesis, so the merge
 # runs as a single step too.
 top-final: build/cribyn_dmr/cribyn_dmr.sdc
+	$(call record_views,cribyn_dmr,final,TOP_FINISH_MAKE,$(LATE_VIEWS) ADDITIONAL_GDS)
 	$(call TOP_FINISH_MAKE,cribyn_dmr) do-finish
 	$(call TOP_FINISH_MAKE,cribyn_dmr) do-gds
 	mkdir -p build/cribyn_dmr/final
 	cp $(call top_results,cribyn_dmr)/6_final.def build/cribyn_dmr/final/cribyn_dmr.def
 	cp $(call top_results,cribyn_dmr)/6_final.gds build/cribyn_dmr/final/cribyn_dmr.gds
+	$(call gather_views,cribyn_dmr)
+
+# VIEWS OF THE ROUTED TOP
+# The abstract and one timing model a corner, as the partitions make theirs:
+# each corner in a session of its own, from the flow's constraints read
+# without the port drivers.
+define top_views
+	cp build/$(1)/cribyn_dmr.sdc $(call top_results,$(1))/6_views.sdc
+	$(foreach corner,slow fast,$(call TOP_FINISH_MAKE,$(1)) run CORNERS=$(corner) VIEWS_SDC=6_views.sdc \
+	  VIEWS_DIR=$(CURDIR)/build/$(1)/views RUN_SCRIPT=$(CURDIR)/flow/cribyn_dmr/views.tcl \
+	  RUN_LOG_NAME_STEM=6_views_$(corner) &&) true
+endef
 
 # HAND-OFF OF THE TOP
-# The routed A0 top's GDS, DEF, netlist, SPEF and constraints, beside the
-# partitions' hand-off folders (make handoff-LEVEL), which hold their
-# abstracts.
-.PHONY: top-handoff
-top-handoff:
-	mkdir -p build/handoff/cribyn_dmr
-	cp build/cribyn_dmr/final/cribyn_dmr.gds build/cribyn_dmr/final/cribyn_dmr.def build/handoff/cribyn_dmr/
-	cp $(call top_results,cribyn_dmr)/6_final.v build/handoff/cribyn_dmr/cribyn_dmr.v
-	cp $(call top_results,cribyn_dmr)/6_final.spef build/handoff/cribyn_dmr/cribyn_dmr.spef
+# The routed top's GDS, DEF, abstract, Liberty per corner, netlist, SPEF and
+# constraints, beside the partitions' hand-off folders (make handoff-LEVEL).
+define top_handoff
+	mkdir -p build/handoff/$(1)
+	cp build/$(1)/final/cribyn_dmr.gds build/$(1)/final/cribyn_dmr.def build/$(1)/views/cribyn_dmr.lef \
+	  build/$(1)/views/cribyn_dmr_slow.lib build/$(1)/views/cribyn_dmr_fast.lib build/handoff/$(1)/
+	cp $(call top_results,$(1))/6_final.v build/handoff/$(1)/cribyn_dmr.v
+	cp $(call top_results,$(1))/6_final.spef build/handoff/$(1)/cribyn_dmr.spef
 	cp constraints/cribyn_dmr.func.sdc constraints/cribyn_dmr.shift.sdc constraints/cribyn_dmr.sdc \
-	  constraints/common.sdc build/handoff/cribyn_dmr/
+	  constraints/common.sdc build/handoff/$(1)/
+endef
+
+.PHONY: top-views top-b0-views top-handoff top-b0-handoff
+top-views: build/cribyn_dmr/cribyn_dmr.sdc
+	$(call top_views,cribyn_dmr)
+
+top-b0-views: build/cribyn_dmr-b0/cribyn_dmr.sdc
+	$(call top_views,cribyn_dmr-b0)
+
+top-handoff: top-views
+	$(call top_handoff,cribyn_dmr)
+
+top-b0-handoff: top-b0-views
+	$(call top_handoff,cribyn_dmr-b0)
 
 # Worst setup paths at placement and the record bus by layer after global route.
 top-place-report: build/cribyn_dmr/cribyn_dmr.sdc
@@ -80,13 +144,20 @@ top-place-report: build/cribyn_dmr/cribyn_dmr.sdc
 top-record-report: build/cribyn_dmr/cribyn_dmr.sdc
 	$(call TOP_FINISH_MAKE,cribyn_dmr) run RUN_SCRIPT=$(CURDIR)/flow/cribyn_dmr/record_report.tcl RUN_LOG_NAME_STEM=6_record_report
 
+# The same on B0, whose flow folder holds its own routed database and report.
+.PHONY: top-b0-record-report
+top-b0-record-report: build/cribyn_dmr-b0/cribyn_dmr.sdc
+	$(call TOP_FINISH_MAKE,cribyn_dmr-b0) run RUN_SCRIPT=$(CURDIR)/flow/cribyn_dmr/record_report.tcl RUN_LOG_NAME_STEM=6_record_report
+
 top-bus-report: build/cribyn_dmr/cribyn_dmr.sdc
 	$(call TOP_FLOW_MAKE,cribyn_dmr) run RUN_SCRIPT=$(CURDIR)/flow/cribyn_dmr/report_bus.tcl RUN_LOG_NAME_STEM=5_1_bus_report
 
 top-b0-floorplan: build/cribyn_dmr-b0/cribyn_dmr.sdc
+	$(call record_views,cribyn_dmr-b0,floorplan,TOP_FLOW_MAKE,$(PLACE_VIEWS))
 	$(call TOP_FLOW_MAKE,cribyn_dmr-b0) floorplan
 
 top-b0-place: build/cribyn_dmr-b0/cribyn_dmr.sdc
+	$(call record_views,cribyn_dmr-b0,place,TOP_FLOW_MAKE,$(PLACE_VIEWS))
 	$(call TOP_FLOW_MAKE,cribyn_dmr-b0) place
 	$(call TOP_FLOW_MAKE,cribyn_dmr-b0) place_repair_timing
 	cp $(call top_results,cribyn_dmr-b0)/3_6_place_repair_timing.odb $(call top_results,cribyn_dmr-b0)/3_place.odb
@@ -96,27 +167,32 @@ top-b0-place: build/cribyn_dmr-b0/cribyn_dmr.sdc
 # script share with A0; sign-off reads signoff/cribyn_dmr-b0.toml.
 .PHONY: top-b0-grt top-b0-route top-b0-eco top-b0-final
 top-b0-grt: build/cribyn_dmr-b0/cribyn_dmr.sdc
+	$(call record_views,cribyn_dmr-b0,grt,TOP_FINISH_MAKE,$(LATE_VIEWS))
 	$(call TOP_FINISH_MAKE,cribyn_dmr-b0) do-cts
 	$(call TOP_FINISH_MAKE,cribyn_dmr-b0) do-grt
 
 top-b0-route: build/cribyn_dmr-b0/cribyn_dmr.sdc
+	$(call record_views,cribyn_dmr-b0,route,TOP_FINISH_MAKE,$(LATE_VIEWS))
 	$(call TOP_FINISH_MAKE,cribyn_dmr-b0) NUM_CORES=8 do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 top-b0-eco: build/cribyn_dmr-b0/cribyn_dmr.sdc
+	$(call record_views,cribyn_dmr-b0,eco,TOP_FINISH_MAKE,$(LATE_VIEWS))
 	$(call TOP_FINISH_MAKE,cribyn_dmr-b0) NUM_CORES=8 run RUN_SCRIPT=$(CURDIR)/flow/cribyn_dmr/eco.tcl \
 	  RUN_LOG_NAME_STEM=5_4_eco
 	cp $(call top_results,cribyn_dmr-b0)/5_4_eco.odb $(call top_results,cribyn_dmr-b0)/5_route.odb
 
 top-b0-final: build/cribyn_dmr-b0/cribyn_dmr.sdc
+	$(call record_views,cribyn_dmr-b0,final,TOP_FINISH_MAKE,$(LATE_VIEWS) ADDITIONAL_GDS)
 	$(call TOP_FINISH_MAKE,cribyn_dmr-b0) do-finish
 	$(call TOP_FINISH_MAKE,cribyn_dmr-b0) do-gds
 	mkdir -p build/cribyn_dmr-b0/final
 	cp $(call top_results,cribyn_dmr-b0)/6_final.def build/cribyn_dmr-b0/final/cribyn_dmr.def
 	cp $(call top_results,cribyn_dmr-b0)/6_final.gds build/cribyn_dmr-b0/final/cribyn_dmr.gds
+	$(call gather_views,cribyn_dmr-b0)
 
 # DEFS AND PICTURES
-# Layouts go to the pictures and the pin comparison as DEF; the pictures are drawn by the
-# open tool (QT_QPA_PLATFORM=offscreen) from those DEFs.
+# Layouts go to the pictures as DEF; the pictures are drawn by the open tool
+# (QT_QPA_PLATFORM=offscreen) from those DEFs.
 PICTURE_EXE ?= openroad
 
 top_def = STAGE_ODB=$(call top_results,$(1))/$(2).odb STAGE_DEF=$(call top_results,$(1))/$(2).def \
@@ -148,16 +224,24 @@ top-route-picture:
 	$(call top_picture,cribyn_dmr,6_final)
 	$(call top_picture,cribyn_dmr-b0,6_final)
 
-# A0 against B0: pins off the moved edge, the ingress order, and the partitions' views.
+# A0 against B0 on the final DEFs: pins off the moved edge, the ingress
+# order, and the hashes of the partition files that each build and sign-off
+# read. Run after both tops' sign-off, which adds its own record.
+.PHONY: top-signoff-views top-b0-signoff-views
+top-signoff-views:
+	$(call record_signoff_views,cribyn_dmr)
+
+top-b0-signoff-views:
+	$(call record_signoff_views,cribyn_dmr-b0)
+
 top-pins:
-	$(call top_def,cribyn_dmr,2_floorplan)
-	$(call top_def,cribyn_dmr-b0,2_floorplan)
 	python3 checks/pin_compare.py \
-	  --a0 $(call top_results,cribyn_dmr)/2_floorplan.def \
-	  --b0 $(call top_results,cribyn_dmr-b0)/2_floorplan.def \
-	  --a0-views $$($(call TOP_FLOW_MAKE,cribyn_dmr) -s print-ADDITIONAL_LEFS print-ADDITIONAL_LIBS | sed 's/^[A-Z_]*: *//') \
-	  --b0-views $$($(call TOP_FLOW_MAKE,cribyn_dmr-b0) -s print-ADDITIONAL_LEFS print-ADDITIONAL_LIBS | sed 's/^[A-Z_]*: *//')
+	  --a0 build/cribyn_dmr/final/cribyn_dmr.def --b0 build/cribyn_dmr-b0/final/cribyn_dmr.def \
+	  --a0-manifest $(call manifest,cribyn_dmr) build/cribyn_dmr/final/signoff_views.sha256 \
+	  --b0-manifest $(call manifest,cribyn_dmr-b0) build/cribyn_dmr-b0/final/signoff_views.sha256
 
 top-clean:
-	rm -rf build/cribyn_dmr/results build/cribyn_dmr/logs build/cribyn_dmr/objects build/cribyn_dmr/reports
-	rm -rf build/cribyn_dmr-b0/results build/cribyn_dmr-b0/logs build/cribyn_dmr-b0/objects build/cribyn_dmr-b0/reports
+	rm -rf build/cribyn_dmr/results build/cribyn_dmr/logs build/cribyn_dmr/objects build/cribyn_dmr/reports \
+	  build/cribyn_dmr/views_read
+	rm -rf build/cribyn_dmr-b0/results build/cribyn_dmr-b0/logs build/cribyn_dmr-b0/objects build/cribyn_dmr-b0/reports \
+	  build/cribyn_dmr-b0/views_read

@@ -5,7 +5,11 @@ source $::env(SCRIPTS_DIR)/load.tcl
 # from the tree's mean arrival.
 set ::env(SDC_FOR_VIEWS) 1
 set ::clock_tree_built 1
-load_design 6_final.odb 3_place_views.sdc
+if { [info exists ::env(VIEWS_SDC)] } {
+  load_design 6_final.odb $::env(VIEWS_SDC)
+} else {
+  load_design 6_final.odb 3_place_views.sdc
+}
 
 # CORNERS names one corner in each session
 set corner $::env(CORNERS)

@@ -1,0 +1,1 @@
+0,/AND2x2_ASAP7_75t_/s//OR2x2_ASAP7_75t_/
