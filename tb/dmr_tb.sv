@@ -2991,7 +2991,7 @@ module dmr_tb;
   endtask
 
   // ============================================================================================
-  // MIXES: EGRESS RATE FOR TWO RECORD MIXES
+  // MIXES: EGRESS RATE FOR TWO RECORD MIXES AND FOR ONE-LANE PAGES
   // ============================================================================================
   bit mix_done = 0;
 
@@ -3004,6 +3004,25 @@ module dmr_tb;
     mix_done = 1;
   endtask
 
+  // One frame for each new page, every line in lane 1, so that the lane's page-buffer port and the drain
+  // set the rate.
+  task automatic lane_window(int mix, string tag, output real rate);
+    longint lines;
+    model.reserve_loose = 1;
+    mix_done = 0;
+    fork
+      while (!mix_done) begin
+        wait_queue_room();
+        send(src.new_page(), src.gen_seq, lane_lines(1), mix);
+        src.gen_seq++;
+      end
+      mix_window(2000, 10000, lines);
+    join
+    settle({"mixes, one lane, ", tag});
+    model.reserve_loose = 0;
+    rate = real'(lines) * 1000.0 / 10000.0;
+  endtask
+
   task automatic run_mixes();
     logic [47:0] pages [24];
     logic [7:0] codes [$];
@@ -3011,6 +3030,8 @@ module dmr_tb;
     longint lines_short;
     int rate_long;
     int rate_short;
+    real rate_lane_delta1;
+    real rate_lane_raw;
     int frames;
     start_design();
     eg_mode = 0;
@@ -3056,8 +3077,14 @@ module dmr_tb;
     model.reserve_loose = 0;
     rate_short = int'(lines_short * 1000 / 20000);
 
+    // one lane, figures without a limit
+    lane_window(MIX_DELTA1, "delta-1", rate_lane_delta1);
+    lane_window(MIX_RAW, "raw", rate_lane_raw);
+
     $display("FIGURE mix_delta4_delta1_lines_per_kcycle %0d", rate_long);
     $display("FIGURE mix_delta1_48_lines_per_kcycle %0d", rate_short);
+    $display("FIGURE lane1_delta1_lines_per_kcycle %0.1f", rate_lane_delta1);
+    $display("FIGURE lane1_raw_lines_per_kcycle %0.1f", rate_lane_raw);
     end_traffic("mixes");
 
     // One message for both figures, because some simulators stop at the first $error.

@@ -11,6 +11,7 @@ package dmr_tb_stim;
   localparam int MIX_EXACT32 = 5;                // eight records of 256 bytes in all
   localparam int MIX_DATA = 6;
   localparam int MIX_DELTA1 = 7;
+  localparam int MIX_RAW = 8;
 
   // Faults the builder finds in its own requests; the bench counts them as errors.
   int    stim_errors;
@@ -132,6 +133,7 @@ package dmr_tb_stim;
         MIX_ZERO: return CODE_ZERO;
         MIX_DATA: return code_of($urandom_range(5, 1));
         MIX_DELTA1: return CODE_DELTA1;
+        MIX_RAW: return CODE_RAW;
         MIX_EXACT32: begin
           // 41 x 5 + 25 x 2 + 1 = 256 bytes for every eight records
           exact_phase++;
