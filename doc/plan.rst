@@ -285,7 +285,9 @@ reaches 940 lines per 1,000 cycles there (bench run ``mixes``), below the
 goal. A mask that sends most lines to one lane is limited by that lane's port
 to one line in four cycles for long records and one in two for short ones,
 measured to the page-buffer write. Such pages leave the egress more slowly,
-because the drain's reads wait behind the fills (bench run ``mixes``).
+because the drain's four outstanding reads wait behind the fills: 276 lines
+per 1,000 cycles for delta-1 records and 166 for raw records (bench run
+``mixes``, lane 1, eg_ready high).
 
 Drain
 ~~~~~

@@ -1,5 +1,5 @@
 source [file join [file dirname [info script]] ../common/views.tcl]
-source [file join [file dirname [info script]] ../common/abstract_obstruct.tcl]
+source [file join [file dirname [info script]] abstract_obstruct.tcl]
 source [file join [file dirname [info script]] plan.tcl]
 
 # NOTCH
