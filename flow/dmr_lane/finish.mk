@@ -31,9 +31,12 @@ export SKIP_BUFFER_REMOVAL = 1
 export POST_GLOBAL_ROUTE_TCL = $(COMMON_DIR)/route_report.tcl
 
 # DETAILED ROUTE
-# Supply vias that end under 40 nm from a page RAM's signal pin on its track
-# come out after the route (DRC rule M4.S.2, which the router does not hold).
-export POST_DETAIL_ROUTE_TCL = $(COMMON_DIR)/route_pin_vias.tcl
+# The router's repair runs on the extracted wires, with margins in ps. Supply
+# vias that end under 40 nm from a page RAM's signal pin on its track then
+# come out (DRC rule M4.S.2, which the router does not hold).
+export POST_DETAIL_ROUTE_TCL = $(LEVEL_DIR)/route_eco.tcl
+export ECO_SETUP_MARGIN = 0
+export ECO_HOLD_MARGIN = 4
 
 # FINISHING
 # The page RAMs have no layout of their own
