@@ -81,3 +81,16 @@ equivalence_placed = rm -rf $(2)/place_equiv && mkdir -p $(2)/place_equiv/netlis
     { echo "ports differ between the RTL and the placed netlist"; exit 1; }; } && \
   cd $(2)/place_equiv && $(EQCHECK) --config job.yaml > equiv.txt 2>&1; \
   status=$$?; tail -n 1 $(2)/place_equiv/equiv.txt; exit $$status
+
+# ONE BENCH RUN BY HAND
+# make bench BENCH_TEST=NAME runs one testbench run in poppy and fails unless
+# its log ends in BENCH PASS (poppy exits 0 on a failing bench).
+BENCH_TEST ?= workload
+.PHONY: bench
+bench:
+	@mkdir -p $(BUILD)/bench
+	@python3 -c "import glob, json; d = json.load(open('design.json')); \
+	  print('\n'.join(d['files'] + d['bench']['files'] + sorted(glob.glob('tb/models/*.sv'))))" > $(BUILD)/bench/files.f
+	@poppy sim -f $(BUILD)/bench/files.f --top dmr_tb +test=$(BENCH_TEST) > $(BUILD)/bench/$(BENCH_TEST).log 2>&1; \
+	  grep -h '^FIGURE\|^SUMMARY\|^BENCH\|ERROR' $(BUILD)/bench/$(BENCH_TEST).log; \
+	  tail -n 1 $(BUILD)/bench/$(BENCH_TEST).log | grep -q '^BENCH PASS'
