@@ -88,6 +88,113 @@ if { [dict size $clock_resize] > 0 } {
   utl::info FLW 953 "[dict size $touched] nets routed again after the clock buffers grew"
 }
 
+# CLOCK LEAVES THE LARGEST BUFFER CANNOT DRIVE
+# A leaf whose registers still see more than the limit behind the largest
+# buffer gets a second buffer of that size, fed like the first, which takes
+# the registers on the far side of the median along the net's longer span and
+# sits at their centre. On T32 one BUFx16f leaf of 33 response-buffer
+# registers in the egress column left 15 clock pins at 64.1 ps at TT.
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/5_eco_split.spef
+read_spef $::env(RESULTS_DIR)/5_eco_split.spef
+set largest [lindex $clock_sizes end]
+set clock_split [dict create]
+foreach pin [all_registers -clock_pins] {
+  if { [get_property $pin slew_max] <= $clock_slew_limit_ps } {
+    continue
+  }
+  set net [$block findNet [get_full_name [get_nets -of_objects $pin]]]
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] && [[[$iterm getInst] getMaster] getName] eq $largest } {
+      dict set clock_split [[$iterm getInst] getName] $net
+    }
+  }
+}
+utl::info FLW 957 "clock leaves to split behind $largest: [dict size $clock_split]"
+if { [dict size $clock_split] > 0 } {
+  source $::env(FASTROUTE_TCL)
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [$inst getLocation]
+  }
+  global_route -start_incremental
+  set master [[ord::get_db] findMaster $largest]
+  set added {}
+  dict for {name net} $clock_split {
+    set driver [$block findInst $name]
+    set feed {}
+    foreach iterm [$driver getITerms] {
+      if { [$iterm isInputSignal] } {
+        set feed [$iterm getNet]
+      }
+    }
+    set sinks {}
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      if { [$iterm isInputSignal] } {
+        lassign [[$iterm getInst] getLocation] x y
+        lappend sinks [list $iterm $x $y]
+        lappend xs $x
+        lappend ys $y
+      }
+    }
+    set span_x [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] }]
+    set span_y [expr { [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] }]
+    set axis [expr { $span_x >= $span_y ? 1 : 2 }]
+    set sinks [lsort -integer -index $axis $sinks]
+    set far [lrange $sinks [expr { [llength $sinks] / 2 }] end]
+    set buffer [odb::dbInst_create $block $master ${name}_split]
+    set split_net [odb::dbNet_create $block [$net getName]_split]
+    $split_net setSigType CLOCK
+    foreach pin [$buffer getITerms] {
+      if { [$pin isInputSignal] } {
+        $pin connect $feed
+      } elseif { [$pin isOutputSignal] } {
+        $pin connect $split_net
+      }
+    }
+    set sum_x 0
+    set sum_y 0
+    foreach sink $far {
+      lassign $sink iterm x y
+      $iterm disconnect
+      $iterm connect $split_net
+      set sum_x [expr { $sum_x + $x }]
+      set sum_y [expr { $sum_y + $y }]
+    }
+    $buffer setLocation [expr { $sum_x / [llength $far] }] [expr { $sum_y / [llength $far] }]
+    $buffer setPlacementStatus PLACED
+    lappend added ${name}_split
+    utl::info FLW 958 "$name: [llength $far] of [llength $sinks] registers to ${name}_split"
+  }
+  global_connect
+  detailed_placement
+  set touched [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if { $name in $added || ([dict exists $before $name] && [dict get $before $name] ne [$inst getLocation]) } {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if { $net ne "NULL" && ![$net isSpecial] } {
+          dict set touched [$net getName] $net
+        }
+      }
+    }
+  }
+  dict for {name net} $clock_split {
+    dict set touched [$net getName] $net
+  }
+  foreach net [dict values $touched] {
+    if { [$net getWire] ne "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  detailed_route -droute_end_iter 20 -verbose 0
+  utl::info FLW 959 "[dict size $touched] nets routed again after the clock leaves were split"
+}
+
 
 # REPAIR
 # The last setup and hold misses are mended on the routed layout, by the
