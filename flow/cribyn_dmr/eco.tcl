@@ -92,7 +92,7 @@ if { [dict size $clock_resize] > 0 } {
 # A leaf whose registers still see more than the limit behind the largest
 # buffer gets a second buffer of that size, fed like the first, which takes
 # the registers on the far side of the median along the net's longer span and
-# sits at their centre. On T32 one BUFx16f leaf of 33 response-buffer
+# sits at their centre. On T33 one BUFx16f leaf of 32 response-buffer
 # registers in the egress column left 15 clock pins at 64.1 ps at TT.
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(RESULTS_DIR)/5_eco_split.spef
