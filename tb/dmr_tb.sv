@@ -957,9 +957,27 @@ module dmr_tb;
     end
   endtask
 
+  // Six one-line pages hold slots, so the measured frame's allocation leaves one slot free and starts the
+  // reserve close. Its record must still go out with the slot's clear, while the next header waits.
+  task automatic latency_reserve_case(output longint edges);
+    longint stamp;
+    longint at_cycle;
+    set_idle_limit(IDLE_RESET_VALUE);
+    for (int k = 0; k < NUM_SLOTS - 2; k++) begin
+      send_lines(src.new_page(), src.gen_seq, 8 * k, 8 * k, MIX_SHORT);
+      src.gen_seq++;
+    end
+    src.burst_end(0);
+    wait_sent();
+    clk_wait(20);
+    latency_case(CODE_REPEAT, 13, edges, stamp, at_cycle);
+    set_idle_limit(1);
+  endtask
+
   task automatic run_latency();
     longint edges;
     longint edges_raw;
+    longint edges_reserve;
     longint stamp [2];
     longint at_cycle [2];
     start_design();
@@ -968,18 +986,22 @@ module dmr_tb;
     clk_wait(40);
     latency_case(CODE_REPEAT, 5, edges, stamp[0], at_cycle[0]);
     latency_case(CODE_RAW, 6, edges_raw, stamp[1], at_cycle[1]);
+    latency_reserve_case(edges_reserve);
     // The stamps count core cycles, so they lie as far apart as the two last ingress transfers.
     if (stamp[1] - stamp[0] != at_cycle[1] - at_cycle[0])
       fail($sformatf("latency: INGRESS_STAMP moved by %0d between transfers %0d cycles apart", stamp[1] - stamp[0],
                      at_cycle[1] - at_cycle[0]));
     note($sformatf("latency: %0d edges from ingress to the page-buffer write for a repeat record, %0d for a raw one",
                    edges, edges_raw));
+    note($sformatf("latency: %0d edges for a repeat record behind six held slots", edges_reserve));
     if (edges >= 0 && edges_raw >= 0) begin
       $display("FIGURE ingress_to_write_cycles %0d", (edges > edges_raw) ? edges : edges_raw);
       // The specification bounds the latency at 15 edges without contention.
       if (edges > 15 || edges_raw > 15)
         fail($sformatf("latency: %0d and %0d edges, over the bound of 15", edges, edges_raw));
     end
+    if (edges_reserve > 15)
+      fail($sformatf("latency: %0d edges behind six held slots, over the bound of 15", edges_reserve));
     end_traffic("latency");
   endtask
 
@@ -1094,9 +1116,13 @@ module dmr_tb;
 
     // New pages on the same lane, back to back, so that every record of the backlog reaches egress. There
     // are more pages than slots, so slots are closed and handed over while the lane's queue is still full.
+    // Each page takes a second frame one sequence newer over the same lines, so every line held in the
+    // queue while clears and fences arrive must keep its own sequence for the second write to win.
     for (int k = 0; k < 2 * NUM_SLOTS; k++) begin
-      send(src.new_page(), src.gen_seq, lane_mask, mix);
-      src.gen_seq++;
+      page = src.new_page();
+      send(page, src.gen_seq, lane_mask, mix);
+      send(page, src.gen_seq + 10'd1, lane_mask, mix);
+      src.gen_seq += 10'd2;
     end
     settle({"one-lane pages ", tag});
   endtask
@@ -2831,9 +2857,9 @@ module dmr_tb;
   // Below 506 the second frame merges into the open slot. From 506 on the slot closes by age first, and the
   // frame opens a second slot. With two lines the second header enters the parser while the first frame's
   // slot is being opened, and with one line it waits behind that frame's record. The pages in the lower
-  // slots are closed by a flush, and egress is stalled until both frames are queued. The first of those
-  // pages holds more lines than the response buffers, so no slot comes back even when some of them became
-  // eligible early. The flush waits until the parser has certainly taken the last of them.
+  // slots are closed by a flush, and egress stays stalled until the parser has placed the first frame. The
+  // first of those pages holds more lines than the response buffers, so no slot comes back even when some
+  // of them became eligible early. The flush waits until the parser has certainly taken the last of them.
   task automatic far_merge_case(int k, logic [9:0] s, logic [9:0] d, int lines);
     logic [47:0] p;
     settle($sformatf("far merge, slot %0d, %03h then %03h", k, s, s + d));
@@ -2853,10 +2879,17 @@ module dmr_tb;
     send_lines(p, s, 0, lines - 1, MIX_DATA);
     send(p, s + d, src.random_subset(~64'd3, 6), MIX_DATA);
     src.burst_end(0);
-    eg_mode = 0;
+    release_egress_later();
     wait_sent();
     set_idle_limit(IDLE_RESET_VALUE);
     src.gen_seq = s + d + 10'd1;
+  endtask
+
+  // From slot 5 on, the first of the lower pages is already eligible at the flush. Egress resumes only once
+  // the parser has placed the frame under test, because that page would otherwise drain and give back slot 0.
+  task automatic release_egress_later();
+    clk_wait(150);
+    eg_mode = 0;
   endtask
 
   // A full page of raw records keeps ingress busy for about 130 cycles, longer than the drain of a full
@@ -2962,6 +2995,81 @@ module dmr_tb;
     expect_order("returned slot, other page", first, '{a, a, b});
   endtask
 
+  // A two-line frame opens slot k at sequence s, and a frame of the page one sequence older follows at once,
+  // so its header is compared while the slot is being opened. The lower slots are held as in the far merge
+  // case. The second frame fills the page, which closes with s as its last sequence, and a frame at s must
+  // then merge into the closed slot.
+  task automatic older_behind_open_case(int k);
+    logic [47:0] p;
+    logic [9:0] s;
+    settle($sformatf("older frame behind an opening one, slot %0d", k));
+    set_idle_limit(0);
+    eg_mode = 2;
+    for (int f = 0; f < k; f++) begin
+      send(src.new_page(), src.gen_seq, src.random_subset('1, (f == 0) ? 24 : 3), MIX_SHORT);
+      src.gen_seq++;
+    end
+    src.burst_end(0);
+    wait_sent();
+    clk_wait(150);
+    flush_quiet();
+    send_lines(src.new_page(), model.newest - 10'd20, 0, 23, MIX_ZERO);
+    p = src.new_page();
+    s = src.gen_seq;
+    send_lines(p, s, 0, 1, MIX_DATA);
+    send_lines(p, s - 10'd1, 2, 63, MIX_ZERO);
+    send(p, s, src.random_subset('1, 6), MIX_DATA);
+    src.burst_end(0);
+    release_egress_later();
+    wait_sent();
+    set_idle_limit(IDLE_RESET_VALUE);
+    src.gen_seq = s + 10'd1;
+  endtask
+
+  // Slot 3 closes before slot 1, leaves and is taken again by a page that closes after slot 1. One header
+  // then makes both eligible, and slot 1 must leave first, so a slot that leaves must drop out of the
+  // close order of the slots that closed after it.
+  task automatic reused_slot_order_case();
+    logic [47:0] first;
+    logic [47:0] gone;
+    logic [47:0] again;
+    logic [9:0] s;
+    int start;
+    settle("reused slot in the close order");
+    set_idle_limit(0);
+    start = eg_page_order.size();
+    first = src.new_page();
+    gone = src.new_page();
+    again = src.new_page();
+    s = src.gen_seq;
+
+    // slots 0 to 3, slot 3 closes first
+    send_lines(src.new_page(), s, 0, 0, MIX_DATA);
+    send_lines(first, s, 1, 63, MIX_ZERO);
+    send_lines(src.new_page(), s, 2, 2, MIX_DATA);
+    send(gone, s, '1, MIX_ZERO);
+    send_lines(first, s + 10'd1, 0, 0, MIX_DATA);
+
+    // slot 3 becomes eligible alone and leaves
+    send_lines(src.new_page(), s + 10'd4, 4, 4, MIX_DATA);
+    src.burst_end(0);
+    wait_page_out(gone, start, 1, "reused slot in the close order");
+    clk_wait(30);
+
+    // slot 3 again, then both eligible in one cycle
+    send(again, s + 10'd4, '1, MIX_ZERO);
+    src.burst_end(0);
+    wait_sent();
+    clk_wait(40);
+    send_lines(src.new_page(), s + 10'd8, 5, 5, MIX_DATA);
+    src.burst_end(0);
+    wait_page_out(again, start, 1, "reused slot in the close order");
+    set_idle_limit(IDLE_RESET_VALUE);
+    src.gen_seq = s + 10'd9;
+    settle("reused slot in the close order");
+    expect_order("reused slot in the close order", start, '{gone, first, again});
+  endtask
+
   task automatic run_slots();
     start_design();
     eg_mode = 0;
@@ -2987,6 +3095,8 @@ module dmr_tb;
     same_page_run_case();
     returned_slot_same_page_case();
     returned_slot_other_page_case();
+    reused_slot_order_case();
+    older_behind_open_case(NUM_SLOTS - 1);
     end_traffic("slots");
   endtask
 
