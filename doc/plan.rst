@@ -665,7 +665,9 @@ above. Its runs:
    * - ``latency``
      - one record into an idle design; prints ``FIGURE
        ingress_to_write_cycles`` from the latency stamps and fails over 15;
-       ``INGRESS_STAMP`` must move by the cycles between two transfers
+       ``INGRESS_STAMP`` must move by the cycles between two transfers; the
+       bound again for a record whose allocation starts the reserve close
+       with six slots held
    * - ``masks``
      - backpressure on both sides, sparse masks, and masks that send every
        line to one lane, for each lane; the one-lane rate, from the first
@@ -673,7 +675,8 @@ above. Its runs:
        long records and 2 for short ones, plus the latency bound; sixteen
        new pages on one lane back to back, twice the slots, so that pages are
        handed over while the lane's queue is full, bring every record of the
-       backlog to egress
+       backlog to egress, each page also taking a newer frame over the same
+       lines
    * - ``ordering``
      - reorder within R, replay, late frames beyond R, same-page rewrite after
        close, sequence wrap past 1,024 against one page, a late frame after
@@ -686,7 +689,9 @@ above. Its runs:
      - flush during traffic and in the middle of a frame, idle tail
    * - ``malformed``
      - unknown codes, truncated frames, zero masks outside the last beat,
-       padding after the last frame
+       padding after the last frame, an unknown code four beats before the
+       burst's ``in_last`` beat, and aborts while the frame's header waits
+       for a slot, which must all drain at the idle timeout
    * - ``alignment``
      - a record of each code ending at each byte of a beat, while the parser
        runs behind ingress: the next frame's header right after it, a zero
@@ -699,8 +704,9 @@ above. Its runs:
        sizes, counter clear against an increment, counter reads while lines
        leave (between the counts at the address phase and at the response),
        the ingress stamp read while a held beat is let go a few core cycles
-       into the request (the value of the request's first core cycle), and
-       crossing accesses back to back or a few cycles apart
+       into the request (the value of the request's first core cycle),
+       crossing accesses back to back or a few cycles apart, and a SCRATCH
+       read in the data phase of a write to it
    * - ``resets``
      - each reset alone in mid-traffic, both at their minimum length from a
        random start and from mid-traffic with a crossing read in flight, a
@@ -725,7 +731,14 @@ above. Its runs:
        two for the newer group must be dropped in every lane, and a one-line
        frame that completes and closes an open page at a newer sequence,
        with a frame at that sequence right behind it that must merge into the
-       closed slot
+       closed slot; seven full frames of one page in a row, and a slot handed
+       back and taken again by the same page or by another one that closes
+       later, which must leave in close order
+   * - ``mixes``
+     - run by hand, outside the sign-off list: the egress rate with delta-4
+       records on even lines and delta-1 on odd lines, and with 48-line
+       delta-1 frames of random masks for new pages, each failing below 984
+       lines per 1,000 cycles; prints the egress rate of one-lane pages
 
 The workload's phase at exactly 32 bytes per line is printed and not
 checked. It reaches 984.6 lines per 1,000 cycles, the link's limit.
@@ -766,6 +779,12 @@ run can check it:
   second row is half 1 of the line, which the drain never reads for a short
   record, and the one-lane rate of short records (about 1.1 cycles a line)
   stays well inside its bound of 2.
+- The boundary loop's fit compare of a zero-length record at byte 18 is
+  used only when a beat is in the window, where it is already true.
+- The slot table's stale check takes its sequence difference from a carry
+  chain, and a stuck carry-propagate term changes the difference for some
+  pairs of sequences but never the stale decision (all 2^20 pairs of newest
+  and header sequence were tried).
 - The counters' registered clear is zero from the second reset cycle on,
   and a clear in the first reset cycle meets counters that their own reset
   holds at zero with increments that are reset too, so whether the clear
