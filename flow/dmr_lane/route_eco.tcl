@@ -4,6 +4,11 @@
 # (dr_req_line[3]) 0.65 ps short of hold at FF, so the router's repair runs
 # again here on the extracted wires (hook of the tool layer), before the
 # supply vias beside the page RAMs' pins come out and the fill goes in.
+# The stock detailed-route stage sets no list of cells not to use, and the
+# repair's hold fix takes HB1xp67 and HB2xp67 from it. With the list set, the
+# fix on dr_req_line[3] left it 0.15 ps short of setup at SS (run F14), and a
+# hold margin of 2 ps instead of 4 gave the same fix (run F15), so the list
+# is left out here.
 set_propagated_clock [all_clocks]
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(RESULTS_DIR)/5_2_route_eco.spef
