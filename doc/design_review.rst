@@ -93,9 +93,9 @@ Bench runs are named by their plusarg (``+test=NAME``).
        along the upper lanes, where the top leaves out its M6 straps. Since
        run T13 the lanes' M6 strap pairs cross the band again, for the
        lanes' supply. The trunk grew to 30 um (run T21).
-     - Top-level global route overflow and congestion map; not met (A0 106
-       and B0 38 tracks over the derated capacity, runs T31 and B13, after
-       119 and 11 on T28 and B11; the top
+     - Top-level global route overflow and congestion map; not met (A0 78
+       and B0 17 tracks over the derated capacity, runs T35 and B16, after
+       106 and 38 on T29 and B12; the top
        grid's supply stacks share their V5 and V6 cuts among four rails
        since T25, except the three rails at each end of a run since T27)
    * - SR-1

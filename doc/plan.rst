@@ -484,8 +484,9 @@ B9). The three rails at each end of a run keep their own stacks, since the
 rows beside the partitions' pin edges hold the bus buffers and draw the most
 current; on T26's placement that costs 13 tracks (run Z24). A0 ended 119
 tracks over (run T28) and B0 11 (run B11); with the list of cells not to use
-kept in the top's repairs, A0 ends 106 (runs T29 and T31) and B0 38 (runs B12
-and B13), still short of zero. With every stack above V2 taken out of the trunk
+kept in the top's repairs, A0 ended 106 (run T29) and B0 38 (run B12), and on
+the build of the mended RTL A0 ends 78 (runs T33 to T35) and B0 17 (runs B15
+and B16), still short of zero. With every stack above V2 taken out of the trunk
 T23's placement still ends 46 over (run Z14), which is the trunk's own
 demand.
 
