@@ -710,6 +710,140 @@ and fix.
      - 0 (router); 0 (sign-off)
      - 120,303 um2 die, 40,091 top cells (flow), none of the list
      - top_route
+   * - F11
+     - dmr_parser
+     - the mended RTL (commit 447f463), the list of cells not to use before
+       the floorplan and post-placement repairs, new build folder (commit
+       ffa2dd6)
+     - +0.2 (sign-off)
+     - 0
+     - +0.8 (sign-off)
+     -
+     - 0 (sign-off)
+     - 39,428 synthesized cells (1.5 x 20,000 planned: open), 46,202 placed
+     - top_route
+   * - F12
+     - dmr_lane
+     - the same build of the lane (commit ffa2dd6); not kept
+     - +9.8 (sign-off)
+     - 0
+     - -0.65 (sign-off, dr_req_line[3] at FF)
+     -
+     -
+     - 18,495 synthesized cells
+     - top_route
+   * - F13
+     - dmr_lane
+     - the router's repair on the extracted wires after detailed route
+       (commit ac0acef)
+     - +2.8 (sign-off)
+     - 0
+     - +0.9 (sign-off)
+     -
+     - 0 (sign-off)
+     - 214 cells of the list (HB1xp67, HB2xp67)
+     - top_route
+   * - F14
+     - dmr_lane
+     - F13 with the list set before the routed repair; not kept
+     - -0.15 (sign-off, dr_req_line[3] at SS)
+     - -0.15
+     - +5.4 (router)
+     -
+     -
+     - none of the list
+     - top_route
+   * - F15
+     - dmr_lane
+     - F14 with a hold margin of 2 ps; not signed off
+     - -11.3 (router)
+     -
+     - +5.5 (router)
+     -
+     -
+     -
+     - top_route
+   * - F16
+     - dmr_lane
+     - F13's settings (commit 73cdebc); LEF, Liberty and GDS equal to F13's
+     - +2.8 (sign-off)
+     - 0
+     - +0.9 (sign-off)
+     -
+     - 0 (sign-off)
+     - 23,692 placed cells, 214 of the list
+     - top_route
+   * - T32
+     - cribyn_dmr A0
+     - F11 and F12, new build folder (commit ffa2dd6 to 9cc877e); not kept
+     - +9.4 (flat)
+     - 0
+     - +2.7 (flat)
+     - 127
+     - 0 (router)
+     -
+     - top_route
+   * - B14
+     - cribyn_dmr B0
+     - F11 and F12; not kept
+     - +8.2 (flat)
+     - 0
+     - +6.1 (flat)
+     -
+     - 0 (router)
+     -
+     - top_route
+   * - T33
+     - cribyn_dmr A0
+     - F11 and F13 (commit ac0acef)
+     - +16.0 (flat)
+     - 0
+     - +4.2 (flat)
+     - 78, none short
+     - 0 (router)
+     - sign-off clocks: 15 register clock pins at 64.1 ps at TT
+     - top_route
+   * - B15
+     - cribyn_dmr B0
+     - F11 and F13 (commit ac0acef)
+     - +9.9 (sign-off)
+     - 0
+     - +4.8 (sign-off)
+     - 17, none short
+     - 0 (router); 0 (sign-off)
+     - 44,657 top cells, none of the list
+     - top_route
+   * - T34
+     - cribyn_dmr A0
+     - T33's route, ECO with a second buffer for a clock leaf that the
+       largest one cannot drive (commit e6f039d)
+     - +5.6 (router)
+     - 0
+     - +3.4 (router)
+     - 78 (T33's route)
+     - 0 (router)
+     - sign-off run stopped when F14 was built
+     - top_route
+   * - T35
+     - cribyn_dmr A0
+     - T34 rebuilt on F16 (commit 73cdebc)
+     - +16.4 (sign-off)
+     - 0
+     - +1.6 (sign-off)
+     - 78, none short
+     - 0 (router); 0 (sign-off)
+     - 120,303 um2 die, 48,392 top cells, none of the list
+     - top_route
+   * - B16
+     - cribyn_dmr B0
+     - B15 rebuilt on F16 (commit 73cdebc), DEF equal to B15's
+     - +9.9 (sign-off)
+     - 0
+     - +4.8 (sign-off)
+     - 17, none short
+     - 0 (router); 0 (sign-off)
+     - 120,303 um2 die, 44,657 top cells, none of the list
+     - top_route
 
 The whole sign-off runs of F8 and F9, rebuilt by ``make handoff-dmr_lane``
 and ``make handoff-dmr_parser`` on commit a9a2886 and signed off with the
