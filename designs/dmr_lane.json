@@ -66,7 +66,8 @@
    "+test=registers",
    "+test=resets",
    "+test=drain",
-   "+test=slots"
+   "+test=slots",
+   "+test=mixes"
   ],
   "timescale": "1ns/1ps"
  },

@@ -43,8 +43,13 @@ module dmr_lane_drain
   logic                   read_second;     // first row of a long record read
 
   // ROW BUFFER
+  // Three rows, so both reads of a long record can be granted while the
+  // previous long record waits to be expanded.
+  localparam int ROWS = 3;
+  logic [1:0]   rows_valid;                // rows landed and not yet expanded
   logic         first_valid;
   logic         second_valid;
+  logic [255:0] row_buffer [ROWS];         // entry 0 is the oldest row
   logic [255:0] row_first;
   logic [255:0] row_second;
   logic [1:0]   rows_held;                 // rows read and not yet expanded
@@ -56,6 +61,7 @@ module dmr_lane_drain
   logic [255:0] beat_second;
 
   logic                   issue_valid;
+  logic [2:0]             issue_index;     // issued, kept within the queue
   logic [2:0]             issue_code;
   logic [SLOT_W-1:0]      issue_slot;
   logic [LANE_LINE_W-1:0] issue_line;
@@ -69,8 +75,6 @@ module dmr_lane_drain
   logic                   consume_one;
   logic                   consume_two;
   logic [1:0]             rows_after;
-  logic                   first_after;
-  logic                   second_after;
 
   // EXPAND
   assign head_code = entry_code[0];
@@ -92,15 +96,16 @@ module dmr_lane_drain
   );
 
   // ISSUE
-  // Two row registers back the reads, so a read needs a row that is free by the time its data lands.
+  // A read needs a row register that is free by the time its data lands.
   assign issue_valid = issued < count;
-  assign issue_code = entry_code[issued[1:0]];
-  assign issue_slot = entry_slot[issued[1:0]];
-  assign issue_line = entry_line[issued[1:0]];
+  assign issue_index = (issued < 3'(DEPTH)) ? issued : 3'd0;
+  assign issue_code = entry_code[issue_index];
+  assign issue_slot = entry_slot[issue_index];
+  assign issue_line = entry_line[issue_index];
   assign issue_zero = issue_code == CODE_ZERO[2:0];
   assign issue_long = issue_code >= CODE_DELTA4[2:0];
   assign rows_after = rows_held - {consume_two, consume_one};
-  assign read_request = issue_valid && !issue_zero && (rows_after != 2'd2);
+  assign read_request = issue_valid && !issue_zero && (rows_after != 2'(ROWS));
   assign read_address = {issue_slot, issue_line, read_second};
   assign issue_done = issue_valid && (issue_zero || (read_grant && (!issue_long || read_second)));
 
@@ -154,28 +159,39 @@ module dmr_lane_drain
   end
 
   // ROW CAPTURE
-  // Read data is valid for one cycle only, so it always lands in a register.
-  assign first_after = consume_two ? 1'b0 : (consume_one ? second_valid : first_valid);
-  assign second_after = second_valid && !consume_one && !consume_two;
+  // Read data is valid for one cycle only, so it always lands in a register,
+  // the first one free once this cycle's expansion has taken its rows.
+  logic [1:0] valid_after;
+  logic [1:0] valid_next;
+
+  // The two valid bits that the expansion reads are kept as flops of their
+  // own, beside the count.
+  assign valid_after = rows_valid - {consume_two, consume_one};
+  assign valid_next = valid_after + {1'b0, row_valid};
+  assign row_first = row_buffer[0];
+  assign row_second = row_buffer[1];
 
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
+      rows_valid <= 2'd0;
       first_valid <= 1'b0;
       second_valid <= 1'b0;
     end else begin
-      first_valid <= first_after || row_valid;
-      second_valid <= second_after || (row_valid && first_after);
+      rows_valid <= valid_next;
+      first_valid <= valid_next != 2'd0;
+      second_valid <= valid_next[1];
     end
   end
 
   always_ff @(posedge clk) begin
-    if (row_valid && !first_after) begin
-      row_first <= row_data;
-    end else if (consume_one) begin
-      row_first <= row_second;
-    end
-    if (row_valid && first_after) begin
-      row_second <= row_data;
+    for (int i = 0; i < ROWS; i++) begin
+      if (row_valid && valid_after == 2'(i)) begin
+        row_buffer[i] <= row_data;
+      end else if (consume_two && i + 2 < ROWS) begin
+        row_buffer[i] <= row_buffer[i + 2];
+      end else if (consume_one && i + 1 < ROWS) begin
+        row_buffer[i] <= row_buffer[i + 1];
+      end
     end
   end
 

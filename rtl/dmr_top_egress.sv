@@ -41,9 +41,9 @@ module dmr_top_egress
 );
 
   // Every issued request holds one lane credit until its line leaves the
-  // response buffer, so sixteen entries never overflow.
+  // response buffer, so an entry for each credit never overflows.
   localparam int ORDER_DEPTH = LANES * DRAIN_CREDITS;
-  localparam int ORDER_W = 4;
+  localparam int ORDER_W = $clog2(ORDER_DEPTH);
 
   // ORDER QUEUE
   logic [LINE_W-1:0]  entry_line [ORDER_DEPTH];
@@ -51,6 +51,7 @@ module dmr_top_egress
   logic               entry_last [ORDER_DEPTH];
   logic [ORDER_W-1:0] order_read;
   logic [ORDER_W-1:0] order_write;
+  logic [ORDER_W-1:0] read_plus;
   logic [ORDER_W:0]   order_count;
   logic               order_pop;
   logic [LINE_W-1:0]  head_index;
@@ -64,10 +65,10 @@ module dmr_top_egress
       order_count <= '0;
     end else begin
       if (order_push) begin
-        order_write <= order_write + 1'b1;
+        order_write <= (order_write == ORDER_W'(ORDER_DEPTH - 1)) ? '0 : order_write + 1'b1;
       end
       if (order_pop) begin
-        order_read <= order_read + 1'b1;
+        order_read <= read_plus;
       end
       if (order_pop) begin
         order_count <= order_push ? order_count : order_count - 1'b1;
@@ -90,7 +91,6 @@ module dmr_top_egress
   // into an empty queue, so the lane select that fans out to the 2,048 data
   // selects starts at a register. Both candidates are read before the late
   // pop decides between them.
-  logic [ORDER_W-1:0] read_plus;
   logic [SLOT_W-1:0]  head_slot;
   logic [LANES-1:0]   head_onehot;
   logic [LANES-1:0]   head_select [8];  // one copy of head_onehot for each 64-bit group
@@ -101,7 +101,7 @@ module dmr_top_egress
   logic [SLOT_W-1:0]  stay_slot;
   logic [SLOT_W-1:0]  move_slot;
 
-  assign read_plus = order_read + 1'b1;
+  assign read_plus = (order_read == ORDER_W'(ORDER_DEPTH - 1)) ? '0 : order_read + 1'b1;
 
   always_comb begin
     if (order_push && (order_write == order_read)) begin

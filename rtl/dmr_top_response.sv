@@ -1,5 +1,7 @@
-// Response buffer for one lane's drain port, four lines deep.
-module dmr_top_response (
+// Response buffer for one lane's drain port, one line for each drain credit.
+module dmr_top_response
+  import dmr_pkg::*;
+(
   input  logic         clk,
   input  logic         rst_n,
   input  logic         scan_mode,
@@ -15,9 +17,9 @@ module dmr_top_response (
   input  logic         pop
 );
 
-  localparam int DEPTH = 4;
+  localparam int DEPTH = DRAIN_CREDITS;
 
-  logic [1:0]   write_index;
+  logic [2:0]   write_index;
   logic [2:0]   count;
   logic         second_half;          // first data beat taken
   logic [DEPTH-1:0] read_select [8];  // one-hot read index, one copy for each 64-bit group
@@ -56,12 +58,12 @@ module dmr_top_response (
   // POINTERS
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      write_index <= 2'd0;
+      write_index <= 3'd0;
       count <= 3'd0;
       second_half <= 1'b0;
     end else begin
       if (entry_done) begin
-        write_index <= write_index + 2'd1;
+        write_index <= (write_index == 3'(DEPTH - 1)) ? 3'd0 : write_index + 3'd1;
       end
       if (pop) begin
         count <= entry_done ? count : count - 3'd1;
@@ -91,8 +93,8 @@ module dmr_top_response (
   // from receiving.
   always_comb begin
     for (int k = 0; k < DEPTH; k++) begin
-      write_low[k] = write_index == k[1:0] && !second_half && count != 3'd4;
-      write_high[k] = write_index == k[1:0] && (second_half || rzero);
+      write_low[k] = write_index == 3'(k) && !second_half && count != 3'(DEPTH);
+      write_high[k] = write_index == 3'(k) && (second_half || rzero);
     end
   end
 

@@ -69,7 +69,7 @@ module dmr_lane
         stub_pkg::req_count++;
         stub_pkg::req_times.push_back(now);
         if (stub_pkg::outstanding[index] > stub_pkg::max_outstanding) stub_pkg::max_outstanding = stub_pkg::outstanding[index];
-        if (stub_pkg::outstanding[index] > 4) begin
+        if (stub_pkg::outstanding[index] > dmr_pkg::DRAIN_CREDITS) begin
           $display("ERROR lane %0d has %0d outstanding", index, stub_pkg::outstanding[index]);
           stub_pkg::errors++;
         end

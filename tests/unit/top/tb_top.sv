@@ -410,7 +410,7 @@ module tb_top;
     eg_ready = 1;
     repeat (20) @(posedge clk);
     $display("max outstanding at a lane: %0d, pages freed %0d", max_outstanding, free_count);
-    check(max_outstanding <= 4, "credit limit");
+    check(max_outstanding <= dmr_pkg::DRAIN_CREDITS, "credit limit");
 
     // REGISTERS
     reg_read(12'h000, rd, resp);
