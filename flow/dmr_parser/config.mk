@@ -59,7 +59,7 @@ export SCAN_CHAINS = 4
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(COMMON_DIR)/scan_stitch.tcl
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-# Outputs come straight from flops within a 120 ps budget, so only the
+# Outputs come straight from flops within a 170 ps budget, so only the
 # inputs get port buffers
 export BUFFER_PORTS_ARGS = -inputs
 export PLACE_DENSITY_LB_ADDON = 0.15
