@@ -33,7 +33,7 @@ package dmr_pkg;
   localparam logic [7:0] CMD_FENCE = 8'h01;
 
   // DRAIN PORT
-  localparam int DRAIN_CREDITS = 5;          // outstanding reads a lane, 3 bits
+  localparam int DRAIN_CREDITS = 4;
   localparam int LANE_LINE_W = 4;            // line within a lane
 
 endpackage

@@ -40,17 +40,14 @@ module dmr_top_drain
   logic [LINES-1:0]        close_mask;
   logic [LANES-1:0]        done_valid;
   logic [SLOT_W-1:0]       done_slot [LANES];
-  logic [LANES-1:0]        credit_back;    // registered, because eg_ready arrives late
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       close_valid <= 1'b0;
       done_valid <= '0;
-      credit_back <= '0;
     end else begin
       close_valid <= pg_close_valid;
       done_valid <= dr_done_valid;
-      credit_back <= credit_return;
     end
   end
 
@@ -252,10 +249,12 @@ module dmr_top_drain
   logic             last_issue;
   logic             advance;
 
+  // A credit returned by the egress in this cycle can be spent in it: the
+  // egress takes a line on flop state alone, so the return is early.
   always_comb begin
     lane_ready = 1'b0;
     for (int i = 0; i < LINES; i++) begin
-      lane_ready = lane_ready | (lowest[i] & credit_ready[i % LANES]);
+      lane_ready = lane_ready | (lowest[i] & (credit_ready[i % LANES] | credit_return[i % LANES]));
     end
   end
 
@@ -267,9 +266,9 @@ module dmr_top_drain
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
       if (issue && line[1:0] == l[1:0]) begin
-        credit_next[l] = credit_back[l] ? credit[l] : credit[l] - 3'd1;
+        credit_next[l] = credit_return[l] ? credit[l] : credit[l] - 3'd1;
       end else begin
-        credit_next[l] = credit_back[l] ? credit[l] + 3'd1 : credit[l];
+        credit_next[l] = credit_return[l] ? credit[l] + 3'd1 : credit[l];
       end
     end
   end

@@ -30,28 +30,18 @@ module dmr_top_response
   logic [511:0] entry_line [DEPTH];
   logic         entry_done;
 
-  // INPUT STAGE
-  // A lane two partitions away from the egress column is a cycle of wire from
-  // it, so every lane's response passes one register placed on the way.
+  // INPUT
+  // The lane's response flops drive the entries straight, up to 300 um of
+  // wire, so a line is taken in the cycle its last beat arrives. A zero
+  // response is stored as a line of zeros, so the head select needs no zero
+  // flags.
   logic         rvalid;
   logic         rzero;
   logic [255:0] rdata;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      rvalid <= 1'b0;
-      rzero <= 1'b0;
-    end else begin
-      rvalid <= dr_rvalid;
-      rzero <= dr_rzero;
-    end
-  end
-
-  // A zero response is stored as a line of zeros, so the head select needs no
-  // zero flags.
-  always_ff @(posedge clk) begin
-    rdata <= dr_rdata & ~{256{dr_rzero}};
-  end
+  assign rvalid = dr_rvalid;
+  assign rzero = dr_rzero;
+  assign rdata = dr_rdata & ~{256{dr_rzero}};
 
   assign entry_done = rzero | (rvalid & second_half);
 
