@@ -54,14 +54,16 @@ set die_h [expr { $leg_h + $trunk + $lane_h + $top_margin }]
 set die_h [expr { ceil($die_h / $row_h) * $row_h }]
 
 # EGRESS COLUMN
-# Sized once, from the synthesized drain, response and egress cells at the column's density;
-# after the floorplan the die fixes it, so later buffering cannot move anything.
+# 40 um, sized at the RTL freeze from the synthesized drain, response and
+# egress cells (4,637 um2 at 42% over the die's height), and kept since, so
+# that the A0 outline stays 434.700 um wide; the column's density is
+# reported. After the floorplan the die fixes it, so later buffering cannot
+# move anything.
 set die [$block getDieArea]
 if { [$die dx] > 0 } {
   set die_w [plan_um [$die dx]]
   set egress_column [expr { $die_w - $ahb_column - 3 * ($lane_w + $lane_channel) }]
 } else {
-  set egress_density 0.42
   set egress_area 0.0
   # Flops count at their scan twins' size, which they take after the floorplan.
   set db [ord::get_db]
@@ -77,11 +79,11 @@ if { [$die dx] > 0 } {
       set egress_area [expr { $egress_area + [plan_um [$master getWidth]] * [plan_um [$master getHeight]] }]
     }
   }
-  set egress_column [expr { max(16.0, ceil($egress_area / ($egress_density * $die_h))) }]
+  set egress_column 40.0
   set die_w [expr { $ahb_column + 3 * ($lane_w + $lane_channel) + $egress_column }]
   set die_w [expr { ceil($die_w / 0.054) * 0.054 }]
-  utl::info FLW 904 [format "egress column %.1f um for %.0f um2 of drain, response and egress cells" \
-    $egress_column $egress_area]
+  utl::info FLW 904 [format "egress column %.1f um for %.0f um2 of drain, response and egress cells, %.0f%% of it" \
+    $egress_column $egress_area [expr { 100.0 * $egress_area / ($egress_column * $die_h) }]]
 }
 
 # UPPER BAND, LEFT TO RIGHT: AHB COLUMN, L3, L2, L1
