@@ -33,9 +33,12 @@ export POST_GLOBAL_ROUTE_TCL = $(COMMON_DIR)/route_report.tcl
 # DETAILED ROUTE
 # The router's repair runs on the extracted wires, with margins in ps. Supply
 # vias that end under 40 nm from a page RAM's signal pin on its track then
-# come out (DRC rule M4.S.2, which the router does not hold).
+# come out (DRC rule M4.S.2, which the router does not hold). Sign-off's
+# extraction reads the drain request inputs about 1.8 ps slower at SS than
+# the router's (run F17: router +0.5 ps, sign-off -1.2 ps on dr_req_slot[2]),
+# so setup is repaired to 3 ps.
 export POST_DETAIL_ROUTE_TCL = $(LEVEL_DIR)/route_eco.tcl
-export ECO_SETUP_MARGIN = 0
+export ECO_SETUP_MARGIN = 3
 export ECO_HOLD_MARGIN = 4
 
 # FINISHING
