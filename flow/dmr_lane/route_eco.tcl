@@ -15,7 +15,13 @@ write_spef $::env(RESULTS_DIR)/5_2_route_eco.spef
 read_spef $::env(RESULTS_DIR)/5_2_route_eco.spef
 report_worst_slack -min
 report_worst_slack -max
+# Case analysis holds scan_mode, so repair would leave its net alone, and it
+# reaches every clock gate's test enable: on run F20 sign-off read 377 ps of
+# slew at SS behind one INVx1 of that net, against 320 ps, where the router
+# read 195 ps at worst. The case is lifted while the repair runs.
+unset_case_analysis [get_ports scan_mode]
 source $::env(ROUTED_REPAIR_HOOK)
+set_case_analysis 0 [get_ports scan_mode]
 report_worst_slack -min
 report_worst_slack -max
 
