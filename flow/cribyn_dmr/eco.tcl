@@ -234,7 +234,50 @@ foreach entry $port_delays {
   eval [concat set_output_delay [expr { $delay + $port_margin_ps }] -clock clk -max $rest]
 }
 utl::info FLW 956 "[llength $port_delays] output delays on clk raised by $port_margin_ps ps for the routed repair"
+# NETS OF THE PARTITIONS' PINS
+# These keep their wires and buffers while the routed repair runs, except
+# the clock and scan_mode's tree. On T38 each round of that repair that
+# mended slews also rebuilt 862 nets into or over the partitions with 990
+# buffers, lost 80 to 90 ps of setup and was undone, which left 52 test
+# enables of scan_mode and the egress column's longest response nets past
+# the library's 320 ps.
+set test_nets [dict create]
+set pending [list [[$block findBTerm scan_mode] getNet]]
+while { [llength $pending] > 0 } {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  dict set test_nets [$net getName] 1
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if { [$iterm isInputSignal] && [regexp {^(BUF|INV)} [[$inst getMaster] getName]] } {
+      foreach out [$inst getITerms] {
+        if { [$out isOutputSignal] && [$out getNet] ne "NULL" } {
+          lappend pending [$out getNet]
+        }
+      }
+    }
+  }
+}
+set kept_nets {}
+foreach inst [$block getInsts] {
+  if { ![[$inst getMaster] isBlock] } {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK" ||
+         [dict exists $test_nets [$net getName]] || [$net isDoNotTouch] } {
+      continue
+    }
+    $net setDoNotTouch true
+    lappend kept_nets $net
+  }
+}
+utl::info FLW 963 "[llength $kept_nets] nets of the partitions' pins kept through the routed repair"
 source $::env(ROUTED_REPAIR_HOOK)
+foreach net $kept_nets {
+  $net setDoNotTouch false
+}
 foreach entry $port_delays {
   lassign $entry delay rest
   eval [concat set_output_delay $delay -clock clk -max $rest]
