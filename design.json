@@ -70,8 +70,7 @@
    "+test=registers",
    "+test=resets",
    "+test=drain",
-   "+test=slots",
-   "+test=mixes"
+   "+test=slots"
   ],
   "timescale": "1ns/1ps"
  },

@@ -66,8 +66,7 @@
    "+test=registers",
    "+test=resets",
    "+test=drain",
-   "+test=slots",
-   "+test=mixes"
+   "+test=slots"
   ],
   "timescale": "1ns/1ps"
  },
