@@ -108,13 +108,12 @@ A frame is d behind newest when (newest - seq) mod 1024 = d.
 
 The reorder window is R = 3 sequence numbers (``REORDER``), at most
 NUM_SLOTS - 3. The idle limit T is the ``IDLE_LIMIT`` register, 64 cycles
-after reset. The receiver relies on the link layer for three things:
+after reset. The receiver relies on the link layer for four things:
 
 - a frame arrives at most R sequence numbers out of order,
 - no frame arrives after T idle cycles that follow a newer frame,
-- the sequence numbers in flight span less than 512.
-
-Frames of different pages may share a sequence number.
+- the sequence numbers in flight span less than 512,
+- two frames in flight with one sequence number are for the same page.
 
 Newest and stale frames
 ~~~~~~~~~~~~~~~~~~~~~~~
