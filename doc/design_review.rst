@@ -44,9 +44,10 @@ Bench runs are named by their plusarg (``+test=NAME``).
      - Serious
      - The page buffer holds records. A zero line uses no SRAM cycle, a
        payload of up to 32 bytes one row and a longer one two rows. The lane
-       expands on the drain read. The worst mix at a 32-byte average uses 81%
-       of the port.
-     - Bench ``workload``, ``masks``
+       expands on the drain read. Long records on every line of a lane fill
+       its port; the lane's drain holds three rows, so its reads take every
+       cycle that the fills leave.
+     - Bench ``workload``, ``masks``, ``mixes``
    * - DR-4
      - A three-beat window refilled one beat a cycle stalls on runs of raw
        records and never wins the cycles back. 64 records of 32 bytes plus a
@@ -74,8 +75,10 @@ Bench runs are named by their plusarg (``+test=NAME``).
      - Two pending drain reads against a five-edge round trip cap the drain at
        0.8 line a cycle.
      - Moderate
-     - Four credits a lane, counted at the top.
-     - Bench ``drain`` (egress beats per cycle)
+     - Four credits a lane, counted at the top, each with an entry of the
+       lane's response buffer; the lane's response goes straight into the
+       entry and a returned credit can be spent in the cycle it returns.
+     - Bench ``drain`` (egress beats per cycle), ``mixes``
    * - DR-8
      - Boundary budgets of 150 + 600 + 150 ps left out uncertainty, derate,
        setup and skew, and ``in_ready`` had no budget.

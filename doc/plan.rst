@@ -276,17 +276,21 @@ Page-buffer port
 Each lane moves one 256-bit row a cycle through its four SRAMs, and at one line
 a cycle it receives a line every fourth cycle. A zero line costs no port cycle,
 a record with a payload of up to 32 bytes costs one write and one read, and a
-delta-4 or raw record two of each. Fill has priority over drain reads. With
-full masks, delta-4 records on even lines and delta-1 records on odd lines
-(29.25 bytes a line), every delta-4 record lands in lane 0 or 2, whose ports
-are then full, and the drain waits for those lanes' read credits. The block
-reaches 940 lines per 1,000 cycles there (bench run ``mixes``), below the
-goal. A mask that sends most lines to one lane is limited by that lane's port
-to one line in four cycles for long records and one in two for short ones,
-measured to the page-buffer write. Such pages leave the egress more slowly,
-because the drain's four outstanding reads wait behind the fills: 276 lines
-per 1,000 cycles for delta-1 records and 166 for raw records (bench run
-``mixes``, lane 1, eg_ready high).
+delta-4 or raw record two of each, so no mix asks a port for more than its
+cycles, but long records on every line of a lane leave it no spare cycle. Fill
+has priority over drain reads. The lane's drain holds three rows, so both
+reads of a long record can be granted while the previous long record waits to
+be expanded, and the reads take every cycle that the fills leave. With full
+masks, delta-4 records on even lines and delta-1 records on odd lines (29.25
+bytes a line), every delta-4 record lands in lane 0 or 2, whose ports are then
+busy in every cycle, and the block reaches 996 lines per 1,000 cycles (bench
+run ``mixes``); with two rows a long record's reads waited for the previous
+line's expansion and the block reached 940. A mask that sends most lines to
+one lane is limited by that lane's port to one line in four cycles for long
+records and one in two for short ones, measured to the page-buffer write. Such
+pages leave the egress more slowly, because the drain's outstanding reads wait
+behind the fills: 327 lines per 1,000 cycles for delta-1 records and 205 for
+raw records (bench run ``mixes``, lane 1, eg_ready high).
 
 Drain
 ~~~~~
@@ -296,15 +300,19 @@ starts once all four lanes have acknowledged its fence, which they do after
 their last write for the slot. The top reads the written lines in ascending
 order from the lanes, at most four outstanding reads a lane, and starts the
 next slot in the cycle after the previous slot's last read request. Egress
-carries one line a beat. Because the reads go strictly in line order, a page
-whose lines bunch in one lane stalls the drain on that lane's credits. Frames
-of 48 delta-1 lines with random masks, each for a new page, leave at about
-931 lines per 1,000 cycles (bench run ``mixes``), below the goal.
+carries one line a beat. Each outstanding read holds an entry of its lane's
+response buffer until its line leaves, so a lane's four credits must cover
+the round trip from the request to the egress while the page's lines bunch
+in that lane. Frames of 48 delta-1 lines with random masks, each for a new
+page, leave at 993 lines per 1,000 cycles (bench run ``mixes``); with the
+round trip three cycles longer they left at 930, and two cycles longer at
+982.
 
-Each lane's response passes one register on its way to the response buffers,
-which sit in the egress column up to 300 um from the far lanes. The register
-adds a cycle to the read round trip, which four reads a lane cover at one
-line a cycle while the lines spread over the lanes. The egress output register has a skid register beside it, so
+Each lane's response flops drive its response buffer entries straight, over
+up to 300 um of wire from the far lanes to the egress column, so a line can
+leave in the cycle after its last beat arrives. The egress takes a line on
+flop state alone and returns its credit in the same cycle, and the drain can
+spend that credit in it. The egress output register has a skid register beside it, so
 a line leaves the response buffers on a registered condition and ``eg_ready``,
 which arrives 500 ps into the cycle, only steers the two registers.
 
@@ -370,8 +378,9 @@ inactive.
 Sizes
 -----
 
-The first synthesis set the sizes, and the timing fixes since then moved
-them to those below (run S3, see the runs table). Every register enable is
+The first synthesis set the sizes, and the timing fixes and RTL changes
+since then moved them to those below (sign-off's size check on runs F23,
+F21 and T41; the flops from synthesis). Every register enable is
 an ICG clock gate, which took the lane from 28,966 cells to about 18,000. We
 keep NUM_SLOTS at 8: the slot table and the sequence tables are a small part
 of either partition, and 6 slots would not bring a level near its first
@@ -387,27 +396,27 @@ estimate.
      - Reason for the difference
    * - ``dmr_lane``
      - 23,000
-     - 18,343
-     - 8,089
-     - clock gates replace the queue's enable multiplexers
+     - 19,473
+     - 8,347
+     - clock gates replace the queue's enable multiplexers; the drain's
+       third row adds 256 flops
    * - ``dmr_parser``
      - 20,000
-     - 39,741
+     - 39,428
      - 8,786
      - the prefetch and window (12 beats of 256 bits with their per-byte
        classes and mask counts) and the match logic of the slot table
    * - ``cribyn_dmr`` (own cells)
      - 10,000
-     - 26,862
-     - 13,136
+     - 24,765
+     - 12,104
      - four credits a lane need four 512-bit response buffers a lane
-       (8,192 flops); the response input stage (1,032 flops) and the egress
-       skid register (632 flops) keep the long top-level paths within a
-       cycle
+       (8,192 flops); the egress skid register (632 flops) keeps the
+       late ``eg_ready`` off the wide registers' enables
 
-The block holds about 4 x 18,343 + 39,741 + 26,862 = 139,975 cells after
-synthesis; the routed partitions hold 23,236 (lane) and 45,429 (parser)
-cells with taps, the clock trees and repair buffers.
+The block holds about 4 x 19,473 + 39,428 + 24,765 = 142,085 cells after
+synthesis; the routed partitions hold 24,624 (lane) and 46,202 (parser)
+cells with the clock trees and repair buffers, fill, taps and macros aside.
 
 Floorplan
 ---------
@@ -453,9 +462,11 @@ The top is an L around the link-layer block's notch at the bottom left. From
 the partition sizes and the channels:
 
 - width: AHB column 12 um, three lanes of 119.556 um with 8 um between them,
-  and an egress column of 40 um (its 4,637 um2 of response, drain and egress
-  cells, flops counted at their scan twins' size, at 42% over the die's
-  height), 434.700 um in all on the site grid;
+  and an egress column of 40 um, 434.700 um in all on the site grid. The
+  column was sized for the 4,637 um2 of response, drain and egress cells of
+  commit 447f463 (flops counted at their scan twins' size) at 42% over the
+  die's height, and is kept so that the outline stays; the cells of the
+  present RTL take 4,261 um2 of it, 38%;
 - height: the lower leg of 119.340 um partitions with 2 um above and below
   it, the 30 um trunk channel, the upper lanes and a 4 um top margin,
   276.750 um in all (1,025 rows);
@@ -519,7 +530,11 @@ freeze. B0 keeps the box and moves only the notch's inner edge:
      - moved right by 43.470 um, in the same order
      - at their A0 places and orientations
 
-The strip is 5,362 um2, 4.7% of the area of A0's L. B0's ingress buffers
+The strip is 5,362 um2, 4.7% of the area of A0's L (113,755 um2), against
+the requirements' "about 6% of its area". With the strip at a tenth of the
+width, the two figures agree only for a notch about 155 um tall, and the
+notch is the lower leg's 123.340 um, so the strip meets the width and misses
+the area: 4.7% against about 6%. B0's ingress buffers
 stand in its 10 um channel beside their ports, as A0's stand in the strip.
 Run B9 routes B0 to GDS on the final scripts (``make top-b0-final``). The trunk has 1,926
 horizontal tracks on M2, M4 and M6 (1,489 after the router's derating), and
@@ -594,6 +609,10 @@ at SS on run T29; the top's routed ECO therefore aims its output ports on
    * - partition pin to flop, setup included
      - 170
      - 800
+   * - drain response, lane pin to the response buffer flops in the egress
+       column, setup included
+     - 620
+     -
    * - uncertainty, derate, skew between levels, margin
      - 210
      -
@@ -639,10 +658,10 @@ few shift hops are clocked later at capture than at launch and need hold
 cells (run T21: 7,151 hold cells in the top, against 11,296 on T20). The lanes have 6 chains each, the parser 4 and the top 4 (two
 on ``hclk``), wired straight to the 32 top-level scan pins. No chain changes
 clock, so none needs a lockup latch, and no chain ends on a synchronizer's
-first stage. With the flop counts above a lane chain holds about 1,324 flops
-and a parser chain about 2,155. The top's two core-clock chains hold about
-5,930 flops each (the response buffers are most of them) and its two fabric
-chains about 50. Every chain but the fabric ones is longer than the 1,000
+first stage. A lane chain holds 1,390 or 1,391 flops and a parser chain
+2,196 (scan shift on runs F23 and F21). The top's two core-clock chains hold
+6,000 and 6,001 flops (the response buffers are most of them) and its two
+fabric chains 49 and 50 (T41). Every chain but the fabric ones is longer than the 1,000
 first planned, which lengthens the test but changes nothing in function.
 
 Verification
@@ -735,10 +754,10 @@ above. Its runs:
        back and taken again by the same page or by another one that closes
        later, which must leave in close order
    * - ``mixes``
-     - run by hand, outside the sign-off list: the egress rate with delta-4
-       records on even lines and delta-1 on odd lines, and with 48-line
-       delta-1 frames of random masks for new pages, each failing below 984
-       lines per 1,000 cycles; prints the egress rate of one-lane pages
+     - the egress rate with delta-4 records on even lines and delta-1 on odd
+       lines, and with 48-line delta-1 frames of random masks for new pages,
+       each failing below 984 lines per 1,000 cycles; prints the egress rate
+       of one-lane pages
 
 The workload's phase at exactly 32 bytes per line is printed and not
 checked. It reaches 984.6 lines per 1,000 cycles, the link's limit.
@@ -770,11 +789,6 @@ run can check it:
 - A lane writes a record's decision flags into its queue entry. A write in a
   cycle without a decision goes to the entry that the sequence table takes
   next, which its own decision overwrites before the entry reaches the head.
-- The lane's drain holds at most two rows. Two rows of later lines can be
-  waiting behind a zero line at the head only if the lane holds five
-  requests, but the top keeps at most four outstanding per lane and takes a
-  credit back only when the response arrives. So whether a held second row
-  survives a zero response cannot be seen.
 - A short record that is written as two rows costs one port cycle. The
   second row is half 1 of the line, which the drain never reads for a short
   record, and the one-lane rate of short records (about 1.1 cycles a line)
@@ -793,13 +807,14 @@ run can check it:
 RTL freeze
 ----------
 
-The RTL is frozen at commit 447f463, the last change to ``rtl/``. An RTL
+The RTL is frozen at commit 46b1c2e, the last change to ``rtl/``. An RTL
 change needs a reason from a sign-off report, a review finding or a failing
 test, and the commit that makes the change names that reason. Coverage and
 the mutant draws run in CI at the top, whose bench holds every module.
 
-The throughput stays below one line a cycle in three measured cases within
-the requirement's condition: 984 lines per 1,000 cycles in the workload, 940
-with delta-4 records held in two lanes and 931 with lines bunched in one lane
-(Page-buffer port and Drain above). Mending the last two needs a change to
-the lanes' port arbitration and to the drain's read order, which is not made.
+The throughput stays below one line a cycle in the three measured cases
+within the requirement's condition, and above the 984 lines per 1,000 cycles
+that the bench requires: 993 in the workload, 996 with delta-4 records held
+in two lanes and 993 with lines bunched in one lane (Page-buffer port and
+Drain above). Where the workload's last 7 cycles in 1,000 go was not measured
+on this RTL.
