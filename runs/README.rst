@@ -844,6 +844,176 @@ and fix.
      - 0 (router); 0 (sign-off)
      - 120,303 um2 die, 44,657 top cells, none of the list
      - top_route
+   * - F17
+     - dmr_lane
+     - the lane drain's third row and five drain credits (RTL 624877e,
+       commit 307603e), the run mixes in the sign-off list; not kept
+     - -1.2 (sign-off, dr_req_slot[2] at SS)
+     - -0.002
+     - +9.7 (sign-off)
+     -
+     -
+     - design check failed: 13 bench runs against at most 12
+     - top_route
+   * - F18
+     - dmr_parser
+     - the same build (commit 307603e); not kept
+     - +0.2 (sign-off)
+     - 0
+     - +0.8 (sign-off)
+     -
+     - 0 (sign-off)
+     - 39,428 synthesized cells
+     - top_route
+   * - F19
+     - dmr_lane
+     - F17 with the routed repair's setup margin at 3 ps (commit 9b9d61f);
+       not kept
+     - +0.8 (sign-off)
+     - 0
+     - +9.7 (sign-off)
+     -
+     - 0 (sign-off)
+     - SIGNOFF PASS, 27 checks
+     - top_route
+   * - T36
+     - cribyn_dmr A0
+     - F18 and F19, five drain credits; not signed off, not kept
+     - +13.8 (router)
+     - 0
+     - -10.5 (router)
+     - 2,879
+     - 0 (router)
+     - egress column 47 um, die 441.7 um wide; 791 pins over limits
+     - top_route
+   * - B17
+     - cribyn_dmr B0
+     - F18 and F19; not signed off, not kept
+     - +43.1 (router)
+     - 0
+     - +5.4 (router)
+     - 636
+     - 0 (router)
+     -
+     - top_route
+   * - F20
+     - dmr_lane
+     - four drain credits and the shorter round trip (RTL 46b1c2e, commit
+       5cd883d); not kept
+     - +5.0 (sign-off)
+     - 0
+     - +7.3 (sign-off)
+     -
+     - 0 (sign-off)
+     - electrical failed: 12 pins of the scan_mode net at up to 377 ps
+       of slew at SS against 320
+     - top_route
+   * - F21
+     - dmr_parser
+     - the same build (commit 5cd883d)
+     - +0.2 (sign-off)
+     - 0
+     - +0.8 (sign-off)
+     -
+     - 0 (sign-off)
+     - 39,428 synthesized cells (1.5 x 20,000 planned: open), 45,944
+       placed
+     - top_route
+   * - T37
+     - cribyn_dmr A0
+     - F20 and F21; not signed off, not kept
+     - +6.7 (router)
+     - 0
+     - +4.0 (router)
+     - 128
+     - 0 (router)
+     - egress column 40 um at 38%
+     - top_route
+   * - B18
+     - cribyn_dmr B0
+     - F20 and F21; not signed off, not kept
+     - +6.2 (router)
+     - 0
+     - +6.5 (router)
+     - 8
+     - 0 (router)
+     -
+     - top_route
+   * - F22
+     - dmr_lane
+     - F20 with a 20% slew margin in the repair on global-route wires;
+       not kept
+     - +4.6 (router)
+     - 0
+     - +7.3 (router)
+     -
+     -
+     - the same layout: that repair leaves the case-held net alone
+     - top_route
+   * - F23
+     - dmr_lane
+     - case analysis on scan_mode lifted in the routed repair (commit
+       e31c024)
+     - +4.9 (sign-off)
+     - 0
+     - +8.4 (sign-off)
+     -
+     - 0 (sign-off)
+     - 19,473 synthesized cells, 24,622 placed, 187 of the list
+     - top_route
+   * - T38
+     - cribyn_dmr A0
+     - F21 and F23; not signed off, not kept
+     - +46.6 (router)
+     - 0
+     - +3.3 (router)
+     - 135
+     - 0 (router)
+     - 52 pins past the library's slew limit (scan_mode's test enables in
+       the egress column, up to 602 ps at SS)
+     - top_route
+   * - B19
+     - cribyn_dmr B0
+     - F21 and F23; not kept
+     - +5.5 (router)
+     - 0
+     - +6.6 (router)
+     - 35
+     - 0 (router)
+     -
+     - top_route
+   * - T39, T40
+     - cribyn_dmr A0
+     - T38's route with a split test-mode net, and with a 100 ps clock slew
+       limit in the repair (B20 and B21 on B19's route); not kept
+     - +42.2, +46.6 (router)
+     - 0
+     - +3.2, +3.3 (router)
+     - 135
+     - 0 (router)
+     - 62 and 52 pins past the library's slew limit
+     - top_route
+   * - T41
+     - cribyn_dmr A0
+     - T38's route, the routed repair with the nets of the partitions' pins
+       kept (commit 876e7a1)
+     - +8.1 (sign-off)
+     - 0
+     - +1.5 (sign-off)
+     - 135, none short
+     - 0 (router); 0 (sign-off)
+     - 120,303 um2 die, 43,295 top cells; cells' IR 1.508% and 1.696%
+     - top_route
+   * - B22
+     - cribyn_dmr B0
+     - B19's route with T41's ECO (commit 876e7a1)
+     - +14.2 (sign-off)
+     - 0
+     - +5.8 (sign-off)
+     - 35, none short
+     - 0 (router); 0 (sign-off)
+     - 120,303 um2 die, 40,228 top cells (flow)
+     - top_route
 
 The whole sign-off runs of F8 and F9, rebuilt by ``make handoff-dmr_lane``
 and ``make handoff-dmr_parser`` on commit a9a2886 and signed off with the
