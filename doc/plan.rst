@@ -757,7 +757,8 @@ above. Its runs:
      - the egress rate with delta-4 records on even lines and delta-1 on odd
        lines, and with 48-line delta-1 frames of random masks for new pages,
        each failing below 984 lines per 1,000 cycles; prints the egress rate
-       of one-lane pages
+       of one-lane pages. It runs in CI and in ``make signoff``, outside the
+       sign-off list, which the locked limits hold to twelve runs
 
 The workload's phase at exactly 32 bytes per line is printed and not
 checked. It reaches 984.6 lines per 1,000 cycles, the link's limit.
