@@ -102,6 +102,7 @@ module scan_shift_tb;
         .dr_req_valid     (1'b0),
         .dr_req_slot      (3'd0),
         .dr_req_line      (4'd0),
+        .dr_credit        (1'b0),
         .dr_rvalid        (),
         .dr_rzero         (),
         .dr_rdata         (),

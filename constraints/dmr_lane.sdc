@@ -30,7 +30,7 @@ set clk_edge [at_mean_arrival clk]
 # the 30 ps setup uncertainty off as well, so the outside share is 800 ps.
 set boundary_delay 800
 set record_in [get_ports {rec_valid rec_data[*] rec_line[*] rec_slot[*] rec_seq[*] rec_cmd_valid rec_cmd_code rec_cmd_slot[*]}]
-set drain_in [get_ports {dr_req_valid dr_req_slot[*] dr_req_line[*]}]
+set drain_in [get_ports {dr_req_valid dr_req_slot[*] dr_req_line[*] dr_credit}]
 set boundary_out [get_ports {rec_credit dr_rvalid dr_rzero dr_rdata[*] dr_done_valid dr_done_slot[*] csr_record_stale csr_record_write}]
 set_input_delay {*}$clk_edge -max $boundary_delay [concat $record_in $drain_in]
 set_input_delay {*}$clk_edge -min 0 $drain_in

@@ -81,6 +81,7 @@ module cribyn_dmr
   logic [LANES-1:0]              dr_req_valid;
   logic [LANES*SLOT_W-1:0]       dr_req_slot;
   logic [LANES*LANE_LINE_W-1:0]  dr_req_line;
+  logic [LANES-1:0]              dr_credit;
   logic [LANES-1:0]              dr_rvalid;
   logic [LANES-1:0]              dr_rzero;
   logic [LANES*256-1:0]          dr_rdata;
@@ -146,6 +147,7 @@ module cribyn_dmr
     .dr_req_valid     (dr_req_valid[0]),
     .dr_req_slot      (dr_req_slot[2:0]),
     .dr_req_line      (dr_req_line[3:0]),
+    .dr_credit        (dr_credit[0]),
     .dr_rvalid        (dr_rvalid[0]),
     .dr_rzero         (dr_rzero[0]),
     .dr_rdata         (dr_rdata[255:0]),
@@ -174,6 +176,7 @@ module cribyn_dmr
     .dr_req_valid     (dr_req_valid[1]),
     .dr_req_slot      (dr_req_slot[5:3]),
     .dr_req_line      (dr_req_line[7:4]),
+    .dr_credit        (dr_credit[1]),
     .dr_rvalid        (dr_rvalid[1]),
     .dr_rzero         (dr_rzero[1]),
     .dr_rdata         (dr_rdata[511:256]),
@@ -202,6 +205,7 @@ module cribyn_dmr
     .dr_req_valid     (dr_req_valid[2]),
     .dr_req_slot      (dr_req_slot[8:6]),
     .dr_req_line      (dr_req_line[11:8]),
+    .dr_credit        (dr_credit[2]),
     .dr_rvalid        (dr_rvalid[2]),
     .dr_rzero         (dr_rzero[2]),
     .dr_rdata         (dr_rdata[767:512]),
@@ -230,6 +234,7 @@ module cribyn_dmr
     .dr_req_valid     (dr_req_valid[3]),
     .dr_req_slot      (dr_req_slot[11:9]),
     .dr_req_line      (dr_req_line[15:12]),
+    .dr_credit        (dr_credit[3]),
     .dr_rvalid        (dr_rvalid[3]),
     .dr_rzero         (dr_rzero[3]),
     .dr_rdata         (dr_rdata[1023:768]),
@@ -244,7 +249,8 @@ module cribyn_dmr
   );
 
   // DRAIN
-  logic [LANES-1:0]  credit_return;
+  logic [LANES-1:0]  pop;
+  logic [LANES-1:0]  request_return;
   logic              order_push;
   logic [LINE_W-1:0] order_line;
   logic [SLOT_W-1:0] order_slot;
@@ -265,7 +271,8 @@ module cribyn_dmr
     .dr_req_valid   (dr_req_valid),
     .dr_req_slot    (dr_req_slot),
     .dr_req_line    (dr_req_line),
-    .credit_return  (credit_return),
+    .request_return (request_return),
+    .line_left      (|pop),
     .order_push     (order_push),
     .order_line     (order_line),
     .order_slot     (order_slot),
@@ -287,9 +294,11 @@ module cribyn_dmr
       .dr_rvalid  (dr_rvalid[i]),
       .dr_rzero   (dr_rzero[i]),
       .dr_rdata   (dr_rdata[i*256 +: 256]),
+      .dr_credit      (dr_credit[i]),
+      .request_return (request_return[i]),
       .head_valid (head_valid[i]),
       .head_line  (head_line[i*512 +: 512]),
-      .pop        (credit_return[i])
+      .pop        (pop[i])
     );
   end
 
@@ -307,7 +316,7 @@ module cribyn_dmr
     .order_last    (order_last),
     .head_valid    (head_valid),
     .head_line     (head_line),
-    .pop           (credit_return),
+    .pop           (pop),
     .lookup_slot   (lookup_slot),
     .lookup_page   (lookup_page),
     .lookup_mask   (lookup_mask),

@@ -20,6 +20,7 @@ module dmr_lane
   input  logic                   dr_req_valid,
   input  logic [SLOT_W-1:0]      dr_req_slot,
   input  logic [LANE_LINE_W-1:0] dr_req_line,
+  input  logic                   dr_credit,
   output logic                   dr_rvalid,
   output logic                   dr_rzero,
   output logic [255:0]           dr_rdata,
@@ -60,16 +61,19 @@ module dmr_lane
   logic                   request_valid;
   logic [SLOT_W-1:0]      request_slot;
   logic [LANE_LINE_W-1:0] request_line;
+  logic                   response_credit;
 
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
       in_record <= 1'b0;
       in_command <= 1'b0;
       request_valid <= 1'b0;
+      response_credit <= 1'b0;
     end else begin
       in_record <= rec_valid;
       in_command <= rec_cmd_valid;
       request_valid <= dr_req_valid;
+      response_credit <= dr_credit;
     end
   end
 
@@ -191,20 +195,21 @@ module dmr_lane
 
   // DRAIN
   dmr_lane_drain u_drain (
-    .clk           (clk),
-    .rst_sync_n    (rst_sync_n),
-    .request_valid (request_valid),
-    .request_slot  (request_slot),
-    .request_line  (request_line),
-    .request_code  (request_code),
-    .read_request  (read_request),
-    .read_address  (read_address),
-    .read_grant    (read_grant),
-    .row_valid     (row_valid),
-    .row_data      (row_data),
-    .dr_rvalid     (dr_rvalid),
-    .dr_rzero      (dr_rzero),
-    .dr_rdata      (dr_rdata)
+    .clk             (clk),
+    .rst_sync_n      (rst_sync_n),
+    .request_valid   (request_valid),
+    .request_slot    (request_slot),
+    .request_line    (request_line),
+    .request_code    (request_code),
+    .response_credit (response_credit),
+    .read_request    (read_request),
+    .read_address    (read_address),
+    .read_grant      (read_grant),
+    .row_valid       (row_valid),
+    .row_data        (row_data),
+    .dr_rvalid       (dr_rvalid),
+    .dr_rzero        (dr_rzero),
+    .dr_rdata        (dr_rdata)
   );
 
   // SCAN

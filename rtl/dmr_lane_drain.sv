@@ -10,6 +10,7 @@ module dmr_lane_drain
   input  logic [SLOT_W-1:0]      request_slot,
   input  logic [LANE_LINE_W-1:0] request_line,
   input  logic [2:0]             request_code,     // from the sequence table, zero when not written
+  input  logic                   response_credit,  // a response buffer entry came free in the top
 
   // PAGE-BUFFER PORT
   output logic                   read_request,
@@ -24,7 +25,7 @@ module dmr_lane_drain
   output logic [255:0]           dr_rdata
 );
 
-  localparam int DEPTH = DRAIN_CREDITS;
+  localparam int DEPTH = DRAIN_REQUESTS;
 
   // REQUEST QUEUE
   // Entry 0 is the oldest request. The first `issued` entries have all their rows read.
@@ -38,8 +39,8 @@ module dmr_lane_drain
   logic [7:0]             head_delta2;
   logic [7:0]             head_delta4;
   logic [7:0]             head_raw;
-  logic [2:0]             count;
-  logic [2:0]             issued;
+  logic [3:0]             count;
+  logic [3:0]             issued;
   logic                   read_second;     // first row of a long record read
 
   // ROW BUFFER
@@ -72,6 +73,9 @@ module dmr_lane_drain
   logic                   head_zero;
   logic                   head_long;
   logic                   fire;
+  logic [2:0]             entries;         // response buffer entries free in the top
+  logic                   entries_ready;
+  logic [2:0]             entries_next;
   logic                   consume_one;
   logic                   consume_two;
   logic [1:0]             rows_after;
@@ -80,7 +84,8 @@ module dmr_lane_drain
   assign head_code = entry_code[0];
   assign head_zero = head_code == CODE_ZERO[2:0];
   assign head_long = head_code >= CODE_DELTA4[2:0];
-  assign fire = (issued != 3'd0) && !beat_pending && (head_zero || (head_long ? second_valid : first_valid));
+  assign fire = (issued != 4'd0) && !beat_pending && (entries_ready || response_credit)
+              && (head_zero || (head_long ? second_valid : first_valid));
   assign consume_one = fire && !head_zero && !head_long;
   assign consume_two = fire && head_long;
 
@@ -98,7 +103,7 @@ module dmr_lane_drain
   // ISSUE
   // A read needs a row register that is free by the time its data lands.
   assign issue_valid = issued < count;
-  assign issue_index = (issued < 3'(DEPTH)) ? issued : 3'd0;
+  assign issue_index = (issued < 4'(DEPTH)) ? issued[2:0] : 3'd0;
   assign issue_code = entry_code[issue_index];
   assign issue_slot = entry_slot[issue_index];
   assign issue_line = entry_line[issue_index];
@@ -111,13 +116,13 @@ module dmr_lane_drain
 
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
-      count <= 3'd0;
-      issued <= 3'd0;
+      count <= 4'd0;
+      issued <= 4'd0;
       read_second <= 1'b0;
       rows_held <= 2'd0;
     end else begin
-      count <= count + {2'd0, request_valid} - {2'd0, fire};
-      issued <= issued + {2'd0, issue_done} - {2'd0, fire};
+      count <= count + {3'd0, request_valid} - {3'd0, fire};
+      issued <= issued + {3'd0, issue_done} - {3'd0, fire};
       if (read_grant) begin
         read_second <= issue_long && !read_second;
       end
@@ -136,7 +141,7 @@ module dmr_lane_drain
         next_slot[i] = entry_slot[i + 1];
         next_line[i] = entry_line[i + 1];
       end
-      if (request_valid && (3'(i) == count - {2'd0, fire})) begin
+      if (request_valid && (4'(i) == count - {3'd0, fire})) begin
         next_code[i] = request_code;
         next_slot[i] = request_slot;
         next_line[i] = request_line;
@@ -195,6 +200,22 @@ module dmr_lane_drain
     end
   end
 
+  // RESPONSE CREDITS
+  // Each line sent, zero lines too, takes an entry of the top's response
+  // buffer until the line leaves the egress. The requests queue in front of
+  // them, so a lane can read ahead of its entries.
+  assign entries_next = entries + {2'd0, response_credit} - {2'd0, fire};
+
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      entries <= 3'(DRAIN_CREDITS);
+      entries_ready <= 1'b1;
+    end else begin
+      entries <= entries_next;
+      entries_ready <= entries_next != 3'd0;
+    end
+  end
+
   // RESPONSE
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
@@ -213,10 +234,11 @@ module dmr_lane_drain
     beat_hold <= beat_second;
   end
 
-  // The top keeps at most DRAIN_CREDITS requests outstanding per lane.
+  // The top keeps at most DRAIN_REQUESTS requests outstanding per lane.
   always_ff @(posedge clk) begin
     if (rst_sync_n) begin
-      request_overflow: assert (!(request_valid && (count == 3'(DEPTH)) && !fire));
+      request_overflow: assert (!(request_valid && (count == 4'(DEPTH)) && !fire));
+      credit_overflow: assert (!(response_credit && !fire && (entries == 3'(DRAIN_CREDITS))));
     end
   end
 

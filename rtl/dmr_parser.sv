@@ -113,6 +113,7 @@ module dmr_parser
   logic       record_last;
   logic       take_header;
   logic [6:0] header_offset;
+  logic [2:0] header_beat;
   logic       abort;
 
   dmr_parser_loop u_loop (
@@ -132,6 +133,7 @@ module dmr_parser
     .record_last   (record_last),
     .take_header   (take_header),
     .header_offset (header_offset),
+    .header_beat   (header_beat),
     .abort         (abort)
   );
 
@@ -158,6 +160,7 @@ module dmr_parser
     .record_last       (record_last),
     .take_header       (take_header),
     .header_offset     (header_offset),
+    .header_beat       (header_beat),
     .abort             (abort),
     .record_valid      (record_valid),
     .record_frame_last (record_frame_last),

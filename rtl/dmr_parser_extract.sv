@@ -13,6 +13,7 @@ module dmr_parser_extract
   input  logic                  record_last,
   input  logic                  take_header,
   input  logic [6:0]            header_offset,
+  input  logic [2:0]            header_beat,
   input  logic                  abort,
 
   // RECORD REGISTER
@@ -47,6 +48,9 @@ module dmr_parser_extract
   logic [SEQ_W-1:0]           a_seq [7];       // header sequence at each offset
   logic [8*STAGE1_BYTES-1:0]  stage1;
   logic [SEQ_W-1:0]           seq_at [7];
+  logic                       a_beat;          // header at a beat start, from a_beat_header
+  logic [127:0]               a_beat_header;
+  logic [127:0]               beat_header;
 
   // The sequence of a header at each offset takes its byte step here, where
   // the pointer is early, so that it reaches the slot table's serial compares
@@ -57,6 +61,10 @@ module dmr_parser_extract
     end
     for (int k = 0; k < 7; k++) begin
       seq_at[k] = stage1[8*(HEADER_AT[k] + 14 + int'(pointer[2:0])) +: SEQ_W];
+    end
+    beat_header = '0;
+    for (int b = 1; b < 4; b++) begin
+      beat_header |= window_data[256*b +: 128] & {128{header_beat[b-1]}};
     end
   end
 
@@ -81,6 +89,8 @@ module dmr_parser_extract
       a_field_low <= 8'd1 << pointer[2:0];
       a_bytes <= stage1;
       a_seq <= seq_at;
+      a_beat <= |header_beat;
+      a_beat_header <= beat_header;
     end
   end
 
@@ -100,6 +110,9 @@ module dmr_parser_extract
     header_line_mask |= stage2[8*25 +: 64] & {64{a_offset[4]}};
     header_line_mask |= stage2[8*41 +: 64] & {64{a_offset[5]}};
     header_line_mask |= stage2[8*65 +: 64] & {64{a_offset[6]}};
+    if (a_beat) begin
+      header_line_mask = a_beat_header[0 +: 64];
+    end
   end
 
   // HEADER FIELDS
@@ -118,6 +131,10 @@ module dmr_parser_extract
     incoming_page = '0;
     for (int l = 0; l < 8; l++) begin
       incoming_page |= page_window[8*l +: PAGE_W] & {PAGE_W{a_field_low[l]}};
+    end
+    if (a_beat) begin
+      incoming_page = a_beat_header[64 +: PAGE_W];
+      incoming_seq = a_beat_header[112 +: SEQ_W];
     end
   end
 

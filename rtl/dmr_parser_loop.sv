@@ -22,6 +22,7 @@ module dmr_parser_loop (
   output logic         record_last,
   output logic         take_header,
   output logic [6:0]   header_offset,   // one-hot: 0, 1, 9, 17, 25, 41, 65 bytes after the pointer
+  output logic [2:0]   header_beat,     // one-hot: header at the start of window beat 1, 2 or 3
   output logic         abort
 );
 
@@ -224,6 +225,11 @@ module dmr_parser_loop (
   logic [1:0] discard_pop;
   logic       discard_done;
   logic       next_last;
+  logic       burst_done;
+  logic [2:0] next_beat;       // one-hot, the beat after the in-last beat
+  logic       next_present;
+  logic [2:0] next_count;
+  logic       chain;
 
   always_comb begin
     record_mode = (mode == MODE_RECORD);
@@ -252,8 +258,21 @@ module dmr_parser_loop (
     malformed = (record_mode && (record_bad || cut_after)) || malformed_header;
     redirect = malformed || padding || (header_step && header_clean_end);
 
+    // A burst that ends cleanly pops its in-last beat at once, and when the
+    // next burst's first beat is already in the window its header is taken in
+    // the same step, so a new burst costs no step of its own.
+    burst_done = record_mode && !malformed && (padding || (header_step && header_clean_end)) && (last_beat != 2'd3);
+    next_beat = 3'd1 << last_beat;
+    next_present = ({1'b0, beats} > {2'b00, last_beat} + 4'd1);
+    next_count = (count_at[32] & {3{next_beat[0]}}) | (count_at[64] & {3{next_beat[1]}}) | (count_at[96] & {3{next_beat[2]}});
+    chain = burst_done && next_present && (next_count != 3'd0);
+
     // beats leaving the window
-    record_pop = sel_over ? (last_beat + 2'd1) : (last_q ? sel_pop_frame : sel_pop_plain);
+    if (sel_over || burst_done) begin
+      record_pop = last_beat + 2'd1;
+    end else begin
+      record_pop = last_q ? sel_pop_frame : sel_pop_plain;
+    end
     discard_done = last_present && (last_beat != 2'd3);
     discard_pop = discard_done ? (last_beat + 2'd1) : ((beats >= 3'd3) ? 2'd3 : beats[1:0]);
     if (!go) begin
@@ -294,6 +313,13 @@ module dmr_parser_loop (
           ptr <= 5'd0;
           ptr_onehot <= 32'd1;
         end
+      end else if (chain) begin
+        mode <= MODE_RECORD;
+        ptr <= 5'd16;
+        ptr_onehot <= 32'd1 << 16;
+        last_q <= (next_count == 3'd1);
+        frame_saturated <= next_count;
+        record_index <= 7'd1;
       end else if (redirect) begin
         mode <= (record_mode && last_present && ({1'b0, record_pop} == {1'b0, last_beat} + 3'd1)) ? MODE_HEADER : MODE_DISCARD;
         ptr <= 5'd0;
@@ -318,8 +344,9 @@ module dmr_parser_loop (
   assign pointer = ptr;
   assign take_record = go && record_mode && !record_bad;
   assign record_last = last_q;
-  assign take_header = go && header_real;
+  assign take_header = go && (header_real || chain);
   assign header_offset = header_mode ? 7'b0000001 : {sel_class, 1'b0};
+  assign header_beat = next_beat & {3{chain}};
   assign abort = go && malformed;
 
 endmodule

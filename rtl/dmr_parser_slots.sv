@@ -93,6 +93,12 @@ module dmr_parser_slots
     return distance >= SEQ_W'(AGE_CLOSE);
   endfunction
 
+  function automatic logic settled(input logic [SEQ_W-1:0] latest, input logic [SEQ_W-1:0] last);
+    logic [SEQ_W-1:0] distance;
+    distance = difference(latest, last);
+    return (distance > SEQ_W'(REORDER)) && (distance < 10'd512);
+  endfunction
+
   function automatic logic too_old(input logic [SEQ_W-1:0] latest, input logic [SEQ_W-1:0] seq);
     logic [SEQ_W-1:0] distance;
     distance = difference(latest, seq);
@@ -188,6 +194,8 @@ module dmr_parser_slots
   logic [N-1:0]      match_covered;
   logic [N-1:0]      match_age_header;
   logic [N-1:0]      match_age_newest;
+  logic [N-1:0]      match_settled_header;
+  logic [N-1:0]      match_settled_newest;
   logic              match_newer;
   logic              match_stale;
   logic              stale;
@@ -220,10 +228,12 @@ module dmr_parser_slots
       logic pending;
       logic full_next;
       logic age_next;
+      logic settled_next;
       pending = record_pending && !context_drop_q && (context_slot_q == SLOT_W'(i));
       full_next = &(mask[i] | (pending ? pending_line : '0));
       age_next = newest_takes ? match_age_header[i] : match_age_newest[i];
-      closing[i] = is_open[i] && (full_next || age_next);
+      settled_next = newest_takes ? match_settled_header[i] : match_settled_newest[i];
+      closing[i] = is_open[i] && (full_next || age_next || settled_next);
     end
 
     // An eligible slot takes no frame, even one older than its last sequence.
@@ -314,10 +324,12 @@ module dmr_parser_slots
   always_ff @(posedge clk) begin
     for (int i = 0; i < N; i++) begin
       match_age_newest[i] <= write_open[i] ? aged(newest, h2_seq) : age_now[i];
+      match_settled_newest[i] <= write_last[i] ? settled(newest, h2_seq) : reorder_passed[i];
       if (!hold) begin
         match_page[i] <= write_open[i] ? (h2_page == incoming_page) : (page[i] == incoming_page);
         match_covered[i] <= write_last[i] ? !newer(incoming_seq, h2_seq) : !newer(incoming_seq, last_seq[i]);
         match_age_header[i] <= write_open[i] ? aged(incoming_seq, h2_seq) : aged(incoming_seq, open_seq[i]);
+        match_settled_header[i] <= write_last[i] ? settled(incoming_seq, h2_seq) : settled(incoming_seq, last_seq[i]);
       end else begin
         if (write_open[i]) begin
           match_page[i] <= (h2_page == header_page);
@@ -325,6 +337,7 @@ module dmr_parser_slots
         end
         if (write_last[i]) begin
           match_covered[i] <= !newer(header_seq, h2_seq);
+          match_settled_header[i] <= settled(header_seq, h2_seq);
         end
       end
     end
@@ -402,11 +415,13 @@ module dmr_parser_slots
   end
 
   // CLOSE
+  // A slot whose last sequence newest has passed by more than R closes, so
+  // that its page drains at once instead of waiting for the reserve rule.
   logic [N-1:0] close_now;
 
   always_comb begin
     for (int i = 0; i < N; i++) begin
-      close_now[i] = is_open[i] && (is_full[i] || age_now[i] || flush_apply || idle_fire || reserve_close[i]);
+      close_now[i] = is_open[i] && (is_full[i] || age_now[i] || reorder_passed[i] || flush_apply || idle_fire || reserve_close[i]);
     end
   end
 

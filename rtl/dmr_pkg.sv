@@ -33,7 +33,9 @@ package dmr_pkg;
   localparam logic [7:0] CMD_FENCE = 8'h01;
 
   // DRAIN PORT
-  localparam int DRAIN_CREDITS = 4;
+  localparam int DRAIN_CREDITS = 4;          // response buffer entries for each lane
+  localparam int DRAIN_REQUESTS = 8;         // drain request queue entries in each lane
+  localparam int DRAIN_ORDER = 32;           // lines between drain request and egress, all lanes
   localparam int LANE_LINE_W = 4;            // line within a lane
 
 endpackage

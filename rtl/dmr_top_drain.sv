@@ -19,7 +19,8 @@ module dmr_top_drain
   output logic [LANES-1:0]              dr_req_valid,
   output logic [LANES*SLOT_W-1:0]       dr_req_slot,
   output logic [LANES*LANE_LINE_W-1:0]  dr_req_line,
-  input  logic [LANES-1:0]              credit_return,
+  input  logic [LANES-1:0]              request_return,  // a lane's response has started
+  input  logic                          line_left,       // a line left the egress
 
   // ORDER QUEUE PUSH
   output logic                          order_push,
@@ -241,24 +242,28 @@ module dmr_top_drain
   end
 
   // CREDITS
-  logic [2:0]       credit [LANES];
-  logic [2:0]       credit_next [LANES];
+  // A lane takes DRAIN_REQUESTS requests into its queue and gets one back
+  // when the line's response starts. The order queue bounds the lines in
+  // flight over every lane.
+  logic [3:0]       credit [LANES];
+  logic [3:0]       credit_next [LANES];
   logic [LANES-1:0] credit_ready;
   logic             lane_ready;
+  logic [5:0]       in_flight;
+  logic [5:0]       in_flight_next;
+  logic             order_room;
   logic             issue;
   logic             last_issue;
   logic             advance;
 
-  // A credit returned by the egress in this cycle can be spent in it: the
-  // egress takes a line on flop state alone, so the return is early.
   always_comb begin
     lane_ready = 1'b0;
     for (int i = 0; i < LINES; i++) begin
-      lane_ready = lane_ready | (lowest[i] & (credit_ready[i % LANES] | credit_return[i % LANES]));
+      lane_ready = lane_ready | (lowest[i] & (credit_ready[i % LANES] | request_return[i % LANES]));
     end
   end
 
-  assign issue = start && lane_ready;
+  assign issue = start && lane_ready && order_room;
   assign last_issue = issue && single;
   assign clear_done = last_issue;
   assign advance = !current_valid || last_issue;
@@ -266,24 +271,29 @@ module dmr_top_drain
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
       if (issue && line[1:0] == l[1:0]) begin
-        credit_next[l] = credit_return[l] ? credit[l] : credit[l] - 3'd1;
+        credit_next[l] = request_return[l] ? credit[l] : credit[l] - 4'd1;
       end else begin
-        credit_next[l] = credit_return[l] ? credit[l] + 3'd1 : credit[l];
+        credit_next[l] = request_return[l] ? credit[l] + 4'd1 : credit[l];
       end
     end
+    in_flight_next = in_flight + {5'd0, issue} - {5'd0, line_left};
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       for (int l = 0; l < LANES; l++) begin
-        credit[l] <= DRAIN_CREDITS[2:0];
+        credit[l] <= 4'(DRAIN_REQUESTS);
       end
       credit_ready <= '1;
+      in_flight <= '0;
+      order_room <= 1'b1;
     end else begin
       for (int l = 0; l < LANES; l++) begin
         credit[l] <= credit_next[l];
-        credit_ready[l] <= credit_next[l] != 3'd0;
+        credit_ready[l] <= credit_next[l] != 4'd0;
       end
+      in_flight <= in_flight_next;
+      order_room <= in_flight_next != 6'(DRAIN_ORDER);
     end
   end
 

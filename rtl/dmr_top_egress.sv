@@ -40,9 +40,9 @@ module dmr_top_egress
   output logic                    page_out
 );
 
-  // Every issued request holds one lane credit until its line leaves the
-  // response buffer, so an entry for each credit never overflows.
-  localparam int ORDER_DEPTH = LANES * DRAIN_CREDITS;
+  // The drain issues no request while DRAIN_ORDER lines are between request
+  // and egress, so the queue never overflows.
+  localparam int ORDER_DEPTH = DRAIN_ORDER;
   localparam int ORDER_W = $clog2(ORDER_DEPTH);
 
   // ORDER QUEUE

@@ -10,6 +10,8 @@ module dmr_top_response
   input  logic         dr_rvalid,
   input  logic         dr_rzero,
   input  logic [255:0] dr_rdata,
+  output logic         dr_credit,     // entry free, to the lane
+  output logic         request_return,
 
   // HEAD
   output logic         head_valid,
@@ -66,6 +68,19 @@ module dmr_top_response
     end
   end
 
+  // CREDITS
+  // A started response has left the lane's request queue. A popped entry
+  // goes back to the lane, which sends a line only into a free entry.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      request_return <= 1'b0;
+      dr_credit <= 1'b0;
+    end else begin
+      request_return <= rzero | (rvalid & !second_half);
+      dr_credit <= pop;
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int g = 0; g < 8; g++) begin
       if (!rst_n) begin
@@ -79,8 +94,8 @@ module dmr_top_response
   // LINE STORAGE
   // The entry at the write index is free whenever the buffer is not full, so
   // its clock runs from flop state alone and it takes the drain data pins
-  // every cycle until the beat arrives. The drain credits keep a full buffer
-  // from receiving.
+  // every cycle until the beat arrives. The lane sends only into a free
+  // entry, so a full buffer never receives.
   always_comb begin
     for (int k = 0; k < DEPTH; k++) begin
       write_low[k] = write_index == 3'(k) && !second_half && count != 3'(DEPTH);

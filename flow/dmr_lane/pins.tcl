@@ -14,7 +14,7 @@ pins_on_edge bottom {rst_n} 0.48 0.52
 # Toward the egress column on the right, below the outer page RAM. The top
 # runs L2's and L3's drains over the lanes to their right on M6, so the pins
 # are spread over the whole stretch, one every few M6 tracks.
-set drain [concat [port_names {dr_req_valid dr_req_slot[*] dr_req_line[*] dr_rvalid dr_rzero}] \
+set drain [concat [port_names {dr_req_valid dr_req_slot[*] dr_req_line[*] dr_credit dr_rvalid dr_rzero}] \
   [port_names {dr_rdata[*]}] [port_names {dr_done_valid dr_done_slot[*] csr_*}]]
 spread_pins right $drain M4 {{0.02 0.62}}
 
