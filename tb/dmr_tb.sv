@@ -148,6 +148,7 @@ module dmr_tb;
   int     idle_streak = 0;
   bit     idle_declared = 0;
   bit     idle_hold = 0;
+  int     idle_mark = 0;                         // first instance opened after the declared timeout
   int     idle_value = IDLE_RESET_VALUE;
   int     idle_t_min = IDLE_RESET_VALUE;
   int     idle_t_max = IDLE_RESET_VALUE;
@@ -241,8 +242,11 @@ module dmr_tb;
       model.idle();
       idle_declared = 1;
       idle_hold = 1;
+      idle_mark = model.inst_count;
     end
-    if (idle_hold && idle_streak >= idle_t_max + IDLE_MARGIN && model.pending() == 0)
+    // Frames queued during the hold can make their pages final before they are sent, so only pages opened
+    // before the timeout are waited for.
+    if (idle_hold && idle_streak >= idle_t_max + IDLE_MARGIN && model.pending(idle_mark) == 0)
       idle_hold = 0;
   end
 
@@ -679,6 +683,37 @@ module dmr_tb;
       fail("ingress did not take the queued beats");
   endtask
 
+  // HELD EGRESS
+  // The model counts every slot handed over as taken while egress is held. The transfer that may still
+  // happen at the next edge is let through first.
+  task automatic hold_egress();
+    eg_mode = 2;
+    clk_wait(2);
+    model.egress_held = 1;
+  endtask
+
+  // Frames planned while egress was held counted on those slots, so egress resumes only once the counters
+  // show that the parser has placed every frame but the one that waits for a slot, if any.
+  task automatic release_egress();
+    logic [31:0] placed;
+    logic [31:0] stale;
+    int count;
+    src.burst_end(0);
+    wait_sent();
+    count = 0;
+    do begin
+      reg_read(A_FRAMES, placed);
+      reg_read(A_FRAMES_STALE, stale);
+      count++;
+    end while ((placed != model.cnt_frames - model.waiting() || stale != model.cnt_stale) && count < 100);
+    if (count >= 100)
+      fail($sformatf("bench: the parser placed %0d frames, %0d expected before egress resumes", placed,
+                     model.cnt_frames - model.waiting()));
+    clk_wait(8);
+    model.egress_held = 0;
+    eg_mode = 0;
+  endtask
+
   // EGRESS ORDER
   // Place in the egress order of the nth page with this number from place first on, or -1.
   function automatic int page_out_at(logic [47:0] page, int first, int nth);
@@ -863,7 +898,7 @@ module dmr_tb;
     note($sformatf("link-bound run: %0d lines per 1000 cycles (bound 985; %0.2f bytes per line here)", beats_link,
                    real'(src.stat_bytes - bytes_start) / real'(src.stat_lines - lines_start)));
 
-    // partly filled pages: six open pages, a new page evicts the one with the oldest last sequence
+    // partly filled pages: six pages written in turn, a new page replaces the one written longest ago
     settle("workload partial pages");
     phase_start = cycle;
     phase_beats = eg_beats_total;
@@ -914,7 +949,7 @@ module dmr_tb;
   // latency stamps (INGRESS_STAMP, WRITE_STAMP). The stamps count the same
   // clock, and the ingress edge is edge 1 of the latency.
   task automatic latency_case(logic [7:0] code, int line, output longint edges, output longint stamp,
-                              output longint at_cycle);
+                              output longint at_cycle, input bit held = 0);
     logic [47:0] page;
     logic [31:0] ingress_stamp;
     logic [31:0] write_stamp;
@@ -936,6 +971,8 @@ module dmr_tb;
     end
     // Read the ingress stamp before the bench sends another beat.
     reg_read(A_INGRESS_STAMP, ingress_stamp);
+    if (held)
+      release_egress();
     while (eg_first_cycle < 0 && count < 2000) begin
       @(posedge clk);
       count++;
@@ -958,11 +995,13 @@ module dmr_tb;
   endtask
 
   // Six one-line pages hold slots, so the measured frame's allocation leaves one slot free and starts the
-  // reserve close. Its record must still go out with the slot's clear, while the next header waits.
+  // reserve close. Its record must still go out with the slot's clear, while the next header waits. Egress
+  // is held until the frame has been taken, so that the pages which newest has passed stay in their slots.
   task automatic latency_reserve_case(output longint edges);
     longint stamp;
     longint at_cycle;
     set_idle_limit(IDLE_RESET_VALUE);
+    hold_egress();
     for (int k = 0; k < NUM_SLOTS - 2; k++) begin
       send_lines(src.new_page(), src.gen_seq, 8 * k, 8 * k, MIX_SHORT);
       src.gen_seq++;
@@ -970,7 +1009,7 @@ module dmr_tb;
     src.burst_end(0);
     wait_sent();
     clk_wait(20);
-    latency_case(CODE_REPEAT, 13, edges, stamp, at_cycle);
+    latency_case(CODE_REPEAT, 13, edges, stamp, at_cycle, 1);
     set_idle_limit(1);
   endtask
 
@@ -1289,7 +1328,8 @@ module dmr_tb;
     src.gen_seq++;
     settle("rewrite after drain, second");
 
-    // more than 1024 sequences against open pages: age close, one page written by nearly every frame
+    // more than 1024 sequences: the page written by nearly every frame keeps within R of newest and closes by
+    // age alone, the page left alone closes as soon as newest passes it by more than R
     old_page = src.new_page();
     busy_page = src.new_page();
     s = src.gen_seq;
@@ -1368,73 +1408,74 @@ module dmr_tb;
   // ============================================================================================
   // EVICTION
   // ============================================================================================
+  // Three one-line pages are handed over and held, three pages open at n - 3 to n - 1, and new pages at n and
+  // n + 1 each leave at most one slot free. Page k of the three is opened in slot order at n - 3 + rank[k], so
+  // the first new page must close the page of rank 0 and the second the page of rank 1, whatever their slots.
+  // A frame at n - 4 for the page of rank 2 merges and leaves its last sequence at n - 1. The pages leave in
+  // close order once egress resumes.
+  task automatic reserve_round(int rank [3], string tag);
+    logic [47:0] order [$];
+    logic [47:0] open_pages [3];
+    logic [47:0] page;
+    logic [9:0] n;
+    int first;
+    settle(tag);
+    first = eg_page_order.size();
+    hold_egress();
+    n = src.gen_seq + 10'd7;
+    for (int k = 0; k < 3; k++) begin
+      page = src.new_page();
+      send_lines(page, n - 10'd7 + 10'(k), k, k, MIX_DATA);
+      order.push_back(page);
+    end
+    for (int k = 0; k < 3; k++) begin
+      open_pages[k] = src.new_page();
+      send(open_pages[k], n - 10'd3 + 10'(rank[k]), src.random_subset(~64'h1, 10), MIX_DATA);
+    end
+    for (int k = 0; k < 3; k++)
+      if (rank[k] == 2)
+        send(open_pages[k], n - 10'd4, src.random_subset(~64'h1, 6), MIX_DATA);
+    for (int r = 0; r < 3; r++)
+      for (int k = 0; k < 3; k++)
+        if (rank[k] == r)
+          order.push_back(open_pages[k]);
+    for (int k = 0; k < 2; k++) begin
+      page = src.new_page();
+      send(page, n + 10'(k), src.random_subset(~64'h1, 8), MIX_DATA);
+      order.push_back(page);
+    end
+    src.gen_seq = n + 10'd2;
+    release_egress();
+    settle(tag);
+    expect_order(tag, first, order);
+  endtask
+
   task automatic run_eviction();
-    logic [47:0] w [7];
-    logic [47:0] set_page [6];
-    logic [9:0] a;
     longint first_beat;
     longint lines;
     start_design();
     eg_mode = 0;
 
-    // six open pages; the reserve close must pick the oldest last sequence, not the oldest slot
-    a = src.gen_seq;
-    for (int k = 1; k <= 6; k++)
-      w[k] = src.new_page();
-    send(w[1], a, src.random_subset(~64'h1, 10), MIX_DATA);
-    send(w[2], a + 2, src.random_subset(~64'h1, 10), MIX_DATA);
-    send(w[3], a + 4, src.random_subset(~64'h1, 10), MIX_DATA);
-    send(w[4], a + 6, src.random_subset(~64'h1, 10), MIX_DATA);
-    // older than the slot's last sequence: merges, last sequence stays
-    send(w[4], a + 3, src.random_subset(~64'h1, 6), MIX_DATA);
-    send(w[5], a + 8, src.random_subset(~64'h1, 10), MIX_DATA);
-    send(w[6], a + 10, src.random_subset(~64'h1, 10), MIX_DATA);
-    send(w[1], a + 12, src.random_subset(~64'h1, 10), MIX_DATA);
-    // each new page closes the next oldest: w2, then w3, then w4
-    send(src.new_page(), a + 14, src.random_subset(~64'h1, 8), MIX_DATA);
-    send(w[2], a + 16, src.random_subset(~64'h1, 8), MIX_DATA);
-    send(w[3], a + 18, src.random_subset(~64'h1, 8), MIX_DATA);
-    send(w[1], a + 20, src.random_subset(~64'h1, 8), MIX_DATA);
-    send(w[4], a + 22, src.random_subset(~64'h1, 8), MIX_DATA);
-    send(w[5], a + 24, src.random_subset(~64'h1, 8), MIX_DATA);
-    src.gen_seq = a + 26;
-    src.burst_end(0);
-    wait_sent();
-    clk_wait(50);
+    // the page opened first, in the lowest slot, is not the one with the oldest last sequence
+    reserve_round('{1, 0, 2}, "reserve close, oldest last sequence");
 
-    // six open pages a sequence or two apart, updated in a new order every round; the page sent first in a
-    // round is the oldest, and a new page closes it
-    for (int k = 0; k < 6; k++) begin
-      set_page[k] = src.new_page();
-      send(set_page[k], src.gen_seq, src.random_subset(~64'h1, 4), MIX_SHORT);
-      src.gen_seq++;
-    end
+    // the three open pages ranked in a new order every round
     for (int round = 0; round < 24; round++) begin
-      int order [6];
-      for (int k = 0; k < 6; k++)
-        order[k] = k;
-      for (int k = 0; k < 5; k++) begin
+      int rank [3];
+      for (int k = 0; k < 3; k++)
+        rank[k] = k;
+      for (int k = 0; k < 2; k++) begin
         int t;
         int u;
-        u = $urandom_range(5, k);
-        t = order[k];
-        order[k] = order[u];
-        order[u] = t;
+        u = $urandom_range(2, k);
+        t = rank[k];
+        rank[k] = rank[u];
+        rank[u] = t;
       end
-      for (int k = 0; k < 6; k++) begin
-        wait_queue_room();
-        send(set_page[order[k]], src.gen_seq, src.random_subset(~64'h1, $urandom_range(6, 2)), MIX_SHORT);
-        src.gen_seq += ($urandom_range(3) == 0) ? 10'd2 : 10'd1;
-      end
-      set_page[order[0]] = src.new_page();
-      send(set_page[order[0]], src.gen_seq, src.random_subset(~64'h1, 4), MIX_SHORT);
-      src.gen_seq++;
+      reserve_round(rank, $sformatf("reserve close, ranks %0d %0d %0d", rank[0], rank[1], rank[2]));
     end
-    src.burst_end(0);
-    wait_sent();
-    clk_wait(50);
 
-    // one page per frame, eight lines each: every header evicts
+    // one page per frame, eight lines each: every header closes the page R + 1 sequences behind it
     first_beat = cycle;
     lines = 0;
     for (int k = 0; k < 40; k++) begin
@@ -1646,30 +1687,36 @@ module dmr_tb;
     check_counters("bad code far from in_last");
   endtask
 
-  // Each burst holds a one-line frame and then a two-line frame one sequence older whose first record has a
-  // bad code. By the fifth burst every slot is taken, so the bad frame's header waits for a slot while its
-  // code reaches the record register. Every one-line page must still leave at the idle timeout.
+  // Seven one-line pages take seven slots while egress is held, and the one-line frame of the last burst
+  // takes the eighth. The burst then holds a two-line frame one sequence older whose first record has a bad
+  // code, so its header waits for a slot while the code reaches the record register. Every page must still
+  // leave at the idle timeout once egress resumes.
   task automatic abort_waiting_for_slot();
     logic [9:0] s;
     logic [63:0] m;
     logic [31:0] first_count;
     logic [31:0] last_count;
     settle("abort behind a waiting header");
-    set_idle_limit(16);
+    set_idle_limit(0);
     reg_read(A_FRAMES_MALFORMED, first_count);
+    hold_egress();
     s = src.gen_seq;
-    for (int k = 0; k < 5; k++) begin
-      send_lines(src.new_page(), s + 10'd1, k, k, MIX_DATA);
-      m = src.random_subset('1, 2);
-      src.fill_records(m, MIX_DATA);
-      emit_bad_code(src.new_page(), s, m, 0, 8'h06, 20);
-      s += 10'd2;
+    for (int k = 0; k < NUM_SLOTS - 1; k++) begin
+      send_lines(src.new_page(), s, k, k, MIX_DATA);
+      s++;
     end
-    src.gen_seq = s;
+    src.burst_end(0);
+    send_lines(src.new_page(), s + 10'd1, 7, 7, MIX_DATA);
+    m = src.random_subset('1, 2);
+    src.fill_records(m, MIX_DATA);
+    emit_bad_code(src.new_page(), s, m, 0, 8'h06, 20);
+    src.gen_seq = s + 10'd2;
+    release_egress();
+    set_idle_limit(16);
     settle("abort behind a waiting header");
     reg_read(A_FRAMES_MALFORMED, last_count);
-    if (last_count - first_count != 32'd5)
-      fail($sformatf("abort behind a waiting header: FRAMES_MALFORMED rose by %0d, expected 5", last_count - first_count));
+    if (last_count - first_count != 32'd1)
+      fail($sformatf("abort behind a waiting header: FRAMES_MALFORMED rose by %0d, expected 1", last_count - first_count));
     check_counters("abort behind a waiting header");
     set_idle_limit(IDLE_RESET_VALUE);
   endtask
@@ -2683,8 +2730,10 @@ module dmr_tb;
   // SLOTS: MATCH AND HAND-OVER AT EVERY SLOT INDEX
   // ============================================================================================
   // After a quiet point every slot is free and slots are taken lowest first, so count new pages open
-  // slots 0 to count - 1 and the next page takes slot count.
+  // slots 0 to count - 1 and the next page takes slot count. The fillers close as newest passes them, so
+  // egress is held until the case releases it, or a filler would leave and give its slot back early.
   task automatic open_fillers(int count);
+    hold_egress();
     for (int k = 0; k < count; k++) begin
       send(src.new_page(), src.gen_seq, src.random_subset('1, 3), MIX_DATA);
       src.gen_seq++;
@@ -2728,6 +2777,7 @@ module dmr_tb;
     send(p, s + 10'd1, src.random_subset('1, 6), MIX_DATA);
     send(p, s - 10'd1, src.random_subset('1, 6), MIX_DATA);
     src.gen_seq = s + 10'd2;
+    release_egress();
   endtask
 
   // The same with the earlier-closed slot above the later one: a page in slot 0 drains while the page's
@@ -2777,6 +2827,7 @@ module dmr_tb;
     send(src.new_page(), s + 10'd2 - 10'(AGE_CLOSE + k % 6), src.random_subset('1, 3), MIX_DATA);
     send(p, s + 10'd1, src.random_subset('1, 10), MIX_DATA);
     src.gen_seq = s + 10'd3;
+    release_egress();
   endtask
 
   // Two closed slots of one page, the first in slot 0 and the second in slot b, with the pages between
@@ -2821,6 +2872,7 @@ module dmr_tb;
     send(p, s + 10'd1, first_half, MIX_DATA);
     send(p, s + 10'd1, ~first_half, MIX_DATA);
     src.gen_seq = s + 10'd3;
+    release_egress();
   endtask
 
   // Slot k holds every line of a page but one at sequence s. A one-line frame at s + 1 completes the page,
@@ -2838,6 +2890,7 @@ module dmr_tb;
     send_lines(p, s + 10'd1, k, k, MIX_DATA);
     send_lines(p, s, 8 + k, 8 + k, MIX_DATA);
     src.gen_seq = s + 10'd2;
+    release_egress();
   endtask
 
   // Moves newest on in steps of 400, each a one-line frame of a new page that leaves before the next one is
@@ -2854,20 +2907,20 @@ module dmr_tb;
   endtask
 
   // A frame of one or two lines opens slot k at sequence s, and a frame of the page d newer follows at once.
-  // Below 506 the second frame merges into the open slot. From 506 on the slot closes by age first, and the
-  // frame opens a second slot. With two lines the second header enters the parser while the first frame's
+  // Up to R the second frame merges into the open slot. From R + 1 on newest has passed the slot's last
+  // sequence by more than R, so the slot closes first and the frame opens a second slot, and from 506 on the
+  // age rule closes it as well. With two lines the second header enters the parser while the first frame's
   // slot is being opened, and with one line it waits behind that frame's record. The pages in the lower
-  // slots are closed by a flush, and egress stays stalled until the parser has placed the first frame. The
-  // first of those pages holds more lines than the response buffers, so no slot comes back even when some
-  // of them became eligible early. The flush waits until the parser has certainly taken the last of them.
-  task automatic far_merge_case(int k, logic [9:0] s, logic [9:0] d, int lines);
+  // slots are closed by a flush and stay handed over while egress is held. The flush waits until the parser
+  // has certainly taken the last of them.
+  task automatic merge_distance_case(int k, logic [9:0] s, logic [9:0] d, int lines);
     logic [47:0] p;
-    settle($sformatf("far merge, slot %0d, %03h then %03h", k, s, s + d));
+    settle($sformatf("merge distance, slot %0d, %03h then %03h", k, s, s + d));
     walk_to(s - 10'(k) - 10'd4);
     set_idle_limit(0);
-    eg_mode = 2;
+    hold_egress();
     for (int f = 0; f < k; f++) begin
-      send(src.new_page(), src.gen_seq, src.random_subset('1, (f == 0) ? 24 : 3), MIX_SHORT);
+      send(src.new_page(), src.gen_seq, src.random_subset('1, 3), MIX_SHORT);
       src.gen_seq++;
     end
     src.burst_end(0);
@@ -2878,18 +2931,9 @@ module dmr_tb;
     p = src.new_page();
     send_lines(p, s, 0, lines - 1, MIX_DATA);
     send(p, s + d, src.random_subset(~64'd3, 6), MIX_DATA);
-    src.burst_end(0);
-    release_egress_later();
-    wait_sent();
+    release_egress();
     set_idle_limit(IDLE_RESET_VALUE);
     src.gen_seq = s + d + 10'd1;
-  endtask
-
-  // From slot 5 on, the first of the lower pages is already eligible at the flush. Egress resumes only once
-  // the parser has placed the frame under test, because that page would otherwise drain and give back slot 0.
-  task automatic release_egress_later();
-    clk_wait(150);
-    eg_mode = 0;
   endtask
 
   // A full page of raw records keeps ingress busy for about 130 cycles, longer than the drain of a full
@@ -2940,7 +2984,8 @@ module dmr_tb;
 
   // E(s) is full and closes. E(s + 4) makes it eligible and opens a second slot of E, which waits for the
   // first. Once E(s) has left, E(s + 5) takes the returned slot, so E(s + 4) must no longer wait for it.
-  // E(s + 4), E(s + 5) and the one-line page X leave at the idle timeout, in that order.
+  // E(s + 4), E(s + 5) and the one-line page X leave at the idle timeout, in that order. X is sent at s + 2,
+  // so that it is still within R of newest at s + 5 and stays open.
   task automatic returned_slot_same_page_case();
     logic [47:0] e;
     logic [47:0] x;
@@ -2952,7 +2997,7 @@ module dmr_tb;
     x = src.new_page();
     s = src.gen_seq;
     send(e, s, '1, MIX_ZERO);
-    send_lines(x, s + 10'd1, 9, 9, MIX_DATA);
+    send_lines(x, s + 10'd2, 9, 9, MIX_DATA);
     send_raw_page(e, s + 10'd4);
     src.burst_end(0);
     wait_page_out(e, first, 1, "returned slot, same page");
@@ -2968,6 +3013,7 @@ module dmr_tb;
   task automatic returned_slot_other_page_case();
     logic [47:0] a;
     logic [47:0] b;
+    logic [47:0] z;
     logic [47:0] others [3];
     logic [9:0] s;
     int first;
@@ -2986,27 +3032,30 @@ module dmr_tb;
     wait_page_out(a, first, 1, "returned slot, other page");
     clk_wait(30);
 
-    // The frames at s + 8 and s + 10 go to open pages, so that no allocation waits on a reserve close.
+    // The frames at s + 8 and s + 10 go to page Z, opened at s + 7 when no slot is open, so that no
+    // allocation waits on a reserve close.
     send(b, s + 10'd6, '1, MIX_DATA);
-    send_lines(others[0], s + 10'd8, 1, 1, MIX_DATA);
-    send_lines(others[1], s + 10'd10, 5, 5, MIX_DATA);
+    z = src.new_page();
+    send_lines(z, s + 10'd7, 0, 0, MIX_DATA);
+    send_lines(z, s + 10'd8, 1, 1, MIX_DATA);
+    send_lines(z, s + 10'd10, 5, 5, MIX_DATA);
     src.gen_seq = s + 10'd11;
     settle("returned slot, other page");
     expect_order("returned slot, other page", first, '{a, a, b});
   endtask
 
   // A two-line frame opens slot k at sequence s, and a frame of the page one sequence older follows at once,
-  // so its header is compared while the slot is being opened. The lower slots are held as in the far merge
-  // case. The second frame fills the page, which closes with s as its last sequence, and a frame at s must
-  // then merge into the closed slot.
+  // so its header is compared while the slot is being opened. The lower slots are held as in the merge
+  // distance case. The second frame fills the page, which closes with s as its last sequence, and a frame at
+  // s must then merge into the closed slot.
   task automatic older_behind_open_case(int k);
     logic [47:0] p;
     logic [9:0] s;
     settle($sformatf("older frame behind an opening one, slot %0d", k));
     set_idle_limit(0);
-    eg_mode = 2;
+    hold_egress();
     for (int f = 0; f < k; f++) begin
-      send(src.new_page(), src.gen_seq, src.random_subset('1, (f == 0) ? 24 : 3), MIX_SHORT);
+      send(src.new_page(), src.gen_seq, src.random_subset('1, 3), MIX_SHORT);
       src.gen_seq++;
     end
     src.burst_end(0);
@@ -3019,9 +3068,7 @@ module dmr_tb;
     send_lines(p, s, 0, 1, MIX_DATA);
     send_lines(p, s - 10'd1, 2, 63, MIX_ZERO);
     send(p, s, src.random_subset('1, 6), MIX_DATA);
-    src.burst_end(0);
-    release_egress_later();
-    wait_sent();
+    release_egress();
     set_idle_limit(IDLE_RESET_VALUE);
     src.gen_seq = s + 10'd1;
   endtask
@@ -3043,10 +3090,10 @@ module dmr_tb;
     again = src.new_page();
     s = src.gen_seq;
 
-    // slots 0 to 3, slot 3 closes first
-    send_lines(src.new_page(), s, 0, 0, MIX_DATA);
+    // slots 0 to 3, slot 3 closes first; slots 0 and 2 stay open until s + 8
+    send_lines(src.new_page(), s + 10'd2, 0, 0, MIX_DATA);
     send_lines(first, s, 1, 63, MIX_ZERO);
-    send_lines(src.new_page(), s, 2, 2, MIX_DATA);
+    send_lines(src.new_page(), s + 10'd3, 2, 2, MIX_DATA);
     send(gone, s, '1, MIX_ZERO);
     send_lines(first, s + 10'd1, 0, 0, MIX_DATA);
 
@@ -3087,10 +3134,13 @@ module dmr_tb;
       equal_after_close_case(k);
     end
     for (int k = 0; k < NUM_SLOTS; k++) begin
-      far_merge_case(k, 10'd520, 10'd506, 2);
-      far_merge_case(k, 10'd648, 10'd378, 2);
-      far_merge_case(k, 10'd8, 10'd506, 2);
-      far_merge_case(k, 10'd520, 10'd506, 1);
+      merge_distance_case(k, 10'd520, 10'(REORDER), 2);
+      merge_distance_case(k, 10'd1022, 10'(REORDER + 1), 2);
+      merge_distance_case(k, 10'd1021, 10'(REORDER), 1);
+      merge_distance_case(k, 10'd520, 10'(REORDER + 1), 1);
+      merge_distance_case(k, 10'd520, 10'd506, 2);
+      merge_distance_case(k, 10'd8, 10'd506, 2);
+      merge_distance_case(k, 10'd520, 10'd506, 1);
     end
     same_page_run_case();
     returned_slot_same_page_case();
@@ -3205,6 +3255,167 @@ module dmr_tb;
     end
   endtask
 
+  // ============================================================================================
+  // BUNCHED, PAGES AND BURSTS: EGRESS RATE OF LEGAL STREAMS
+  // ============================================================================================
+  localparam int SHAPE_LANES_0_1 = 0;            // every line of lanes 0 and 1, delta-1
+  localparam int SHAPE_EVEN_REPEAT = 1;          // even lines, repeated values
+  localparam int SHAPE_LANE_0_HALF = 2;          // lane 0 and each other line with probability 1/2, delta-1
+  localparam int SHAPE_RANDOM_32 = 3;            // 32 random lines, delta-1
+  localparam int SHAPE_RANDOM_48_ANY = 4;        // 48 random lines, codes 0x00 to 0x05 at random
+  localparam int SHAPE_THREE_QUARTERS = 5;       // each line with probability 3/4, delta-4 and delta-1 in turn
+  localparam int SHAPE_FIRST_LINES = 6;          // lines 0 up to a count, delta-1
+
+  string row_names [$];
+  real   row_rates [$];
+
+  function automatic logic [63:0] shape_mask(int shape, int count);
+    logic [63:0] mask;
+    mask = '0;
+    case (shape)
+      SHAPE_LANES_0_1:
+        for (int b = 0; b < 64; b++)
+          mask[b] = (b % 4) < 2;
+      SHAPE_EVEN_REPEAT:
+        for (int b = 0; b < 64; b++)
+          mask[b] = (b % 2) == 0;
+      SHAPE_LANE_0_HALF:
+        for (int b = 0; b < 64; b++)
+          mask[b] = (b % 4) == 0 || $urandom_range(1) == 1;
+      SHAPE_RANDOM_32:
+        mask = src.random_subset('1, 32);
+      SHAPE_RANDOM_48_ANY:
+        mask = src.random_subset('1, 48);
+      SHAPE_THREE_QUARTERS:
+        for (int b = 0; b < 64; b++)
+          mask[b] = $urandom_range(3) != 0;
+      default:
+        for (int b = 0; b < count; b++)
+          mask[b] = 1'b1;
+    endcase
+    return mask;
+  endfunction
+
+  function automatic void shape_codes(int shape, int records, ref logic [7:0] codes [$]);
+    codes.delete();
+    for (int k = 0; k < records; k++)
+      case (shape)
+        SHAPE_EVEN_REPEAT: codes.push_back(CODE_REPEAT);
+        SHAPE_RANDOM_48_ANY: codes.push_back(src.code_of($urandom_range(5)));
+        SHAPE_THREE_QUARTERS: codes.push_back((k % 2 == 0) ? CODE_DELTA4 : CODE_DELTA1);
+        default: codes.push_back(CODE_DELTA1);
+      endcase
+  endfunction
+
+  task automatic ingress_gaps(int warm_up, int length, output int gaps);
+    gaps = 0;
+    clk_wait(warm_up);
+    repeat (length) begin
+      @(posedge clk);
+      if (!in_valid)
+        gaps++;
+    end
+  endtask
+
+  // One row: 24 pages in turn, frames packed back to back, the egress counted over 12,000 cycles after
+  // 2,000 cycles of warm-up.
+  task automatic rate_row(string name, int shape, int count, int burst_length, int seed);
+    logic [47:0] pages [24];
+    logic [7:0] codes [$];
+    logic [63:0] mask;
+    longint lines;
+    longint bytes_start;
+    longint lines_start;
+    int frames;
+    int gaps;
+    real rate;
+    real bytes_per_line;
+    void'($urandom(seed));
+    foreach (pages[k])
+      pages[k] = src.new_page();
+    bytes_start = src.stat_bytes;
+    lines_start = src.stat_lines;
+    mix_done = 0;
+    frames = 0;
+    fork
+      while (!mix_done) begin
+        wait_queue_room();
+        mask = shape_mask(shape, count);
+        shape_codes(shape, $countones(mask), codes);
+        src.fill_mask(mask, codes);
+        emit_frame(pages[frames % 24], src.gen_seq, mask);
+        src.gen_seq++;
+        frames++;
+        if (frames % burst_length == 0)
+          src.burst_end(0);
+      end
+      mix_window(2000, 12000, lines);
+      ingress_gaps(2000, 12000, gaps);
+    join
+    if (gaps > 0)
+      fail($sformatf("bench: in_valid low in %0d cycles of the window (%s)", gaps, name));
+    bytes_per_line = real'(src.stat_bytes - bytes_start) / real'(src.stat_lines - lines_start);
+    settle({test_name, ", ", name});
+    rate = real'(lines) * 1000.0 / 12000.0;
+    $display("FIGURE %s_lines_per_kcycle %0.1f", name, rate);
+    $display("FIGURE %s_bytes_per_line %0.1f", name, bytes_per_line);
+    row_names.push_back(name);
+    row_rates.push_back(rate);
+  endtask
+
+  // One message for every row below 984, because some simulators stop at the first $error.
+  task automatic check_rows();
+    string slow;
+    slow = "";
+    foreach (row_rates[k])
+      if (row_rates[k] < 984.0) begin
+        slow = {slow, $sformatf(" %s %0.1f", row_names[k], row_rates[k])};
+        errors++;
+      end
+    if (slow != "")
+      $error("%s: egress rate below 984 lines per 1000 cycles:%s", test_name, slow);
+  endtask
+
+  // The reserve close is often undecided here while earlier pages drain, and the model would then hold
+  // ingress. Every slot takes exactly one frame, so the loose reserve changes only when a page may leave.
+  task automatic run_bunched();
+    start_design();
+    eg_mode = 0;
+    model.reserve_loose = 1;
+    rate_row("bunched_lanes_0_1_delta1", SHAPE_LANES_0_1, 0, 4, 101);
+    rate_row("bunched_even_repeat", SHAPE_EVEN_REPEAT, 0, 4, 102);
+    rate_row("bunched_lane_0_half_delta1", SHAPE_LANE_0_HALF, 0, 4, 103);
+    rate_row("bunched_random_32_delta1", SHAPE_RANDOM_32, 0, 4, 104);
+    rate_row("bunched_random_48_any", SHAPE_RANDOM_48_ANY, 0, 4, 105);
+    rate_row("bunched_three_quarters_delta4_delta1", SHAPE_THREE_QUARTERS, 0, 4, 106);
+    model.reserve_loose = 0;
+    end_traffic("bunched");
+    check_rows();
+  endtask
+
+  task automatic run_pages();
+    start_design();
+    eg_mode = 0;
+    model.reserve_loose = 1;
+    rate_row("pages_8_lines", SHAPE_FIRST_LINES, 8, 16, 201);
+    rate_row("pages_16_lines", SHAPE_FIRST_LINES, 16, 16, 202);
+    rate_row("pages_20_lines", SHAPE_FIRST_LINES, 20, 16, 203);
+    model.reserve_loose = 0;
+    end_traffic("pages");
+    check_rows();
+  endtask
+
+  task automatic run_bursts();
+    start_design();
+    eg_mode = 0;
+    model.reserve_loose = 1;
+    rate_row("bursts_32_lines", SHAPE_FIRST_LINES, 32, 1, 301);
+    rate_row("bursts_48_lines", SHAPE_FIRST_LINES, 48, 1, 302);
+    model.reserve_loose = 0;
+    end_traffic("bursts");
+    check_rows();
+  endtask
+
   // WATCHDOG
   initial begin
     real limit_ns;
@@ -3242,6 +3453,9 @@ module dmr_tb;
       "drain":     run_drain();
       "slots":     run_slots();
       "mixes":     run_mixes();
+      "bunched":   run_bunched();
+      "pages":     run_pages();
+      "bursts":    run_bursts();
       default: fail({"unknown test ", test_name});
     endcase
     finish_run();

@@ -102,6 +102,10 @@ package dmr_tb_model;
     // is left out of the order checks, so the bench need not wait for slots to come back.
     bit          reserve_loose;
 
+    // Set by the bench while eg_ready is held low. No page can leave then, so a slot handed over with lines
+    // in it is certainly still taken.
+    bit          egress_held;
+
     // COUNTERS
     int unsigned cnt_frames;
     int unsigned cnt_stale;
@@ -201,6 +205,17 @@ package dmr_tb_model;
       end
     endfunction
 
+    // An open slot that newest has passed by more than R closes.
+    function bit settled(logic [9:0] latest, int i);
+      logic [9:0] d;
+      d = seq_behind(latest, inst_last_seq[i]);
+      return d >= 10'(REORDER + 1) && d <= 10'd511;
+    endfunction
+
+    function bit held(int i);
+      return egress_held && inst_state[i] == ST_CLOSED && !inst_drained[i] && inst_mask[i] != '0;
+    endfunction
+
     // Slots certainly taken (lower) and possibly taken (upper) when the design handles this header.
     function void occupancy(int step, output int lower, output int upper);
       lower = 0;
@@ -214,7 +229,7 @@ package dmr_tb_model;
         if (inst_state[i] == ST_OPEN)
           certain = !inst_flush_pending[i];
         else
-          certain = !inst_eligible[i] || (inst_elig_step[i] == step) || (inst_close_step[i] == step);
+          certain = !inst_eligible[i] || (inst_elig_step[i] == step) || (inst_close_step[i] == step) || held(i);
         if (certain)
           lower++;
         upper++;
@@ -272,7 +287,8 @@ package dmr_tb_model;
       foreach (live[k]) begin
         int i;
         i = live[k];
-        if (inst_state[i] == ST_OPEN && inst_page[i] == page && seq_behind(nw, inst_open_seq[i]) < 10'(AGE_CLOSE))
+        if (inst_state[i] == ST_OPEN && inst_page[i] == page && seq_behind(nw, inst_open_seq[i]) < 10'(AGE_CLOSE)
+            && !settled(nw, i))
           return inst_flush_pending[i] ? 2 : 0;
       end
       lower = 0;
@@ -288,11 +304,11 @@ package dmr_tb_model;
         if (inst_state[i] == ST_OPEN) begin
           if (!inst_flush_pending[i])
             lower++;
-          if (seq_behind(nw, inst_open_seq[i]) < 10'(AGE_CLOSE)) begin
+          if (seq_behind(nw, inst_open_seq[i]) < 10'(AGE_CLOSE) && !settled(nw, i)) begin
             candidates++;
             flush_candidate |= inst_flush_pending[i];
           end
-        end else if (!inst_eligible[i]) begin
+        end else if (!inst_eligible[i] || held(i)) begin
           lower++;
         end
       end
@@ -334,12 +350,14 @@ package dmr_tb_model;
         newest_valid = 1;
       end
 
-      // age close
+      // age close and settled close
       foreach (live[k]) begin
         int i;
         i = live[k];
         if (inst_state[i] == ST_OPEN && seq_behind(newest, inst_open_seq[i]) >= 10'(AGE_CLOSE))
           close_slot(i, step, inst_order_free[i]);
+        else if (inst_state[i] == ST_OPEN && settled(newest, i))
+          close_slot(i, step, inst_order_free[i] || inst_flush_pending[i]);
       end
       update_eligibility(step);
       cnt_frames++;
@@ -523,13 +541,28 @@ package dmr_tb_model;
       purge_free();
     endfunction
 
-    function int pending();
+    // Pages that must still leave, of the instances numbered below the limit.
+    function int pending(int below = MAX_INST);
       int count;
       count = 0;
       foreach (live[k])
-        if (inst_expected[live[k]] && !inst_drained[live[k]] && inst_state[live[k]] != ST_GONE)
+        if (live[k] < below && inst_expected[live[k]] && !inst_drained[live[k]] && inst_state[live[k]] != ST_GONE)
           count++;
       return count;
+    endfunction
+
+    // Frames that wait for a slot while egress is held: every instance past NUM_SLOTS that holds one.
+    function int waiting();
+      int taken;
+      taken = 0;
+      foreach (live[k]) begin
+        int i;
+        i = live[k];
+        if (inst_state[i] == ST_GONE || inst_drained[i] || (inst_eligible[i] && inst_mask[i] == '0))
+          continue;
+        taken++;
+      end
+      return (taken > NUM_SLOTS) ? taken - NUM_SLOTS : 0;
     endfunction
 
     function int unsettled();

@@ -207,6 +207,22 @@ package dmr_tb_stim;
       return m;
     endfunction
 
+    // Records of the given codes on the set lines of the mask, in ascending line order.
+    function void fill_mask(logic [63:0] mask, logic [7:0] codes [$]);
+      frm_n = 0;
+      for (int b = 0; b < 64; b++) begin
+        if (mask[b]) begin
+          if (frm_n >= codes.size()) begin
+            stim_fail("fewer codes than set mask bits");
+            return;
+          end
+          frm[frm_n] = make_record(codes[frm_n]);
+          frm_line[frm_n] = b;
+          frm_n++;
+        end
+      end
+    endfunction
+
     // BURSTS
     // Byte offset in its beat of the next byte queued.
     function int beat_offset();
