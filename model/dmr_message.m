@@ -24,6 +24,7 @@ const
   FAULT_FLUSH_ELIGIBLE: false;
   FAULT_UNFROZEN: false;
   FAULT_NO_AGE_CLOSE: false;
+  FAULT_NO_SETTLED_CLOSE: false;
   FAULT_NO_RESERVE: false;
   FAULT_HAND_OVER_BUSY: false;
   MATCH_BEFORE_AGE: false;
@@ -297,14 +298,18 @@ begin
 end;
 
 procedure age_close();
+var d: seq_t;
 begin
-  if !FAULT_NO_AGE_CLOSE then
-    for i: slot_t do
-      if slot[i].state = OPEN & behind(newest, slot[i].open_seq) >= AGE_CLOSE then
+  for i: slot_t do
+    if slot[i].state = OPEN then
+      d := behind(newest, slot[i].last_seq);
+      if !FAULT_NO_AGE_CLOSE & behind(newest, slot[i].open_seq) >= AGE_CLOSE then
+        close_slot(i);
+      elsif !FAULT_NO_SETTLED_CLOSE & d >= R + 1 & d <= HALF - 1 then
         close_slot(i);
       endif;
-    end;
-  endif;
+    endif;
+  end;
 end;
 
 -- MATCH AND ALLOCATE

@@ -94,12 +94,13 @@ check message_lines dmr_message.m pass $lines
 
 # MESSAGE MODEL, PLANTED FAULTS AND RULE VARIANTS
 check fault_flush_eligible dmr_message.m "media receives older data after newer" $pages FAULT_FLUSH_ELIGIBLE=true
-check fault_unfrozen dmr_message.m "lane compare disagrees with the true order" $pages FAULT_UNFROZEN=true
+check fault_unfrozen dmr_message.m "media receives older data after newer" $pages FAULT_UNFROZEN=true
 check fault_no_age_close dmr_message.m "lane compare disagrees with the true order" $pages FAULT_NO_AGE_CLOSE=true
 check fault_hand_over_busy dmr_message.m "record for a slot the parser does not hold" $pages MATCH_ELIGIBLE=true FAULT_HAND_OVER_BUSY=true
 check variant_match_eligible dmr_message.m "merge into an eligible slot by other than a resend of its last frame" $pages MATCH_ELIGIBLE=true
 check variant_link_late dmr_message.m "media receives older data after newer" $pages LINK_LATE=true
 check variant_reorder_wide dmr_message.m "deadlock" M=16 R=2 LINES=1 FULL=1 WHOLE_PAGE=false
+check variant_no_settled_close dmr_message.m pass $pages FAULT_NO_SETTLED_CLOSE=true
 
 # LANE PIPELINE MODEL
 check lane_lines dmr_lane_pipe.m pass SLOTS=1
