@@ -20,6 +20,7 @@ module tb_lane;
   logic                   dr_req_valid = 1'b0;
   logic [SLOT_W-1:0]      dr_req_slot = '0;
   logic [LANE_LINE_W-1:0] dr_req_line = '0;
+  logic                   dr_credit = 1'b0;
   logic                   dr_rvalid;
   logic                   dr_rzero;
   logic [255:0]           dr_rdata;
@@ -31,7 +32,7 @@ module tb_lane;
   dmr_lane dut (
     .clk, .rst_n,
     .rec_valid, .rec_data, .rec_line, .rec_slot, .rec_seq, .rec_cmd_valid, .rec_cmd_code, .rec_cmd_slot, .rec_credit,
-    .dr_req_valid, .dr_req_slot, .dr_req_line,
+    .dr_req_valid, .dr_req_slot, .dr_req_line, .dr_credit,
     .dr_rvalid, .dr_rzero, .dr_rdata, .dr_done_valid, .dr_done_slot,
     .csr_record_stale, .csr_record_write,
     .scan_mode(1'b0), .scan_en(1'b0), .scan_in(6'd0), .scan_out
@@ -238,16 +239,55 @@ module tb_lane;
 
   bit [6:0] drain_queue[$];
   expect_t  expect_queue[$];
-  int       drain_credits = DRAIN_CREDITS;
-  int       outstanding_max = 0;
+  int       requests_open = 0;        // requests without a started response
+  int       requests_open_max = 0;
+  int       lines_started = 0;
+  int       lines_held_max = 0;
+  longint   credit_due[$];            // when each received line's entry comes free
+  longint   credit_sent[$];           // credits not yet usable by the lane
+  int       credits_usable = 0;
+  int       credit_delay_min = 0;
+  int       credit_delay_max = 4;
   bit       second_beat = 0;
   bit [255:0] first_beat;
   int       responses = 0;
   longint   read_latency_max = 0;
 
+  function automatic int lines_held();
+    return lines_started - credits_usable;
+  endfunction
+
+  task automatic line_received(expect_t e);
+    longint due;
+    checks++;
+    responses++;
+    if (cycle - e.issued > read_latency_max) read_latency_max = cycle - e.issued;
+    // At the soonest the top drives the credit from the edge after the line lands.
+    due = cycle + 1 + $urandom_range(credit_delay_max, credit_delay_min);
+    credit_due.push_back(due);
+  endtask
+
   always @(posedge clk) begin
     dr_req_valid <= 1'b0;
+    dr_credit <= 1'b0;
+
+    // CREDITS AT THE LANE
+    // A credit counts against the lines sent three edges after it is driven,
+    // because the lane's input and output registers stand between the credit
+    // and the first response that can use it.
+    while (credit_sent.size() > 0 && credit_sent[0] <= cycle - 3) begin
+      void'(credit_sent.pop_front());
+      credits_usable++;
+    end
+
+    // RESPONSES
     if (dr_rzero && dr_rvalid) fail("zero and data together");
+    if (!second_beat && (dr_rvalid || dr_rzero)) begin
+      requests_open--;
+      lines_started++;
+      if (lines_held() > lines_held_max) lines_held_max = lines_held();
+      if (lines_held() > DRAIN_CREDITS) fail($sformatf("line sent without an entry credit, %0d lines held", lines_held()));
+    end
     if (second_beat) begin
       expect_t e;
       if (!dr_rvalid) fail("second beat missing");
@@ -258,10 +298,7 @@ module tb_lane;
         $display("  got  %h", {dr_rdata, first_beat});
         $display("  want %h", e.line);
       end
-      checks++;
-      responses++;
-      if (cycle - e.issued > read_latency_max) read_latency_max = cycle - e.issued;
-      drain_credits++;
+      line_received(e);
       second_beat = 0;
     end else if (dr_rvalid) begin
       if (expect_queue.size() == 0) fail("unexpected data beat");
@@ -272,16 +309,23 @@ module tb_lane;
       if (expect_queue.size() == 0) fail("unexpected zero response");
       e = expect_queue.pop_front();
       if (!e.zero) fail($sformatf("zero response for a data line, slot %0d line %0d", e.slot, e.line_index));
-      checks++;
-      responses++;
-      if (cycle - e.issued > read_latency_max) read_latency_max = cycle - e.issued;
-      drain_credits++;
+      line_received(e);
     end
-    if (drain_queue.size() > 0 && drain_credits > 0) begin
+
+    // ENTRY CREDITS
+    if (credit_due.size() > 0 && credit_due[0] <= cycle) begin
+      void'(credit_due.pop_front());
+      credit_sent.push_back(cycle);
+      dr_credit <= 1'b1;
+      if (lines_started - credits_usable - credit_sent.size() < 0) fail("entry credit returned for no line");
+    end
+
+    // REQUESTS
+    if (drain_queue.size() > 0 && requests_open < DRAIN_REQUESTS) begin
       bit [6:0] request;
       expect_t e;
       request = drain_queue.pop_front();
-      drain_credits--;
+      requests_open++;
       e.slot = request[6:4];
       e.line_index = request[3:0];
       e.zero = !model_written[e.slot][e.line_index] || model_code[e.slot][e.line_index] == 3'd0;
@@ -292,7 +336,8 @@ module tb_lane;
       dr_req_slot <= e.slot;
       dr_req_line <= e.line_index;
     end
-    if (DRAIN_CREDITS - drain_credits > outstanding_max) outstanding_max = DRAIN_CREDITS - drain_credits;
+    if (requests_open > requests_open_max) requests_open_max = requests_open;
+    if (requests_open > DRAIN_REQUESTS) fail($sformatf("%0d requests outstanding", requests_open));
   end
 
   function automatic bit slot_draining(bit [2:0] slot);
@@ -307,7 +352,8 @@ module tb_lane;
 
   task automatic wait_idle();
     int timeout = 0;
-    while (send_queue.size() > 0 || drain_queue.size() > 0 || expect_queue.size() > 0 || (dut.u_queue.waiting + dut.u_queue.ready) != 0) begin
+    while (send_queue.size() > 0 || drain_queue.size() > 0 || expect_queue.size() > 0 || credit_due.size() > 0 || credit_sent.size() > 0
+           || (dut.u_queue.waiting + dut.u_queue.ready) != 0) begin
       @(posedge clk);
       timeout++;
       if (timeout > 20000) begin
@@ -467,7 +513,8 @@ module tb_lane;
     end
     report("drain under fill");
 
-    // drain rate by record length
+    // drain rate by record length, entries freed as soon as the top can
+    credit_delay_max = 0;
     for (int kind = 0; kind < 3; kind++) begin
       longint start;
       bit [7:0] code;
@@ -483,11 +530,28 @@ module tb_lane;
       while (drain_queue.size() > 0 || expect_queue.size() > 0) @(posedge clk);
       $display("MEASURE drain_32_lines_code%0d_cycles %0d", code, cycle - start);
     end
+    credit_delay_max = 4;
     report("drain rate");
 
-    // four pending reads
-    if (outstanding_max != DRAIN_CREDITS) fail($sformatf("at most %0d reads were pending", outstanding_max));
-    checks++;
+    // entries held back by the top, so requests pile up in the lane
+    push_command(5, CMD_CLEAR);
+    for (int l = 0; l < 16; l++) push_record(5, 4'(l), 10'd3, 8'(l % 6));
+    push_command(5, CMD_FENCE);
+    wait_done(5);
+    wait_idle();
+    credit_delay_min = 40;
+    credit_delay_max = 60;
+    drain_slot(5);
+    wait_idle();
+    credit_delay_min = 0;
+    credit_delay_max = 4;
+    report("entries held");
+
+    // every request and entry credit in use
+    $display("MEASURE requests_open_max %0d lines_held_max %0d", requests_open_max, lines_held_max);
+    if (requests_open_max != DRAIN_REQUESTS) fail($sformatf("at most %0d requests were pending", requests_open_max));
+    if (lines_held_max != DRAIN_CREDITS) fail($sformatf("at most %0d lines were held", lines_held_max));
+    checks += 2;
 
     // sustained mix at one record in four cycles with drains
     begin
@@ -569,15 +633,18 @@ module tb_lane;
     report("random");
 
     if (seen_stale != expected_stale) fail($sformatf("stale pulses %0d, expected %0d", seen_stale, expected_stale));
+    if (requests_open != 0 || lines_held() != 0) fail($sformatf("%0d requests and %0d lines left at the end", requests_open, lines_held()));
+    checks++;
     $display("MEASURE max_read_latency %0d", read_latency_max);
     $display("RESULT %s errors %0d checks %0d responses %0d", (errors == 0) ? "PASS" : "FAIL", errors, checks, responses);
+    if (errors != 0) $fatal(1, "lane bench failed");
     $finish;
   end
 
   initial begin
     #4000000;
     $display("RESULT FAIL timeout");
-    $finish;
+    $fatal(1, "lane bench timed out");
   end
 
 endmodule

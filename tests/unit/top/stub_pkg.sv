@@ -22,6 +22,10 @@ package stub_pkg;
   int          max_latency = 4;
   int          outstanding [4];
   int          max_outstanding = 0;
+  int          lines_taken [4];
+  int          credits_back [4];
+  int          entry_stalls = 0;
+  int          order_lines = 0;         // requested and not yet out of the egress
   int          errors = 0;
   longint      first_req_time = -1;
   longint      req_count = 0;

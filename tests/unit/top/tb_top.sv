@@ -72,6 +72,7 @@ module tb_top;
     cycle++;
     if (eg_valid && eg_ready) begin
       beats++;
+      order_lines--;
       last_beat_cycle = cycle;
       if (expected.size() == 0) begin
         check(0, "unexpected egress beat");
@@ -87,6 +88,18 @@ module tb_top;
         check(eg_data == d, $sformatf("data slot %0d line %0d", e.slot, e.line));
         if (eg_last) pages++;
       end
+    end
+  end
+
+  // ORDER BOUND
+  // Lines in the egress output and skid registers have left the order queue.
+  int order_held;
+  int order_max = 0;
+  always @(negedge clk) begin
+    if (rst_n) begin
+      order_held = order_lines - dut.u_egress.valid_q - dut.u_egress.skid_valid;
+      if (order_held > order_max) order_max = order_held;
+      if (order_held > dmr_pkg::DRAIN_ORDER) check(0, $sformatf("%0d lines between request and egress", order_held));
     end
   end
 
@@ -205,6 +218,11 @@ module tb_top;
       n++;
     end
     check(expected.size() == 0, $sformatf("drain incomplete, %0d beats left", expected.size()));
+    repeat (4) @(posedge clk);
+    for (int l = 0; l < 4; l++) begin
+      check(outstanding[l] == 0 && credits_back[l] == lines_taken[l],
+            $sformatf("lane %0d idle with %0d requests open and %0d of %0d entry credits back", l, outstanding[l], credits_back[l], lines_taken[l]));
+    end
   endtask
 
   // AHB MASTER
@@ -409,8 +427,11 @@ module tb_top;
     ready_random = 0;
     eg_ready = 1;
     repeat (20) @(posedge clk);
-    $display("max outstanding at a lane: %0d, pages freed %0d", max_outstanding, free_count);
-    check(max_outstanding <= dmr_pkg::DRAIN_CREDITS, "credit limit");
+    $display("max outstanding at a lane: %0d, lines in order %0d, entry stalls %0d, pages freed %0d", max_outstanding, order_max, entry_stalls, free_count);
+    check(max_outstanding <= dmr_pkg::DRAIN_REQUESTS, "request limit");
+    check(max_outstanding == dmr_pkg::DRAIN_REQUESTS, "no lane reached its request limit");
+    check(order_max == dmr_pkg::DRAIN_ORDER, "the order bound was never reached");
+    check(entry_stalls > 0, "no lane waited for an entry credit");
 
     // REGISTERS
     reg_read(12'h000, rd, resp);
