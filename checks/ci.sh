@@ -40,10 +40,12 @@ for level in dmr_parser dmr_lane; do
   step "signoff-$level" 1800 signoff run "signoff/$level.toml" --only "$(cat signoff/ci_checks)" --out "build/signoff/ci-$level"
 done
 
-# THE BENCH RUN OUTSIDE THE SIGN-OFF LIST
-# The locked limits allow twelve bench runs, so the egress rates of the run
-# mixes are checked here.
-step bench-mixes 900 make bench BENCH_TEST=mixes
+# BENCH RUNS OUTSIDE THE SIGN-OFF LIST
+# The locked limits allow twelve bench runs, so the egress-rate runs are
+# checked here.
+for run in mixes bunched pages bursts; do
+  step "bench-$run" 900 make bench BENCH_TEST=$run
+done
 
 # SYNTHESIS AND THE LANE THROUGH GLOBAL PLACEMENT
 step synth 1800 make synth

@@ -58,7 +58,9 @@ step signoff-views-cribyn_dmr-b0 make top-b0-signoff-views
 step signoff-cribyn_dmr-b0 signoff run signoff/cribyn_dmr-b0.toml
 
 # OWN CHECKS
-step bench-mixes make bench BENCH_TEST=mixes
+for run in mixes bunched pages bursts; do
+  step "bench-$run" make bench BENCH_TEST=$run
+done
 step scan-dmr_lane python3 checks/scan_shift.py dmr_lane "$(final_netlist dmr_lane)"
 step scan-dmr_parser python3 checks/scan_shift.py dmr_parser "$(final_netlist dmr_parser)"
 step scan-cribyn_dmr python3 checks/scan_shift.py cribyn_dmr build/cribyn_dmr/results/asap7/cribyn_dmr/base/6_final.v \
