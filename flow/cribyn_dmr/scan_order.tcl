@@ -12,10 +12,16 @@
 # meets a capture that is clocked earlier, or later by at most about one step;
 # the hop between tiles joins two earliest or two latest flops. On T20's
 # placement this left 55 of 13,132 hops clocked over 5 ps later at capture,
-# against 803 as stitched. Keeping each leaf buffer's flops together instead
-# cut the hold cells further but lengthened the shift wires in the trunk and
-# doubled the global route's overflow (runs Y9 and Y10 in the top's run
-# record).
+# against 803 as stitched. Keeping each leaf buffer's flops together over
+# the whole chain cut the hold cells further but lengthened the shift wires in
+# the trunk and doubled the global route's overflow (runs Y9 and Y10 in the
+# top's run record).
+#
+# Within a tile the flops of one leaf net now go together, the leaves in
+# arrival steps. A hold check takes the capture's late arrival against the
+# launch's early one, and only a shared leaf gives the derates back; on T42
+# 5,400 shift hops needed hold buffers although their early arrivals lay
+# within 10 ps.
 set block [ord::get_db_block]
 set order_column 10.0
 set order_tile 10.0
@@ -173,7 +179,7 @@ foreach chain $order_chains {
     dict set seen [$inst getName] 1
     set box [$inst getBBox]
     lappend flops [list $inst [ord::dbu_to_microns [$box xCenter]] \
-      [ord::dbu_to_microns [$box yCenter]] [order_arrival $inst]]
+      [ord::dbu_to_microns [$box yCenter]] [order_arrival $inst] [[[$inst findITerm CLK] getNet] getName]]
     if { ![dict exists $next_of [$inst getName]] } {
       break
     }
@@ -207,18 +213,30 @@ foreach chain $order_chains {
       if { !$upward } {
         set members [lreverse $members]
       }
+      # Flops of one leaf net go together, leaves by their earliest arrival.
+      set leaf_arrival [dict create]
+      foreach flop $members {
+        set leaf [lindex $flop 4]
+        set arrival [lindex $flop 3]
+        if { ![dict exists $leaf_arrival $leaf] || $arrival < [dict get $leaf_arrival $leaf] } {
+          dict set leaf_arrival $leaf $arrival
+        }
+      }
       set keyed {}
       set position 0
       foreach flop $members {
-        set step [expr { int(floor([lindex $flop 3] / $order_step)) }]
+        set leaf [lindex $flop 4]
+        set step [expr { int(floor([dict get $leaf_arrival $leaf] / $order_step)) }]
         if { $falling } {
           set step [expr { -$step }]
         }
-        lappend keyed [list $step $position $flop]
+        lappend keyed [list $step $leaf $position $flop]
         incr position
       }
-      foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
-        lappend order [lindex $entry 2]
+      set keyed [lsort -integer -index 2 $keyed]
+      set keyed [lsort -dictionary -index 1 $keyed]
+      foreach entry [lsort -integer -index 0 $keyed] {
+        lappend order [lindex $entry 3]
       }
       set falling [expr { !$falling }]
     }
