@@ -20,3 +20,33 @@ source [file join [file dirname [info script]] egress_place.tcl]
 foreach inst $::egress_placed {
   $inst setPlacementStatus FIRM
 }
+
+# DRAIN TABLES
+# The slot tables are held in the trunk's left part through global placement,
+# where the drain lay before its credit loops joined the egress. Left free,
+# the drain's 1,800 cells settled in the egress column and pushed some 4,700
+# response-buffer cells out along the trunk, and global route ended 1,131
+# tracks over (T43) against 122 with the tables held (run Z30).
+set ::drain_placed {}
+set drain_tables {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if { [regexp {^u_drain\.(page_table|mask_table|lowest_table|single_table)} [$inst getName]] } {
+    lappend drain_tables $inst
+  }
+}
+set row_height [ord::microns_to_dbu 0.27]
+set trunk_low [ord::microns_to_dbu [expr { $::plan(leg_h) + 3.0 }]]
+set rows_used 48
+set column_pitch [ord::microns_to_dbu 2.0]
+set start_x [ord::microns_to_dbu 80.0]
+set index 0
+foreach inst [lsort -dictionary -index 0 [lmap i $drain_tables {list [$i getName] $i}]] {
+  set inst [lindex $inst 1]
+  set column [expr { $index / $rows_used }]
+  set row [expr { $index % $rows_used }]
+  $inst setLocation [expr { $start_x + $column * $column_pitch }] [expr { $trunk_low + 2 * $row * $row_height }]
+  $inst setPlacementStatus FIRM
+  lappend ::drain_placed $inst
+  incr index
+}
+utl::info FLW 980 "[llength $::drain_placed] drain table flops held in the trunk"

@@ -3,9 +3,12 @@
 # legalizer's checks.
 odb::dbBlockage_destroy $::trunk_blockage
 
-# EGRESS REGISTERS
-# Held beside their pins through global placement, then freed for the legalizer
+# EGRESS REGISTERS AND DRAIN TABLES
+# Held through global placement, then freed for the legalizer
 foreach inst $::egress_placed {
+  $inst setPlacementStatus PLACED
+}
+foreach inst $::drain_placed {
   $inst setPlacementStatus PLACED
 }
 
