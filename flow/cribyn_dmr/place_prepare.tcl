@@ -38,7 +38,10 @@ set row_height [ord::microns_to_dbu 0.27]
 set trunk_low [ord::microns_to_dbu [expr { $::plan(leg_h) + 3.0 }]]
 set rows_used 48
 set column_pitch [ord::microns_to_dbu 2.0]
-set start_x [ord::microns_to_dbu 80.0]
+# B0's notch reaches the channel beside the parser, and tables at 80 um
+# crowded its mouth (global route 1,055 over, 162 edges short, at 101, 120 um),
+# so there they start 20 um right of the notch edge.
+set start_x [ord::microns_to_dbu [expr { $::plan(b0) ? $::plan(notch_w) + 20.0 : 80.0 }]]
 set index 0
 foreach inst [lsort -dictionary -index 0 [lmap i $drain_tables {list [$i getName] $i}]] {
   set inst [lindex $inst 1]
