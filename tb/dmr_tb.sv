@@ -2503,6 +2503,45 @@ module dmr_tb;
     stop_traffic();
     end_traffic("both resets mid-traffic");
 
+    // core reset in each cycle of a full-rate drain
+    // A full page leaves at one line a cycle and rst_n falls offset cycles after its first beat. Past the
+    // first lines every lane answers at the egress rate, two beats in four cycles, so eight offsets from
+    // there put two resets between the beats of each lane's lines.
+    for (int offset = 16; offset < 24; offset++) begin
+      int count;
+      eg_mode = 2;
+      set_idle_limit(0);
+      count = 0;
+      while (idle_hold && count < 2000) begin
+        @(posedge clk);
+        count++;
+      end
+      send(src.new_page(), src.gen_seq, '1, MIX_DATA);
+      src.gen_seq++;
+      src.burst_end(0);
+      wait_sent();
+      clk_wait(60);
+      set_idle_limit(4);
+      clk_wait(100);
+      eg_first_cycle = -1;
+      eg_mode = 0;
+      count = 0;
+      while (eg_first_cycle < 0 && count < SETTLE_TIMEOUT) begin
+        @(posedge clk);
+        count++;
+      end
+      if (eg_first_cycle < 0)
+        fail($sformatf("reset in drain at offset %0d: the page never left", offset));
+      clk_wait(offset);
+      core_reset_pulse(core_reset_ns());
+      wait_status_clear();
+
+      // a fresh page through the buffers
+      send(src.new_page(), src.gen_seq, '1, MIX_DATA);
+      src.gen_seq++;
+      end_traffic($sformatf("reset in drain at offset %0d", offset));
+    end
+
     // core reset long enough for the fabric to see it: core registers ERROR, fabric registers answer
     core_reset_start();
     hclk_wait(8);
