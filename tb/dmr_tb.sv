@@ -861,6 +861,10 @@ module dmr_tb;
     logic [47:0] set_page [6];
     longint set_used [6];
     longint serial;
+    logic [47:0] burst_page [24];
+    logic [7:0] codes [$];
+    int frames;
+    longint beats_burst;
     start_design();
     eg_mode = 0;
 
@@ -934,6 +938,35 @@ module dmr_tb;
     wait_sent();
     note($sformatf("workload partial pages: %0d lines out in %0d cycles while sending",
                    eg_beats_total - phase_beats, cycle - phase_start));
+
+    // one frame a burst, 32 delta-1 lines, 24 pages in turn
+    // A new burst's header is taken in the step of the last record before it, so the parser keeps one
+    // record a cycle and a burst that cost a step of its own would leave 970 lines per 1000 cycles.
+    settle("workload one frame a burst");
+    foreach (burst_page[k])
+      burst_page[k] = src.new_page();
+    codes.delete();
+    for (int k = 0; k < 32; k++)
+      codes.push_back(CODE_DELTA1);
+    model.reserve_loose = 1;
+    window_done = 0;
+    eg_first_cycle = -1;
+    frames = 0;
+    fork
+      while (!window_done) begin
+        wait_queue_room();
+        emit_run(burst_page[frames % 24], src.gen_seq, codes, 0);
+        src.gen_seq++;
+        frames++;
+        src.burst_end(0);
+      end
+      measure_window(1000, "bursts", beats_burst);
+    join
+    settle("workload one frame a burst");
+    model.reserve_loose = 0;
+    note($sformatf("workload one frame a burst: %0d egress lines in 1000 cycles", beats_burst));
+    if (beats_burst < 984)
+      fail($sformatf("workload one frame a burst: %0d lines per 1000 cycles, 984 or more expected", beats_burst));
     end_traffic("workload");
   endtask
 
@@ -1916,6 +1949,23 @@ module dmr_tb;
     src.burst_end(1);
   endtask
 
+  // A header at this offset of a beat, right after a zero line, for a frame of one to six lines. The parser
+  // counts the mask bits at every byte of a beat up to five, and the count tells which of a frame's first
+  // four records is its last.
+  task automatic align_mask_count(int offset, int lines);
+    logic [47:0] page;
+    logic [7:0] codes [$];
+    backlog_frame(page);
+    aligned_codes(codes, CODE_ZERO, (offset + 31) % 32);
+    emit_run(page, src.gen_seq, codes, 0);
+    src.gen_seq++;
+    send(page, src.gen_seq, src.random_subset('1, lines), MIX_SHORT);
+    src.gen_seq++;
+    send(page, src.gen_seq, src.random_subset('1, 1), MIX_DATA);
+    src.gen_seq++;
+    src.burst_end(0);
+  endtask
+
   task automatic run_alignment();
     logic [7:0] code;
     start_design();
@@ -1934,6 +1984,13 @@ module dmr_tb;
       settle($sformatf("alignment, code %0h", code));
       check_counters($sformatf("alignment, code %0h", code));
     end
+
+    // headers of short frames at every byte of a beat
+    for (int offset = 0; offset < 32; offset++)
+      for (int lines = 1; lines <= 6; lines++)
+        align_mask_count(offset, lines);
+    settle("alignment, mask counts");
+    check_counters("alignment, mask counts");
 
     // Gaps before every beat, so that the parser catches up and a record often ends in a beat not yet taken.
     gap_percent = 100;
@@ -2669,9 +2726,11 @@ module dmr_tb;
   endfunction
 
   // With lane at 0 to 3 every page sends its lines to that lane alone, so the lane's drain queue stays full.
-  task automatic drain_batch(int pages, int mix, bit full, string tag, int lane = -1);
+  // A nonzero lowest_rate, in lines per 1000 cycles, is the rate that the batch must reach.
+  task automatic drain_batch(int pages, int mix, bit full, string tag, int lane = -1, int lowest_rate = 0);
     longint beats_start;
     longint first;
+    longint rate;
     int count;
     logic [63:0] mask;
     eg_mode = 2;
@@ -2705,9 +2764,11 @@ module dmr_tb;
       count++;
     end
     first = eg_first_cycle;
+    rate = (1000 * (eg_beats_total - beats_start)) / (eg_last_cycle - first + 1);
     note($sformatf("drain-only, %s: %0d beats in %0d cycles, %0d beats per 1000 cycles", tag,
-                   eg_beats_total - beats_start, eg_last_cycle - first + 1,
-                   (1000 * (eg_beats_total - beats_start)) / (eg_last_cycle - first + 1)));
+                   eg_beats_total - beats_start, eg_last_cycle - first + 1, rate));
+    if (rate < lowest_rate)
+      fail($sformatf("drain-only, %s: %0d lines per 1000 cycles, %0d or more expected", tag, rate, lowest_rate));
     // Every page is handed over before egress opens, and with eg_ready high full pages leave at one line
     // every cycle.
     if (full && lane < 0 && eg_beats_total - beats_start != eg_last_cycle - first + 1)
@@ -2756,6 +2817,12 @@ module dmr_tb;
     drain_batch(6, MIX_ANY, 0, "partly filled pages");
     drain_batch(6, MIX_ANY, 1, "one lane, lane 0", 0);
     drain_batch(6, MIX_ANY, 1, "one lane, lane 3", 3);
+
+    // Zero lines of one lane use no page-buffer port, so only the lane's four entry credits limit them. The
+    // egress returns a credit in the cycle it takes the line and the lane can spend it in that cycle, so the
+    // credits cover the round trip and a line leaves every cycle. Spending a credit one cycle later makes
+    // the loop five cycles for four credits, which is 800 lines per 1000 cycles.
+    drain_batch(6, MIX_ZERO, 1, "one lane, zero lines, lane 2", 2, 900);
     pattern_batch(16'b10, 2);
     pattern_batch(16'b110, 3);
     pattern_batch(16'b1000, 4);
@@ -3143,10 +3210,12 @@ module dmr_tb;
     clk_wait(30);
 
     // slot 3 again, then both eligible in one cycle
+    // The parser takes about 70 cycles for the 64 records, and slot 3 must close full before the next
+    // header, or it would close at that header, after slot 1 has already become eligible alone.
     send(again, s + 10'd4, '1, MIX_ZERO);
     src.burst_end(0);
     wait_sent();
-    clk_wait(40);
+    clk_wait(150);
     send_lines(src.new_page(), s + 10'd8, 5, 5, MIX_DATA);
     src.burst_end(0);
     wait_page_out(again, start, 1, "reused slot in the close order");
