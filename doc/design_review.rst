@@ -55,14 +55,19 @@ Bench runs are named by their plusarg (``+test=NAME``).
      - Serious
      - An 8-beat prefetch refills the window by up to three beats a cycle,
        frames are packed without padding, and the throughput condition counts
-       the header in the bytes per line.
-     - Bench ``workload`` (FIGURE lines_per_kcycle, and the link-bound run)
+       the header in the bytes per line. A burst's first header is taken in
+       the step of the previous burst's last record.
+     - Bench ``workload`` (FIGURE lines_per_kcycle, and the link-bound run),
+       ``bursts``
    * - DR-5
      - 8-line frames each to a new page close the oldest slot on demand and
        wait for its whole drain, about 0.3 line a cycle.
      - Serious
-     - Reserve slot (SR-6) and overlapping drains of consecutive slots.
-     - Bench ``eviction`` (one page per frame, rate printed)
+     - Reserve slot (SR-6), overlapping drains of consecutive slots, and an
+       OPEN slot closes once newest is more than R past its last sequence,
+       so a page drains as soon as it is eligible.
+     - Bench ``eviction`` (reserve closes), ``pages`` (8 to 20-line frames
+       for new pages, rate checked)
    * - DR-6
      - After a core reset newest is lost and a late frame is accepted, and a
        beat is taken in the first reset cycle with synchronous reset.
@@ -75,10 +80,11 @@ Bench runs are named by their plusarg (``+test=NAME``).
      - Two pending drain reads against a five-edge round trip cap the drain at
        0.8 line a cycle.
      - Moderate
-     - Four credits a lane, counted at the top, each with an entry of the
-       lane's response buffer; the lane's response goes straight into the
-       entry and a returned credit can be spent in the cycle it returns.
-     - Bench ``drain`` (egress beats per cycle), ``mixes``
+     - Each lane queues eight requests, and the top gets a request credit
+       back when a response starts. Each line takes one of four entries of
+       the lane's response buffer, whose credits go back to the lane when
+       the line leaves, so a lane reads ahead of its entries.
+     - Bench ``drain`` (egress beats per cycle), ``mixes``, ``bunched``
    * - DR-8
      - Boundary budgets of 150 + 600 + 150 ps left out uncertainty, derate,
        setup and skew, and ``in_ready`` had no budget.
@@ -96,9 +102,9 @@ Bench runs are named by their plusarg (``+test=NAME``).
        along the upper lanes, where the top leaves out its M6 straps. Since
        run T13 the lanes' M6 strap pairs cross the band again, for the
        lanes' supply. The trunk grew to 30 um (run T21).
-     - Top-level global route overflow and congestion map; not met (A0 78
-       and B0 17 tracks over the derated capacity, runs T35 and B16, after
-       106 and 38 on T29 and B12; the top
+     - Top-level global route overflow and congestion map; not met (A0 122
+       and B0 98 tracks over the derated capacity, runs T44 and B25, after
+       78 and 17 on T35 and B16; the top
        grid's supply stacks share their V5 and V6 cuts among four rails
        since T25, except the three rails at each end of a run since T27)
    * - SR-1

@@ -150,8 +150,10 @@ Requests that meet
    * - Case
      - Outcome
    * - Two frames for one page
-     - Both merge into the page's OPEN slot when the page has one. The page
-       leaves once, with both frames' lines.
+     - Both merge into the page's OPEN slot when the page has one and the
+       second comes within R sequence numbers of the first. The page leaves
+       once, with both frames' lines. A later second frame finds the slot
+       closed and eligible and opens a new one.
    * - One line written twice
      - The record with the newer sequence wins in either order of arrival. An
        equal sequence (a replay) writes again. An older record is dropped and
@@ -359,3 +361,62 @@ the record and a fence behind it. The parser keeps two rules:
   fence on ``dr_done_valid`` once every entry ahead of it is written.
 - A clear for slot k is sent before the first record of the frame that opened
   the slot, in an earlier cycle or in the same one.
+
+Drain port
+----------
+
+Each lane has its own drain port to the top, registered at both ends. The top
+requests the written lines of a HANDED slot in ascending order, and the lane
+answers each request in order with a line of two 256-bit beats, low half
+first, or with one zero pulse for a zero line.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Dir
+     - Width
+     - Meaning
+   * - ``dr_req_valid``
+     - to lane
+     - 1
+     - a drain request
+   * - ``dr_req_slot``
+     - to lane
+     - 3
+     - page slot of the request
+   * - ``dr_req_line``
+     - to lane
+     - 4
+     - line within the lane (the page's line divided by 4)
+   * - ``dr_credit``
+     - to lane
+     - 1
+     - one pulse for each freed response buffer entry
+   * - ``dr_rvalid``
+     - to top
+     - 1
+     - a response beat on ``dr_rdata``
+   * - ``dr_rzero``
+     - to top
+     - 1
+     - a zero line, in place of two beats
+   * - ``dr_rdata``
+     - to top
+     - 256
+     - half of the expanded line
+   * - ``dr_done_valid``
+     - to top
+     - 1
+     - a fence reached the lane's page buffer
+   * - ``dr_done_slot``
+     - to top
+     - 3
+     - page slot of that fence
+
+A lane queues up to DRAIN_REQUESTS = 8 requests. The top starts with 8
+request credits for each lane and gets one back when a response starts. Each
+line, a zero line too, takes one of the lane's DRAIN_CREDITS = 4 entries in
+the top's response buffer until it leaves the egress. The lane starts with 4
+entry credits, spends one for each line it sends and gets one back with each
+``dr_credit`` pulse.

@@ -144,15 +144,17 @@ A header for page P with sequence s is placed by the first rule that applies:
 #. Otherwise the frame waits, and ingress stalls, until a slot is returned.
 
 Eligible and HANDED slots never take a frame. A frame is stale when
-(newest - s) mod 1024 lies in R + 1 to 512. The age close below is checked
-against the newest that the header sets, before the frame is placed. An OPEN
-slot closes, and its last sequence is frozen from then on, when:
+(newest - s) mod 1024 lies in R + 1 to 512. The settled and age closes below
+are checked against the newest that the header sets, before the frame is
+placed. An OPEN slot closes, and its last sequence is frozen from then on,
+when:
 
 - its written mask is full,
 - a flush is requested (every OPEN slot closes at the next frame boundary,
   after the frame in progress, also one that waits for a slot),
 - an allocation leaves at most one slot FREE (the reserve rule, so that two
   drains can overlap),
+- newest is more than R past its last sequence (the slot has settled),
 - newest is 512 - 2R = 506 or more past its opening sequence,
 - T idle cycles have passed.
 
@@ -166,7 +168,8 @@ closes at that frame's allocation, may close in the same cycle as the flushed
 slots.
 
 A CLOSED slot becomes eligible, and stays so, once newest is more than R past
-its last sequence, or at the idle timeout. Flush never makes a slot eligible,
+its last sequence, or at the idle timeout, so a settled slot is eligible as
+it closes. Flush never makes a slot eligible,
 so a drain never starts inside the reorder window. The earliest-closed
 eligible slot is handed to the top first, never ahead of an earlier-closed
 slot of the same page, and only when no frame in progress is merging into it.
@@ -189,6 +192,13 @@ later frame for the page is newer than every drained line. Freezing the last
 sequence at close bounds how long a slot can wait, and closing at 506 past the
 opening sequence keeps every stored sequence within half the range.
 
+The settled close is a throughput rule. A page whose frames have stopped
+drains as soon as it is eligible, so when every frame is for a new page the
+drain always has pages ahead of it and the slots come back at the rate that
+the pages leave. Frames for one page that are at most R sequence numbers
+apart still merge. A frame that comes later than that opens a new slot, and
+the page leaves again, after the first slot.
+
 The message model (Protocol models, Message model) checks ownership, data,
 order and deadlock at four slots, R = 1 and a modulus of 8, and what it found
 is folded in above:
@@ -200,7 +210,8 @@ is folded in above:
   newest while a frame waits for a slot and newest cannot move. The limit
   R <= NUM_SLOTS - 3 is therefore needed.
 - The reserve rule is not needed for deadlock freedom in the model. It is a
-  throughput rule, so that two drains can overlap.
+  throughput rule, so that two drains can overlap. The settled close, also a
+  throughput rule, is in the model but reaches no new state at its sizes.
 - A frame sent after T idle cycles that follow a newer frame reaches the media
   after newer data, and no check inside the receiver can see it. This is the
   second link-layer assumption above.
@@ -266,6 +277,13 @@ most 32 over the measured window. The 8-beat prefetch absorbs runs of raw
 records. Records of exactly 32 bytes in 64-line frames take 65 beats for 64
 lines, so there the link itself limits the rate to 985 lines per 1,000 cycles.
 
+The boundary loop takes one record a cycle together with the header that
+follows it. A burst's first header follows the previous burst's last record
+at the start of the next beat, and the loop takes it in that record's step
+when the beat is already in the window, so a new burst costs no step of its
+own. Only after an idle gap, or when the previous burst's last beat filled
+the window, is a burst's first header decoded alone.
+
 Clears and fences travel beside the records on the record bus (interface
 document, Record bus), so a fence costs no record cycle, and the first record
 of a frame that opens a slot can go out in the cycle of the slot's clear.
@@ -283,14 +301,13 @@ reads of a long record can be granted while the previous long record waits to
 be expanded, and the reads take every cycle that the fills leave. With full
 masks, delta-4 records on even lines and delta-1 records on odd lines (29.25
 bytes a line), every delta-4 record lands in lane 0 or 2, whose ports are then
-busy in every cycle, and the block reaches 996 lines per 1,000 cycles (bench
-run ``mixes``); with two rows a long record's reads waited for the previous
-line's expansion and the block reached 940. A mask that sends most lines to
-one lane is limited by that lane's port to one line in four cycles for long
-records and one in two for short ones, measured to the page-buffer write. Such
-pages leave the egress more slowly, because the drain's outstanding reads wait
-behind the fills: 327 lines per 1,000 cycles for delta-1 records and 205 for
-raw records (bench run ``mixes``, lane 1, eg_ready high).
+busy in every cycle, and the block reaches 1,000 lines per 1,000 cycles
+(bench run ``mixes``). A mask that sends most lines to one lane is limited by
+that lane's port to one line in four cycles for long records and one in two
+for short ones, measured to the page-buffer write. Such pages leave the egress
+more slowly, because the drain's reads wait behind the fills: 364 lines per
+1,000 cycles for delta-1 records and 202 for raw records (bench run
+``mixes``, lane 1, eg_ready high).
 
 Drain
 ~~~~~
@@ -298,23 +315,34 @@ Drain
 The top drains HANDED slots in the order they were handed over. A slot's drain
 starts once all four lanes have acknowledged its fence, which they do after
 their last write for the slot. The top reads the written lines in ascending
-order from the lanes, at most four outstanding reads a lane, and starts the
-next slot in the cycle after the previous slot's last read request. Egress
-carries one line a beat. Each outstanding read holds an entry of its lane's
-response buffer until its line leaves, so a lane's four credits must cover
-the round trip from the request to the egress while the page's lines bunch
-in that lane. Frames of 48 delta-1 lines with random masks, each for a new
-page, leave at 993 lines per 1,000 cycles (bench run ``mixes``); with the
-round trip three cycles longer they left at 930, and two cycles longer at
-982.
+order from the lanes and starts the next slot in the cycle after the previous
+slot's last read request. Egress carries one line a beat.
+
+Two credit loops pace the reads (interface document, Drain port):
+
+- Each lane queues up to 8 requests, and the top gets a request credit back
+  when the line's response starts. The loop from a request to the start of
+  its response is about 8 cycles with no fills in the way, so 8 credits let a
+  lane read one line a cycle.
+- Each line holds one of the lane's 4 response buffer entries in the top from
+  the cycle it is sent until it leaves, and the entry's credit reaches the
+  lane 2 cycles later, in time to send a line in that cycle. This loop is 5
+  cycles for a line of two beats and 4 for a zero line, so a lane sends up
+  to 0.8 lines a cycle, or one zero line a cycle.
+
+A lane therefore reads ahead of its response buffer entries, and its reads
+fill every port cycle that the fills leave. At most 32 lines are between
+request and egress over all lanes, which is the depth of the top's order
+queue. Lines bunched in two lanes, with one line in two cycles for each of
+them, leave at one line a cycle (bench run ``bunched``).
 
 Each lane's response flops drive its response buffer entries straight, over
 up to 300 um of wire from the far lanes to the egress column, so a line can
 leave in the cycle after its last beat arrives. The egress takes a line on
-flop state alone and returns its credit in the same cycle, and the drain can
-spend that credit in it. The egress output register has a skid register beside it, so
-a line leaves the response buffers on a registered condition and ``eg_ready``,
-which arrives 500 ps into the cycle, only steers the two registers.
+flop state alone. The egress output register has a skid register beside it,
+so a line leaves the response buffers on a registered condition and
+``eg_ready``, which arrives 500 ps into the cycle, only steers the two
+registers.
 
 Clocks, resets and modes
 ------------------------
@@ -379,8 +407,8 @@ Sizes
 -----
 
 The first synthesis set the sizes, and the timing fixes and RTL changes
-since then moved them to those below (sign-off's size check on runs F23,
-F21 and T41; the flops from synthesis). Every register enable is
+since then moved them to those below (sign-off's size check on runs F24,
+F25 and T43; the flops from synthesis). Every register enable is
 an ICG clock gate, which took the lane from 28,966 cells to about 18,000. We
 keep NUM_SLOTS at 8: the slot table and the sequence tables are a small part
 of either partition, and 6 slots would not bring a level near its first
@@ -396,14 +424,14 @@ estimate.
      - Reason for the difference
    * - ``dmr_lane``
      - 23,000
-     - 19,473
-     - 8,347
+     - 19,748
+     - 8,394
      - clock gates replace the queue's enable multiplexers; the drain's
        third row adds 256 flops
    * - ``dmr_parser``
      - 20,000
-     - 39,428
-     - 8,786
+     - 41,010
+     - 8,925
      - the prefetch and window (12 beats of 256 bits with their per-byte
        classes and mask counts) and the match logic of the slot table
    * - ``cribyn_dmr`` (own cells)
@@ -495,8 +523,12 @@ rows beside the partitions' pin edges hold the bus buffers and draw the most
 current; on T26's placement that costs 13 tracks (run Z24). A0 ended 119
 tracks over (run T28) and B0 11 (run B11); with the list of cells not to use
 kept in the top's repairs, A0 ended 106 (run T29) and B0 38 (run B12), and on
-the build of the mended RTL A0 ends 78 (runs T33 to T35) and B0 17 (runs B15
-and B16), still short of zero. With every stack above V2 taken out of the trunk
+the build of the mended RTL A0 ended 78 (runs T33 to T35) and B0 17 (runs
+B15 and B16). On the RTL of db29d31, whose drain credit loops reach the
+egress column, the drain's slot tables are held in the trunk's left part
+through global placement, so that the response buffers keep the column, and
+A0 ends 122 (run T44) and B0 98 (run B25), still short of zero. With every
+stack above V2 taken out of the trunk
 T23's placement still ends 46 over (run Z14), which is the trunk's own
 demand.
 
@@ -653,15 +685,17 @@ Scan
 Every flop is a scan flop, swapped after the floorplan and stitched by
 location after global placement, and every clock gate is opened by
 ``scan_mode``. At the top, once the clock tree stands, each chain keeps its
-flops and ends and is walked again in 10 um tiles by clock arrival, so that
-few shift hops are clocked later at capture than at launch and need hold
-cells (run T21: 7,151 hold cells in the top, against 11,296 on T20). The lanes have 6 chains each, the parser 4 and the top 4 (two
+flops and ends and is walked again in 10 um tiles, the flops of one leaf net
+together and the leaves by clock arrival, so that few shift hops cross a
+leaf and need hold cells (run T43: 2,616 hold buffers at the tree's repair,
+against 5,437 with the order by arrival alone on T42). The lanes have 6
+chains each, the parser 4 and the top 4 (two
 on ``hclk``), wired straight to the 32 top-level scan pins. No chain changes
 clock, so none needs a lockup latch, and no chain ends on a synchronizer's
-first stage. A lane chain holds 1,390 or 1,391 flops and a parser chain
-2,196 (scan shift on runs F23 and F21). The top's two core-clock chains hold
-6,000 and 6,001 flops (the response buffers are most of them) and its two
-fabric chains 49 and 50 (T41). Every chain but the fabric ones is longer than the 1,000
+first stage. A lane chain holds 1,398 or 1,399 flops and a parser chain
+2,230 or 2,231 (scan shift on runs F24 and F25). The top's two core-clock
+chains hold 6,091 and 6,092 flops (the response buffers are most of them) and
+its two fabric chains 49 and 50 (T44). Every chain but the fabric ones is longer than the 1,000
 first planned, which lengthens the test but changes nothing in function.
 
 Verification
@@ -680,7 +714,8 @@ above. Its runs:
      - sustained frames at up to 32 ingress bytes per line with runs of raw
        records and partly filled pages; prints ``FIGURE lines_per_kcycle`` and
        gives the power activity; a phase at exactly 32 bytes per line is
-       reported against the link's bound of 985
+       reported against the link's bound of 985; a phase of one 32-line
+       frame a burst fails below 984 lines per 1,000 cycles
    * - ``latency``
      - one record into an idle design; prints ``FIGURE
        ingress_to_write_cycles`` from the latency stamps and fails over 15;
@@ -701,9 +736,11 @@ above. Its runs:
        close, sequence wrap past 1,024 against one page, a late frame after
        eligibility, the frequently written page
    * - ``eviction``
-     - one page per frame, the reserve rule with the oldest last sequence,
-       also with six open pages one or two sequences apart in a new order
-       every round
+     - one page per frame, and the reserve rule with egress held: three
+       pages held and three open ones ranked by last sequence, then two new
+       pages, each of which must close the open page with the oldest last
+       sequence, in a fixed round and 24 random ones, each checked by the
+       egress order
    * - ``flush``
      - flush during traffic and in the middle of a frame, idle tail
    * - ``malformed``
@@ -717,7 +754,8 @@ above. Its runs:
        mask wholly before the ``in_last`` beat, the ``in_last`` beat ending
        inside the record or exactly at its end, and a one-line frame before
        the padding; the first case again with gaps before every ingress beat,
-       so that a record often ends in a beat the parser has not yet taken
+       so that a record often ends in a beat the parser has not yet taken;
+       the header of a frame of one to six lines at every byte of a beat
    * - ``registers``
      - every register, reset values, read-only writes, unmapped addresses and
        sizes, counter clear against an increment, counter reads while lines
@@ -727,8 +765,11 @@ above. Its runs:
        crossing accesses back to back or a few cycles apart, and a SCRATCH
        read in the data phase of a write to it
    * - ``resets``
-     - each reset alone in mid-traffic, both at their minimum length from a
-       random start and from mid-traffic with a crossing read in flight, a
+     - each reset alone in mid-traffic, a core reset at eight successive
+       cycles of a page draining at one line a cycle, so that it falls
+       between the two beats of every lane's lines, both at their minimum
+       length from a random start and from mid-traffic with a crossing read
+       in flight, a
        core reset in each cycle of a crossing read and write, a fabric reset
        in each cycle of either, a beat offered through every core reset, and
        accesses in the first cycle after each reset
@@ -736,7 +777,9 @@ above. Its runs:
      - drain rate with many pages closed (full, zero and partly filled
        pages), where full pages must leave at one line a cycle with
        ``eg_ready`` high, pages whose lines all go to one lane, which keep
-       that lane's drain requests queued, and fixed ``eg_ready`` patterns
+       that lane's drain requests queued, zero lines all in one lane, which
+       must leave at 900 lines per 1,000 cycles or more, and fixed
+       ``eg_ready`` patterns
    * - ``slots``
      - the slot rules at each slot index from 0 to 5: a one-line frame that
        opens the slot with an older frame of its page right behind it, late
@@ -744,7 +787,9 @@ above. Its runs:
        (also with the earlier one at the higher index), a newer frame for an
        open page right after a stale header 506 to 511 behind newest, and a
        jump of newest that makes a page's second slot eligible before its
-       first. At each slot index from 0 to 7 it also sends a page whose
+       first; a second frame 3 sequences after the first, which merges, and
+       4 after, which opens a second slot (the settled close), also across
+       the wrap. At each slot index from 0 to 7 it also sends a page whose
        lines 16 to 31 and 48 to 63 and whose other lines take sequences two
        apart (each group in turn the newer), after which a frame between the
        two for the newer group must be dropped in every lane, and a one-line
@@ -757,11 +802,30 @@ above. Its runs:
      - the egress rate with delta-4 records on even lines and delta-1 on odd
        lines, and with 48-line delta-1 frames of random masks for new pages,
        each failing below 984 lines per 1,000 cycles; prints the egress rate
-       of one-lane pages. It runs in CI and in ``make signoff``, outside the
-       sign-off list, which the locked limits hold to twelve runs
+       of one-lane pages
+   * - ``bunched``
+     - the egress rate, failing below 984, with four frames a burst for new
+       pages whose lines bunch in fewer lanes: lanes 0 and 1 (delta-1), even
+       lines (repeated values), lane 0 and each other line with probability
+       one half, 32 random lines, 48 random lines of random codes, and about
+       three lines in four with delta-4 and delta-1 records in turn
+   * - ``pages``
+     - the egress rate, failing below 984, with sixteen frames a burst for
+       new pages of lines 0 to 7, 0 to 15 and 0 to 19
+   * - ``bursts``
+     - the egress rate, failing below 984, with one frame a burst of lines 0
+       to 31 and of lines 0 to 47
+
+The runs ``bunched``, ``pages`` and ``bursts`` count egress beats over 12,000
+cycles after 2,000 of warm-up for each stream, with ``eg_ready`` high, and
+fail when ``in_valid`` is low in any cycle of the window. These three and
+``mixes`` run in CI and in ``make signoff``, outside the sign-off list, which
+the locked limits hold to twelve runs.
 
 The workload's phase at exactly 32 bytes per line is printed and not
-checked. It reaches 984.6 lines per 1,000 cycles, the link's limit.
+checked. Its window of 1,000 cycles reads 992 lines per 1,000 cycles, above
+the link's bound of 985, so the window is too short to measure the link's
+rate.
 
 The message model's counterexamples are not bench cases yet: the frame for
 an eligible slot across the wrap needs a slot held eligible while newest moves
@@ -808,14 +872,17 @@ run can check it:
 RTL freeze
 ----------
 
-The RTL is frozen at commit 46b1c2e, the last change to ``rtl/``. An RTL
+The RTL is frozen at commit db29d31, the last change to ``rtl/``. An RTL
 change needs a reason from a sign-off report, a review finding or a failing
 test, and the commit that makes the change names that reason. Coverage and
 the mutant draws run in CI at the top, whose bench holds every module.
 
-The throughput stays below one line a cycle in the three measured cases
-within the requirement's condition, and above the 984 lines per 1,000 cycles
-that the bench requires: 993 in the workload, 996 with delta-4 records held
-in two lanes and 993 with lines bunched in one lane (Page-buffer port and
-Drain above). Where the workload's last 7 cycles in 1,000 go was not measured
-on this RTL.
+Within the requirement's condition every measured stream leaves above the
+984 lines per 1,000 cycles that the bench requires: 992 in the workload,
+1,000 with delta-4 records held in two lanes, 999 for 48-line frames of new
+pages (``mixes``), 999 to 1,000 with lines bunched in fewer lanes
+(``bunched``), 1,000 for pages of 8 to 20 lines (``pages``) and 1,000 with one
+frame a burst (``bursts``). In the workload's window of 1,000 cycles the
+egress takes no line in 8 cycles, and in each of them the drain holds a slot
+whose fences all four lanes have acknowledged and is issuing its reads, so
+those lines are still on their way from the lanes.
