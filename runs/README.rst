@@ -1014,6 +1014,129 @@ and fix.
      - 0 (router); 0 (sign-off)
      - 120,303 um2 die, 40,228 top cells (flow)
      - top_route
+   * - F24
+     - dmr_lane
+     - the RTL of db29d31: eight drain requests, entry credits on
+       ``dr_credit``
+     - +10.7 (sign-off)
+     - 0
+     - +8.1 (sign-off)
+     -
+     - 0 (sign-off)
+     - 19,748 synthesized cells, 25,192 placed, none of the list
+     - top_route
+   * - F25
+     - dmr_parser
+     - the RTL of db29d31: burst-start header, settled close
+     - +4.3 (sign-off)
+     - 0
+     - +8.0 (sign-off)
+     -
+     - 0 (sign-off)
+     - 41,010 synthesized cells (1.5 x 20,000 planned: open), 48,528
+       placed
+     - top_route
+   * - T42
+     - cribyn_dmr A0
+     - F24 and F25; not signed off, not kept
+     - +6.3 (router)
+     - 0
+     - -1.0 (router)
+     - 1,339
+     - 0 (router)
+     - 5,437 hold buffers at the tree's repair, 4,825 on shift hops between
+       response-buffer entries
+     - top_route
+   * - B23
+     - cribyn_dmr B0
+     - F24 and F25; not kept
+     - +22.2 (router)
+     - 0
+     - +4.6 (router)
+     - 543
+     - 0 (router)
+     -
+     - top_route
+   * - T43
+     - cribyn_dmr A0
+     - the scan order by leaf net within a tile (commit 7d5447c); quick
+       sign-off of slack, electrical and clocks only, not kept
+     - +9.4 (router)
+     - 0
+     - +7.0 (router)
+     - 1,131
+     - 0 (router)
+     - the drain in the egress column, 4,700 response-buffer cells along
+       the trunk
+     - top_route
+   * - B24
+     - cribyn_dmr B0
+     - as T43; not kept
+     - +11.9 (router)
+     - 0
+     - +6.3 (router)
+     - 575
+     - 0 (router)
+     -
+     - top_route
+   * - Z26 to Z29
+     - cribyn_dmr A0
+     - trial runs to global route on copies of the flow: the top RTL of
+       46b1c2e (Z26), a 16-line order queue (Z27), the credits back at the
+       egress pop (Z28), both returns registered in the drain (Z29)
+     - -116, -, -, - (global route)
+     -
+     -
+     - 89, 962, 576, 1,291
+     -
+     - the drain in the column in Z27 to Z29, in the trunk in Z26
+     - top_route
+   * - Z30
+     - cribyn_dmr A0
+     - trial run: the drain's slot tables held in the trunk from 80 um
+       through global placement
+     - -170.9 (global route); +8.4 (router, after the routed repair)
+     -
+     - +7.3 (router)
+     - 122
+     - 0 (router)
+     - the drain in the trunk, the response buffers in the column
+     - top_route
+   * - Z31
+     - cribyn_dmr B0
+     - trial run to global route: B0 with the tables 50 um right of the
+       notch edge (B25 takes 20 um; at A0's 80 um B0's first global route
+       ended 1,055 over, 162 gcell edges short)
+     -
+     -
+     -
+     - 662
+     -
+     -
+     - top_route
+   * - T44
+     - cribyn_dmr A0
+     - F24 and F25, the drain's slot tables held in the trunk from 80 um
+       (commit 68e56a3)
+     - +11.8 (sign-off)
+     - 0
+     - +5.7 (sign-off)
+     - 122, none short
+     - 0 (router); 0 (sign-off)
+     - 120,303 um2 die, 42,655 top cells; cells' IR 1.409% and 1.343%
+     - top_route
+   * - B25
+     - cribyn_dmr B0
+     - as T44, the tables from 20 um right of the notch edge (commit
+       b3d83f6)
+     - +9.8 (sign-off)
+     - 0
+     - +5.9 (sign-off)
+     - 98, none short
+     - 0 (router); 0 (sign-off)
+     - 120,303 um2 die, 39,287 top cells (flow); cells' IR 1.289% and
+       1.136%
+     - top_route
 
 The whole sign-off runs of F8 and F9, rebuilt by ``make handoff-dmr_lane``
 and ``make handoff-dmr_parser`` on commit a9a2886 and signed off with the
