@@ -878,8 +878,8 @@ test, and the commit that makes the change names that reason. Coverage and
 the mutant draws run in CI at the top, whose bench holds every module.
 
 Within the requirement's condition every measured stream leaves above the
-984 lines per 1,000 cycles that the bench requires: 992 in the workload,
-1,000 with delta-4 records held in two lanes, 999 for 48-line frames of new
+984 lines per 1,000 cycles that the bench requires: 992 in the workload
+(993 in the sign-off bench), 1,000 with delta-4 records held in two lanes, 999 for 48-line frames of new
 pages (``mixes``), 999 to 1,000 with lines bunched in fewer lanes
 (``bunched``), 1,000 for pages of 8 to 20 lines (``pages``) and 1,000 with one
 frame a burst (``bursts``). In the workload's window of 1,000 cycles the
