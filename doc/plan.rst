@@ -179,6 +179,14 @@ lane, behind all of the slot's records, and the page event to the top. A slot
 whose written mask is empty goes straight back to FREE. The top returns a
 HANDED slot once the page's last beat has left.
 
+The hand-over also waits in every cycle in which a header waits to be
+matched or is being placed into an OPEN or CLOSED slot, whichever slot that
+is. Frames that follow one
+another into such slots can therefore hold an eligible page back until the
+run of frames ends: in the run ``ordering`` a page eligible at cycle 2,930
+was handed over at cycle 5,122, at the end of a run of one-line frames. No
+rule is broken, but the drain then waits as well.
+
 A cycle is idle when ``in_valid`` is low, the parser holds no unparsed bytes
 and no frame is in progress. A stall with ``in_valid`` high is not idle. A T
 of 0 turns the idle rule off.
